@@ -1,0 +1,26 @@
+# Estimator, a partition placed once
+kind = "block"
+kit = "asap7"
+cells = 40000                      # ceiling: twice the planned 20,000
+
+[limits]
+ir_drop_pct = 2.0                  # 2% inside the partition, 1% in the top, 3% per rail in all
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_64x64 = 2.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8889                 # 1.125 GHz
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.027]

@@ -1,0 +1,26 @@
+# Correction slice, a partition placed four times
+kind = "block"
+kit = "asap7"
+cells = 48000                      # ceiling: twice the planned 24,000
+
+[limits]
+ir_drop_pct = 2.0                  # 2% inside the partition, 1% in the top, 3% per rail in all
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8889                 # 1.125 GHz
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.027]
