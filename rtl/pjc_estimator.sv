@@ -1,0 +1,233 @@
+// Estimator partition: pilot tones, demixer, phase lanes and slope.
+module pjc_estimator
+  import pjc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        srst_n,
+  input  logic        reg_valid,
+  input  logic        reg_write,
+  input  logic [5:0]  reg_addr,
+  input  logic [15:0] reg_wdata,
+  output logic        reg_rvalid,
+  output logic [15:0] reg_rdata,
+  input  logic        pw_valid,
+  input  logic        pw_sob,
+  input  logic        pw_commit,
+  input  logic [7:0]  pw_mask,
+  input  logic [319:0] pw_data,
+  input  logic        step,
+  output logic [17:0] slope,
+  output logic [15:0] estimate,
+  output logic        estimate_valid,
+  input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [3:0]  scan_in,         // chains are stitched in the layout
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [3:0]  scan_out
+);
+
+  assign scan_out = '0;
+
+  // RESET
+  logic srst_n_q;
+
+  always_ff @(posedge clk) begin
+    srst_n_q <= srst_n;
+  end
+
+  // INPUT REGISTERS
+  // The step strobe takes one more register so that it lines up with the
+  // beat that was at the top's pins in the same cycle.
+  logic                        beat_valid;
+  logic                        beat_sob;
+  logic [WINDOW-1:0]           beat_mask;
+  logic [WINDOW*LANE_BITS-1:0] beat_data;
+  logic                        step_q;
+  logic                        step_aligned;
+  logic                        beat_clk;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n_q) begin
+      beat_valid <= 1'b0;
+      beat_sob <= 1'b0;
+      beat_mask <= '0;
+      step_q <= 1'b0;
+      step_aligned <= 1'b0;
+    end else begin
+      beat_valid <= pw_valid;
+      beat_sob <= pw_sob;
+      beat_mask <= pw_valid ? pw_mask : '0;
+      step_q <= step;
+      step_aligned <= step_q;
+    end
+  end
+
+  pjc_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (pw_valid & |pw_mask),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= pw_data;
+  end
+
+  // BLOCKS
+  logic         block_done;
+  logic [36:20] stage;          // bit e is high in cycle e of a complete block
+  logic         block_step_own;
+  logic         block_step_prev;
+  logic [15:0]  step_count;
+  logic [15:0]  cut_count;
+  logic [15:0]  block_count;
+
+  pjc_est_blocks u_blocks (
+    .clk             (clk),
+    .srst_n          (srst_n_q),
+    .beat_valid      (beat_valid),
+    .beat_sob        (beat_sob),
+    .step            (step_aligned),
+    .block_commit    (stage[33]),
+    .block_done      (block_done),
+    .block_step_own  (block_step_own),
+    .block_step_prev (block_step_prev),
+    .step_count      (step_count),
+    .cut_count       (cut_count),
+    .block_count     (block_count)
+  );
+
+  // SCHEDULE
+  always_ff @(posedge clk) begin
+    if (!srst_n_q) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[35:20], block_done};
+    end
+  end
+
+  // COMMIT ENABLES
+  // Each commit has one enable, kept beside both step flags of the block.
+  logic lane_commit;
+  logic tap_commit;
+
+  assign lane_commit = stage[32];
+  assign tap_commit = stage[33];
+
+  // REGISTERS
+  logic signed [COEF_WIDTH-1:0]     coef [WINDOW];
+  logic [3:0]                       mu_shift;
+  logic [3:0]                       kp_shift;
+  logic [3:0]                       ki_shift;
+  logic signed [15:0]               slope_factor;
+  logic                             tap_saturated;
+  logic signed [TAP_WIDTH-1:0]      tap [8];
+  logic signed [TONE_WIDTH-1:0]     mixed [4];
+
+  pjc_est_registers u_registers (
+    .clk             (clk),
+    .srst_n          (srst_n_q),
+    .scan_en         (scan_en),
+    .reg_valid       (reg_valid),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rvalid      (reg_rvalid),
+    .reg_rdata       (reg_rdata),
+    .takeover        (pw_valid & pw_sob & pw_commit),
+    .block_done      (block_done),
+    .block_commit    (stage[33]),
+    .tap_saturated   (tap_saturated),
+    .block_step_own  (block_step_own),
+    .block_step_prev (block_step_prev),
+    .step_count      (step_count),
+    .cut_count       (cut_count),
+    .block_count     (block_count),
+    .estimate        (estimate),
+    .slope_word      (slope[SLOPE_WIDTH-1:2]),
+    .tap             (tap),
+    .history_write   (stage[24]),
+    .mixed           (mixed),
+    .coef            (coef),
+    .mu_shift        (mu_shift),
+    .kp_shift        (kp_shift),
+    .ki_shift        (ki_shift),
+    .slope_factor    (slope_factor)
+  );
+
+  // PILOT WINDOW
+  logic signed [TONE_WIDTH-1:0] tone [4];
+
+  pjc_est_window u_window (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .beat_first (beat_valid & beat_sob),
+    .beat_mask  (beat_mask),
+    .beat_data  (beat_data),
+    .coef       (coef),
+    .tone_load  (stage[20]),
+    .tone       (tone)
+  );
+
+  // DEMIXER
+  logic [31:0] power [2];
+
+  pjc_est_demixer u_demixer (
+    .clk           (clk),
+    .srst_n        (srst_n_q),
+    .scan_en       (scan_en),
+    .tone          (tone),
+    .mix_high      (stage[22]),
+    .mix_load      (stage[23]),
+    .power_high    (stage[25]),
+    .error_load    (stage[26]),
+    .gain_first    (stage[27]),
+    .gain_high     (stage[28]),
+    .gain_load     (stage[29]),
+    .update_first  (stage[30]),
+    .update_high   (stage[31]),
+    .delta_load    (stage[32]),
+    .tap_commit    (tap_commit),
+    .mu_shift      (mu_shift),
+    .mixed         (mixed),
+    .power         (power),
+    .tap           (tap),
+    .tap_saturated (tap_saturated)
+  );
+
+  // PHASE LANES
+  logic signed [PHASE_LANE_WIDTH-1:0] combined;
+
+  pjc_est_phase_lanes u_lanes (
+    .clk          (clk),
+    .srst_n       (srst_n_q),
+    .scan_en      (scan_en),
+    .mixed        (mixed),
+    .power        (power),
+    .cordic_step  (stage[28:24]),
+    .unwrap_load  (stage[29]),
+    .compare_load (stage[30]),
+    .filter_load  (stage[31]),
+    .lane_commit  (lane_commit),
+    .combine_load (stage[33]),
+    .kp_shift     (kp_shift),
+    .ki_shift     (ki_shift),
+    .combined     (combined)
+  );
+
+  // SLOPE
+  pjc_est_slope u_slope (
+    .clk            (clk),
+    .srst_n         (srst_n_q),
+    .scan_en        (scan_en),
+    .combined       (combined),
+    .slope_factor   (slope_factor),
+    .estimate_load  (stage[34]),
+    .product_high   (stage[35]),
+    .slope_load     (stage[36]),
+    .estimate       (estimate),
+    .estimate_valid (estimate_valid),
+    .slope          (slope)
+  );
+
+endmodule

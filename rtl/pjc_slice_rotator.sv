@@ -1,0 +1,133 @@
+// CORDIC rotator of one polarization with gain correction and saturation.
+module pjc_slice_rotator
+  import pjc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic [1:0]                quadrant,
+  input  logic [2*SAMPLE_WIDTH-1:0] sample,   // Q, I
+  input  logic [PHASE_WIDTH-1:0]    turn,     // 1 rotates by a positive step
+  input  logic                      keep,
+  output logic [2*SAMPLE_WIDTH-1:0] result    // Q, I
+);
+
+  localparam int WIDTH = 15;
+  localparam int GAIN_WIDTH = 24;
+  localparam int ROUNDED_WIDTH = GAIN_WIDTH - 12;
+  localparam logic signed [GAIN_WIDTH-1:0] GAIN_ROUND = GAIN_WIDTH'(2048);
+  localparam logic signed [ROUNDED_WIDTH-1:0] SAMPLE_MAX = ROUNDED_WIDTH'((1 << (SAMPLE_WIDTH - 1)) - 1);
+  localparam logic signed [ROUNDED_WIDTH-1:0] SAMPLE_MIN = -SAMPLE_MAX - ROUNDED_WIDTH'(1);
+
+  logic signed [SAMPLE_WIDTH-1:0] in_i;
+  logic signed [SAMPLE_WIDTH-1:0] in_q;
+  logic signed [SAMPLE_WIDTH:0]   turned_i;
+  logic signed [SAMPLE_WIDTH:0]   turned_q;
+  logic signed [WIDTH-1:0]        x [CORDIC_STAGES+1];
+  logic signed [WIDTH-1:0]        y [CORDIC_STAGES+1];
+
+  // QUARTER TURN
+  assign in_i = sample[SAMPLE_WIDTH-1:0];
+  assign in_q = sample[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH];
+
+  always_comb begin
+    case (quadrant)
+      2'd0: begin
+        turned_i = (SAMPLE_WIDTH+1)'(in_i);
+        turned_q = (SAMPLE_WIDTH+1)'(in_q);
+      end
+      2'd1: begin
+        turned_i = -(SAMPLE_WIDTH+1)'(in_q);
+        turned_q = (SAMPLE_WIDTH+1)'(in_i);
+      end
+      2'd2: begin
+        turned_i = -(SAMPLE_WIDTH+1)'(in_i);
+        turned_q = -(SAMPLE_WIDTH+1)'(in_q);
+      end
+      default: begin
+        turned_i = (SAMPLE_WIDTH+1)'(in_q);
+        turned_q = -(SAMPLE_WIDTH+1)'(in_i);
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    x[0] <= WIDTH'(turned_i) <<< 3;
+    y[0] <= WIDTH'(turned_q) <<< 3;
+  end
+
+  // CORDIC STAGES
+  for (genvar stage = 0; stage < CORDIC_STAGES; stage++) begin : g_stage
+    localparam int FIRST = 2 * stage;
+    localparam int SECOND = 2 * stage + 1;
+
+    logic signed [WIDTH-1:0] x_mid;
+    logic signed [WIDTH-1:0] y_mid;
+    logic signed [WIDTH-1:0] x_next;
+    logic signed [WIDTH-1:0] y_next;
+    logic signed [WIDTH-1:0] x_shift;
+    logic signed [WIDTH-1:0] y_shift;
+
+    // Each step adds or subtracts through one adder, with the operand inverted
+    // and the carry set for a subtraction, to avoid a second adder and a mux.
+    assign x_shift = x[stage] >>> FIRST;
+    assign y_shift = y[stage] >>> FIRST;
+    assign x_mid = x[stage] + (y_shift ^ {WIDTH{turn[FIRST]}}) + WIDTH'(turn[FIRST]);
+    assign y_mid = y[stage] + (x_shift ^ {WIDTH{!turn[FIRST]}}) + WIDTH'(!turn[FIRST]);
+
+    if (SECOND < PHASE_WIDTH) begin : g_second
+      logic signed [WIDTH-1:0] x_mid_shift;
+      logic signed [WIDTH-1:0] y_mid_shift;
+
+      assign x_mid_shift = x_mid >>> SECOND;
+      assign y_mid_shift = y_mid >>> SECOND;
+      assign x_next = x_mid + (y_mid_shift ^ {WIDTH{turn[SECOND]}}) + WIDTH'(turn[SECOND]);
+      assign y_next = y_mid + (x_mid_shift ^ {WIDTH{!turn[SECOND]}}) + WIDTH'(!turn[SECOND]);
+    end else begin : g_last
+      assign x_next = x_mid;
+      assign y_next = y_mid;
+    end
+
+    always_ff @(posedge clk) begin
+      x[stage+1] <= x_next;
+      y[stage+1] <= y_next;
+    end
+  end
+
+  // GAIN CORRECTION
+  // The gain 622 / 2^13 is applied as 311 / 2^12 with 311 = 256 + 64 - 8 - 1,
+  // which keeps the product to three adders and gives the same rounding.
+  logic signed [GAIN_WIDTH-1:0]    x_wide;
+  logic signed [GAIN_WIDTH-1:0]    y_wide;
+  logic signed [ROUNDED_WIDTH-1:0] x_rounded;
+  logic signed [ROUNDED_WIDTH-1:0] y_rounded;
+  logic signed [GAIN_WIDTH-1:0]    x_product;
+  logic signed [GAIN_WIDTH-1:0]    y_product;
+
+  assign x_wide = GAIN_WIDTH'(x[CORDIC_STAGES]);
+  assign y_wide = GAIN_WIDTH'(y[CORDIC_STAGES]);
+  assign x_product = (x_wide <<< 8) + (x_wide <<< 6) - (x_wide <<< 3) - x_wide + GAIN_ROUND;
+  assign y_product = (y_wide <<< 8) + (y_wide <<< 6) - (y_wide <<< 3) - y_wide + GAIN_ROUND;
+
+  always_ff @(posedge clk) begin
+    x_rounded <= ROUNDED_WIDTH'(x_product >>> 12);
+    y_rounded <= ROUNDED_WIDTH'(y_product >>> 12);
+  end
+
+  // SATURATION AND OUTPUT REGISTER
+  function automatic logic [SAMPLE_WIDTH-1:0] saturate(logic signed [ROUNDED_WIDTH-1:0] value);
+    if (value > SAMPLE_MAX) begin
+      return SAMPLE_MAX[SAMPLE_WIDTH-1:0];
+    end else if (value < SAMPLE_MIN) begin
+      return SAMPLE_MIN[SAMPLE_WIDTH-1:0];
+    end
+    return value[SAMPLE_WIDTH-1:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (keep) begin
+      result <= {saturate(y_rounded), saturate(x_rounded)};
+    end else begin
+      result <= '0;
+    end
+  end
+
+endmodule

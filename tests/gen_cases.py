@@ -1,0 +1,1193 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import pathlib
+import re
+import sys
+from collections import deque
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+from pjc_model import PjcTop  # noqa: E402
+
+# REGISTER MAP
+ID = 0x00
+CONTROL = 0x01
+WINDOW_START = 0x02
+COEF = 0x10
+MU_SHIFT = 0x18
+KP_SHIFT = 0x19
+KI_SHIFT = 0x1A
+SLOPE_FACTOR = 0x1B
+STATUS = 0x20
+STEP_COUNT = 0x21
+CUT_COUNT = 0x22
+BLOCK_COUNT = 0x23
+ESTIMATE = 0x24
+SLOPE = 0x25
+TAP = 0x28
+HIST_ADDR = 0x30
+HIST_DATA = 0x31
+HIST_PTR = 0x35
+
+WRITE = 1
+READ = 2
+
+BINS = np.arange(256)
+SIGNED_INDEX = np.where(BINS < 128, BINS, BINS - 256)
+
+
+class CaseError(Exception):
+    pass
+
+
+def phase_width():
+    text = (ROOT / "rtl" / "pjc_pkg.sv").read_text()
+    return int(re.search(r"PHASE_WIDTH\s*=\s*(\d+)", text).group(1))
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def require(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+# SPECTRA
+class Channel:
+    """Pilot tone, 16-QAM data and noise on both polarizations of a 256-bin block."""
+
+    def __init__(self, rng, pilot_bin, coefs=None, window_start=None, shape=None,
+                 data_level=0.3, noise_level=0.01, guard=5, quiet=()):
+        self.rng = rng
+        self.pilot_bin = pilot_bin % 256
+        self.shape = shape if shape is not None else {-1: 0.3, 0: 1.0, 1: 0.3}
+        self.data_level = data_level
+        self.noise_level = noise_level
+        self.data_bins = np.ones(256, bool)
+        for centre in (self.pilot_bin,) + tuple(quiet):
+            self.data_bins &= np.abs((BINS - centre + 128) % 256 - 128) > guard
+        self.gain = 1.0
+        if coefs is not None:
+            self.gain = self.window_gain(coefs, window_start)
+
+    def window_gain(self, coefs, window_start):
+        gain = 0.0
+        for i, coef in enumerate(coefs):
+            offset = (window_start + i - self.pilot_bin + 128) % 256 - 128
+            gain += coef / 64 * self.shape.get(offset, 0.0)
+        require(gain != 0.0, "window misses the pilot")
+        return gain
+
+    def block(self, tone_x=0.0, tone_y=0.0, tau=0.0, jones=None, pilot_phase=None):
+        levels = np.array([-3, -1, 1, 3]) / 3 * self.data_level
+        x = np.zeros(256, complex)
+        y = np.zeros(256, complex)
+        if self.data_level > 0:
+            symbols = self.rng.integers(0, 4, size=(4, 256))
+            x = levels[symbols[0]] + 1j * levels[symbols[1]]
+            y = levels[symbols[2]] + 1j * levels[symbols[3]]
+            x = np.where(self.data_bins, x, 0)
+            y = np.where(self.data_bins, y, 0)
+        for offset, weight in self.shape.items():
+            k = (self.pilot_bin + offset) % 256
+            x[k] = tone_x / self.gain * weight
+            y[k] = tone_y / self.gain * weight
+        if pilot_phase is not None:
+            x = x * np.exp(2j * math.pi * pilot_phase)
+            y = y * np.exp(2j * math.pi * pilot_phase)
+        if jones is not None:
+            x, y = jones[0][0] * x + jones[0][1] * y, jones[1][0] * x + jones[1][1] * y
+        noise = self.rng.normal(0.0, self.noise_level, size=(4, 256))
+        x = x + noise[0] + 1j * noise[1]
+        y = y + noise[2] + 1j * noise[3]
+        delay = np.exp(-2j * math.pi * SIGNED_INDEX * tau / 256)
+        return pack_block(x * delay, y * delay)
+
+
+def quantize(values):
+    return np.clip(np.round(values * 512), -512, 511).astype(np.int64)
+
+
+def pack_block(x, y):
+    fields = [quantize(x.real), quantize(x.imag), quantize(y.real), quantize(y.imag)]
+    lanes = [0] * 256
+    for k in range(256):
+        lane = 0
+        for position, field in enumerate(fields):
+            lane |= (int(field[k]) & 0x3FF) << (10 * position)
+        lanes[k] = lane
+    beats = []
+    for c in range(16):
+        word = 0
+        for lane in range(16):
+            word |= lanes[16 * c + lane] << (40 * lane)
+        beats.append(word)
+    return beats
+
+
+def rotation(angle_turns, phase_turns=0.0):
+    cos = math.cos(2 * math.pi * angle_turns)
+    sin = math.sin(2 * math.pi * angle_turns)
+    shift = complex(math.cos(2 * math.pi * phase_turns), math.sin(2 * math.pi * phase_turns))
+    return [[cos, -sin * shift], [sin * shift.conjugate(), cos]]
+
+
+def slope_factor(pilot_bin):
+    index = signed(pilot_bin, 8)
+    if index == 0:
+        return 0x7FFF
+    return max(-32768, min(32767, round(32768 / index)))
+
+
+# BENCH DRIVER
+class Packet:
+    def __init__(self, word, at, exact, read):
+        self.word = word
+        self.at = at
+        self.exact = exact
+        self.read = read
+        self.taken = None
+
+
+class Read:
+    def __init__(self, address):
+        self.address = address
+        self.taken = None
+        self.answered = None
+        self.value = None
+        self.lost = False
+
+    def __repr__(self):
+        return f"read 0x{self.address:02x} taken {self.taken} value {self.value}"
+
+
+class Run:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.model = PjcTop(phase_width=phase_width())
+        self.cycle = 0
+        self.beats = deque()
+        self.packets = deque()
+        self.waiting = deque()
+        self.strobes = set()
+        self.resets = set()
+        self.ready_low = set()
+        self.hooks = {}
+        self.lines = []
+        self.estimates = []
+        self.block_starts = []
+        self.last_ready = 0
+
+    # Stimulus queues
+    def tail(self):
+        return self.cycle + len(self.beats)
+
+    def block(self, words, length=16):
+        start = self.tail()
+        for index in range(length):
+            self.beats.append((1, 1 if index == 0 else 0, words[index]))
+        self.block_starts.append(start)
+        return start
+
+    def stray(self, words):
+        start = self.tail()
+        for word in words:
+            self.beats.append((1, 0, word))
+        return start
+
+    def idle(self, count, junk=False):
+        start = self.tail()
+        for _ in range(count):
+            if junk:
+                word = int.from_bytes(self.rng.bytes(80), "little")
+                self.beats.append((0, int(self.rng.integers(0, 2)), word))
+            else:
+                self.beats.append((0, 0, 0))
+        return start
+
+    def reset(self, first, count):
+        self.resets.update(range(first, first + count))
+
+    def strobe(self, *cycles):
+        self.strobes.update(cycles)
+
+    def hold_ready_low(self, first, count):
+        self.ready_low.update(range(first, first + count))
+
+    def at(self, cycle, action):
+        require(cycle >= self.cycle, f"hook at {cycle} is in the past ({self.cycle})")
+        self.hooks.setdefault(cycle, []).append(action)
+
+    # Configuration master
+    def send(self, word, at=None, exact=False, read=None):
+        at = self.cycle if at is None else at
+        if exact:
+            require(at >= self.cycle, f"timed packet at {at} is in the past ({self.cycle})")
+        packet = Packet(word, at, exact, read)
+        self.packets.append(packet)
+        return packet
+
+    def write(self, address, value, at=None, exact=False, unused=0):
+        return self.send(packet(WRITE, address, value, unused), at, exact)
+
+    def read(self, address, at=None, exact=False, unused=0):
+        read = Read(address)
+        self.send(packet(READ, address, 0, unused), at, exact, read)
+        return read
+
+    def commit(self, at=None, exact=False):
+        return self.write(CONTROL, 1, at, exact)
+
+    def program(self, settings, commit=True):
+        for address, value in settings.items():
+            self.write(address, value)
+        if commit:
+            self.commit()
+
+    # Stepping
+    def step(self):
+        c = self.cycle
+        for action in self.hooks.pop(c, []):
+            action()
+
+        valid, sob, data = self.beats.popleft() if self.beats else (0, 0, 0)
+        presented = None
+        if self.packets and self.packets[0].at <= c:
+            presented = self.packets[0]
+        for packet_ in self.packets:
+            if packet_.exact and packet_.at == c:
+                require(packet_ is presented, f"{self.name}: packet for cycle {c} is queued behind another")
+        inputs = dict(rst_n=0 if c in self.resets else 1,
+                      in_valid=valid, in_sob=sob, in_data=data,
+                      cfg_in_valid=1 if presented else 0,
+                      cfg_in_data=presented.word if presented else 0,
+                      cfg_out_ready=0 if c in self.ready_low else 1,
+                      tr_step=1 if c in self.strobes else 0)
+
+        known = self.model.known
+        out = self.model.cycle(dict(inputs))
+
+        if presented is not None and out["cfg_in_ready"]:
+            self.packets.popleft()
+            presented.taken = c
+            if presented.read is not None:
+                presented.read.taken = c
+                self.waiting.append(presented.read)
+        elif presented is not None and presented.exact:
+            raise CaseError(f"{self.name}: packet {presented.word:08x} for cycle {c} was not taken")
+
+        if out["cfg_out_valid"] and inputs["cfg_out_ready"]:
+            word = out["cfg_out_data"]
+            require(out.get("cfg_out_data_known", 1), f"{self.name}: response in cycle {c} reads an unwritten word")
+            require(self.waiting, f"{self.name}: response {word:08x} in cycle {c} with no read waiting")
+            read = self.waiting.popleft()
+            require(word >> 24 == 0x20 and (word >> 16) & 0xFF == read.address,
+                    f"{self.name}: response {word:08x} in cycle {c} does not answer {read}")
+            read.value = word & 0xFFFF
+            read.answered = c
+        if not inputs["rst_n"]:
+            for read in self.waiting:
+                read.lost = True
+            self.waiting.clear()
+
+        if out["tr_estimate_valid"]:
+            self.estimates.append((c, signed(out["tr_estimate"], 16)))
+
+        self.lines.append(vector_line(inputs, out if known else None))
+        self.cycle += 1
+
+    def run(self, count):
+        for _ in range(count):
+            self.step()
+
+    def run_to(self, cycle):
+        while self.cycle < cycle:
+            self.step()
+
+    def settle(self, limit=400):
+        start = self.cycle
+        while self.packets or self.waiting:
+            require(self.cycle - start < limit, f"{self.name}: configuration traffic does not settle")
+            self.step()
+
+    def drain(self):
+        while self.beats:
+            self.step()
+        self.settle()
+        self.run(self.model.latency + 8)
+
+    def read_now(self, address):
+        read = self.read(address)
+        self.settle()
+        return read.value
+
+    def text(self, description):
+        header = ["# Generated by tests/gen_cases.py, do not edit.",
+                  f"# {self.name}: {description}",
+                  "# rst_n in_valid in_sob tr_step cfg_in_valid cfg_in_data cfg_out_ready in_data"
+                  " compare out_valid out_sob cfg_in_ready cfg_out_valid cfg_out_data"
+                  " tr_estimate_valid tr_estimate out_data"]
+        return "\n".join(header + self.lines) + "\n"
+
+
+def packet(opcode, address, data=0, unused=0):
+    return (opcode << 28) | (unused << 24) | ((address & 0xFF) << 16) | (data & 0xFFFF)
+
+
+def vector_line(inputs, out):
+    stimulus = (f"{inputs['rst_n']} {inputs['in_valid']} {inputs['in_sob']} {inputs['tr_step']} "
+                f"{inputs['cfg_in_valid']} {inputs['cfg_in_data']:x} {inputs['cfg_out_ready']} "
+                f"{inputs['in_data']:x}")
+    if out is None:
+        return stimulus + " 0 0 0 0 0 0 0 0 0"
+    return (f"{stimulus} 1 {out['out_valid']} {out['out_sob']} {out['cfg_in_ready']} "
+            f"{out['cfg_out_valid']} {out['cfg_out_data']:x} {out['tr_estimate_valid']} "
+            f"{out['tr_estimate'] & 0xFFFF:x} {out['out_data']:x}")
+
+
+# COMMON SET-UP
+def window_settings(window_start, coefs, factor, mu=None, kp=None, ki=None):
+    settings = {WINDOW_START: window_start & 0xFF}
+    for i, coef in enumerate(coefs):
+        settings[COEF + i] = coef & 0xFF
+    settings[SLOPE_FACTOR] = factor & 0xFFFF
+    if mu is not None:
+        settings[MU_SHIFT] = mu
+    if kp is not None:
+        settings[KP_SHIFT] = kp
+    if ki is not None:
+        settings[KI_SHIFT] = ki
+    return settings
+
+
+PILOT_COEFS = [0, 6, 20, 64, 20, 6, 0, 0]
+
+
+def pilot_window(pilot_bin, coefs=PILOT_COEFS, **gains):
+    window_start = (pilot_bin - 3) % 256
+    return window_start, window_settings(window_start, coefs, slope_factor(pilot_bin), **gains)
+
+
+def start(run, reset_cycles=4):
+    run.reset(0, reset_cycles)
+    run.run(reset_cycles + 2)
+
+
+def block_count_check(run, expected_blocks, expected_cuts):
+    blocks = run.read_now(BLOCK_COUNT)
+    cuts = run.read_now(CUT_COUNT)
+    require(blocks == expected_blocks, f"{run.name}: BLOCK_COUNT {blocks}, expected {expected_blocks}")
+    require(cuts == expected_cuts, f"{run.name}: CUT_COUNT {cuts}, expected {expected_cuts}")
+
+
+def read_history(run, word):
+    run.write(HIST_ADDR, word)
+    parts = [run.read(HIST_DATA + j) for j in range(4)]
+    run.settle()
+    values = [signed(part.value, 16) / 4096 for part in parts]
+    return complex(values[0], values[1]), complex(values[2], values[3])
+
+
+def read_taps(run):
+    parts = [run.read(TAP + j) for j in range(8)]
+    run.settle()
+    values = [signed(part.value, 16) / 8192 for part in parts]
+    return [complex(values[2 * j], values[2 * j + 1]) for j in range(4)]
+
+
+# RUNS
+def case_workload(run):
+    channel = Channel(run.rng, 40, PILOT_COEFS, 37)
+    start(run)
+    run.program(pilot_window(40, mu=6)[1])
+
+    blocks = 150
+    for n in range(blocks):
+        tau = 0.3 + 0.6 * math.sin(2 * math.pi * n / 40) + 0.05 * run.rng.standard_normal()
+        run.block(channel.block(0.7, 0.7, tau, rotation(0.07, 0.1)))
+    for n in range(blocks // 16):
+        run.run(16 * 15)
+        for address in (BLOCK_COUNT, STATUS, ESTIMATE, SLOPE, TAP, TAP + 6):
+            run.read(address)
+    run.drain()
+
+    block_count_check(run, blocks, 0)
+    return "sustained back-to-back blocks with a pilot at bin 40 and sinusoidal timing jitter"
+
+
+def case_gaps(run):
+    channel = Channel(run.rng, 72, PILOT_COEFS, 69)
+    start(run)
+    run.program(pilot_window(72, mu=7)[1])
+    run.settle()
+
+    def spectrum():
+        tau = 0.2 * run.rng.standard_normal()
+        return channel.block(0.6, 0.5j, tau, rotation(0.03))
+
+    complete = 0
+    cuts = 0
+
+    # idle gaps of several lengths
+    for gap in (0, 1, 2, 3, 5, 8, 15, 16, 17, 40, 60):
+        run.block(spectrum())
+        run.idle(gap, junk=gap in (3, 17))
+        complete += 1
+    run.drain()
+    block_count_check(run, complete, cuts)
+
+    # cut by an early beat 0
+    for length in (1, 2, 5, 8, 14, 15):
+        run.block(spectrum(), length)
+        run.block(spectrum())
+        cuts += 1
+        complete += 1
+    run.block(spectrum(), 7)
+    run.block(spectrum(), 3)
+    run.block(spectrum())
+    cuts += 2
+    complete += 1
+    run.drain()
+    block_count_check(run, complete, cuts)
+
+    # cut by an idle cycle, then stray beats that belong to no block
+    for length, strays in ((10, 3), (15, 1), (1, 0), (4, 12)):
+        words = spectrum()
+        run.block(words, length)
+        run.idle(1, junk=True)
+        run.stray(spectrum()[:strays])
+        run.idle(2)
+        run.block(spectrum())
+        cuts += 1
+        complete += 1
+    run.drain()
+    block_count_check(run, complete, cuts)
+
+    # a valid beat straight after a complete block, then complete and cut blocks mixed
+    run.block(spectrum())
+    run.stray(spectrum()[:1])
+    run.block(spectrum())
+    run.block(spectrum(), 9)
+    run.block(spectrum())
+    run.block(spectrum())
+    run.block(spectrum(), 12)
+    run.idle(1)
+    run.block(spectrum())
+    run.idle(1)
+    run.block(spectrum())
+    complete += 6
+    cuts += 2
+
+    # cut-count reads timed around the update four edges after the cut
+    cut_at = run.block(spectrum(), 6) + 6
+    run.block(spectrum())
+    run.read(CUT_COUNT, at=cut_at + 1, exact=True)
+    run.read(CUT_COUNT, at=cut_at + 2, exact=True)
+    complete += 1
+    cuts += 1
+    run.drain()
+    block_count_check(run, complete, cuts)
+    return "idle gaps, blocks cut short by a beat 0 or an idle cycle, stray beats, block and cut counts"
+
+
+def case_reset(run):
+    channel = Channel(run.rng, 100, PILOT_COEFS, 97)
+    window, settings = pilot_window(100, mu=5, kp=2, ki=5)
+
+    def spectrum():
+        return channel.block(0.5, 0.6, 0.4 * run.rng.standard_normal(), rotation(0.05))
+
+    # power-up reset with a write waiting at the port, and beats before the first beat 0
+    run.reset(0, 4)
+    waiting = run.write(COEF + 7, 0x11)
+    run.stray(spectrum()[3:])
+    run.block(spectrum())
+    first = run.read(COEF + 7)
+    run.program(settings)
+    for _ in range(8):
+        run.block(spectrum())
+    run.run(40)
+    require(waiting.taken == 6, f"reset: first packet taken in cycle {waiting.taken}")
+    require(first.value == 0x11, f"reset: {first}")
+
+    # reset in mid-block with reads and writes streaming and cfg_out_ready toggling
+    base = run.tail()
+    for _ in range(6):
+        run.block(spectrum())
+    reset_at = base + 16 * 3 + 7
+    run.hold_ready_low(base, 60)
+    for n in range(30):
+        if n % 3 == 2:
+            run.write(COEF + n % 8, n * 7)
+        else:
+            run.read([STATUS, BLOCK_COUNT, TAP, WINDOW_START, COEF + 1, ESTIMATE][n % 6])
+    for cycle in range(base + 30, reset_at, 3):
+        run.ready_low.discard(cycle)
+    run.run_to(reset_at)
+    run.reset(reset_at, 3)
+    run.beats.clear()
+    run.packets.clear()
+    held = run.read(COEF + 2)
+    run.run(3)
+
+    # quiet for more than L cycles, reading everything that reset must restore
+    after = [run.read(address) for address in
+             [ID, CONTROL, WINDOW_START] + list(range(COEF, SLOPE_FACTOR + 1))
+             + list(range(STATUS, SLOPE + 1)) + list(range(TAP, TAP + 8)) + [HIST_ADDR, HIST_PTR]]
+    run.run(run.model.latency + 20)
+    run.settle()
+    require(held.taken == reset_at + 3 + 2, f"reset: held read taken in cycle {held.taken}")
+    identity = [8192, 0, 0, 0, 0, 0, 8192, 0]
+    taps = [read.value for read in after[-10:-2]]
+    require(taps == identity, f"reset: taps after reset {taps}")
+    require(after[0].value == 0x0A01, f"reset: ID {after[0].value:04x}")
+    reset_values = {MU_SHIFT: 8, KP_SHIFT: 1, KI_SHIFT: 4}
+    for read in after[1:]:
+        if TAP <= read.address < TAP + 8:
+            continue
+        expected = reset_values.get(read.address, 0)
+        require(read.value == expected, f"reset: {read} after reset, expected {expected}")
+
+    # traffic resumes with a block whose beat 0 fell inside a reset
+    run.program(settings)
+    run.settle()
+    for _ in range(3):
+        run.block(spectrum())
+    base = run.tail()
+    run.block(spectrum())
+    run.block(spectrum())
+    run.reset(base - 1, 2)
+    for _ in range(4):
+        run.block(spectrum())
+    run.drain()
+
+    # one-cycle reset on beat 0 with a commit pending, then a block two cycles later
+    run.program(pilot_window(100, mu=6)[1])
+    run.settle()
+    base = run.tail()
+    run.block(spectrum())
+    run.block(spectrum())
+    run.reset(base + 16, 1)
+    run.run_to(base + 15)
+    run.commit(at=base + 15, exact=True)
+    run.block(spectrum())
+    run.write(COEF + 3, 0x23, at=base + 16)
+    check = [run.read(COEF + 3), run.read(CONTROL), run.read(MU_SHIFT)]
+    run.drain()
+    require([read.value for read in check] == [0x23, 0, 8], f"reset: after short reset {check}")
+
+    # long reset in mid-traffic, sob in each of the first cycles after it
+    run.program(settings)
+    run.settle()
+    base = run.tail()
+    for _ in range(3):
+        run.block(spectrum())
+    run.reset(base + 20, 12)
+    run.run_to(base + 20)
+    run.beats.clear()
+    run.idle(12)
+    run.block(spectrum(), 1)
+    run.block(spectrum(), 1)
+    run.block(spectrum(), 1)
+    run.block(spectrum())
+    run.block(spectrum())
+    run.read(BLOCK_COUNT)
+    run.read(CUT_COUNT)
+    run.drain()
+    block_count_check(run, 2, 1)
+    return "resets in mid-traffic and mid-configuration, quiet periods and the first access after reset"
+
+
+def case_config(run):
+    channel = Channel(run.rng, 20, PILOT_COEFS, 17)
+    window, settings = pilot_window(20, mu=6)
+
+    def spectrum():
+        return channel.block(0.8, 0.4 + 0.3j, 0.3 * run.rng.standard_normal(), rotation(0.02))
+
+    start(run)
+    run.program(settings)
+    for _ in range(8):
+        run.block(spectrum())
+    run.drain()
+
+    # every register, then unmapped addresses and aliases of mapped ones
+    run.write(HIST_ADDR, 1)
+    everything = [run.read(address) for address in range(0x40)]
+    for address in (0x40, 0x41, 0x42, 0x50, 0x58, 0x5B, 0x60, 0x70, 0x81, 0x90, 0xA8, 0xC0, 0xE1, 0xF0, 0xFF):
+        everything.append(run.read(address))
+    run.settle()
+    unmapped = set(range(0x03, 0x10)) | {0x1C, 0x1D, 0x1E, 0x1F, 0x26, 0x27} | set(range(0x36, 0x40))
+    for read in everything:
+        if read.address >= 0x40 or read.address in unmapped:
+            require(read.value == 0, f"config: unmapped {read}")
+
+    # writes with wide data, to read-only and unmapped registers, and unused header bits
+    run.write(WINDOW_START, 0xFF5A)
+    run.write(COEF + 4, 0xA5C3, unused=0xF)
+    run.write(MU_SHIFT, 0xFFF7)
+    run.write(KI_SHIFT, 0x0013)
+    run.write(SLOPE_FACTOR, 0x8001)
+    run.write(HIST_ADDR, 0xFFC2)
+    for address in (ID, STATUS, STEP_COUNT, CUT_COUNT, BLOCK_COUNT, ESTIMATE, SLOPE, TAP, TAP + 5,
+                    HIST_DATA, HIST_PTR, 0x03, 0x1C, 0x40, 0x50, 0x58, 0x82, 0xFF):
+        run.write(address, 0x5A5A)
+    check = [run.read(address, unused=address & 0xF) for address in
+             (ID, WINDOW_START, COEF, COEF + 4, MU_SHIFT, KI_SHIFT, SLOPE_FACTOR, STATUS, BLOCK_COUNT,
+              TAP, TAP + 5, HIST_ADDR, HIST_PTR, 0x40, 0x50, 0x58)]
+    run.settle()
+    require(check[1].value == 0x5A and check[3].value == 0xC3 and check[4].value == 7,
+            f"config: wide writes {check[:5]}")
+    require(check[0].value == 0x0A01, f"config: ID {check[0]}")
+
+    # opcodes other than read and write are taken and ignored
+    for opcode in (0x0, 0x3, 0x4, 0x7, 0x9, 0xF):
+        run.send(packet(opcode, CONTROL, 1))
+        run.send(packet(opcode, COEF, 0x33))
+        run.send(packet(opcode, WINDOW_START, 0x44))
+    ignored = [run.read(CONTROL), run.read(COEF), run.read(WINDOW_START)]
+    run.settle()
+    require(ignored[0].value == 0 and ignored[2].value == 0x5A, f"config: ignored opcodes {ignored}")
+
+    # write then read of one register in consecutive cycles, and the other way round
+    base = run.cycle + 4
+    pairs = ((COEF + 5, 0x25, 0x35), (WINDOW_START, 0x81, 0x7E), (HIST_ADDR, 2, 3),
+             (KP_SHIFT, 0x3, 0x6), (CONTROL, 0x1, 0x0))
+    for offset, (address, first, second) in enumerate(pairs):
+        at = base + 12 * offset
+        run.write(address, first, at=at, exact=True)
+        run.read(HIST_DATA + 2 if address == HIST_ADDR else address, at=at + 1, exact=True)
+        run.read(address, at=at + 2, exact=True)
+        run.write(address, second, at=at + 3, exact=True)
+    run.settle()
+    run.run(20)
+
+    # cfg_out_ready low until the queue fills, then released in bursts
+    first = run.cycle
+    run.hold_ready_low(first, 40)
+    queued = [run.read(address) for address in (COEF, COEF + 1, WINDOW_START, ID, STATUS, COEF + 2)]
+    run.write(COEF + 6, 0x66)
+    queued.append(run.read(COEF + 6))
+    run.run(40)
+    require(len(run.waiting) == 4 and len(run.packets) == 4, "config: queue did not fill")
+    pattern = [1, 1, 0, 0, 0, 1, 0, 1, 1, 1, 0, 0, 1, 0, 0, 0, 0, 1, 1, 0]
+    run.hold_ready_low(run.cycle, len(pattern))
+    for index, level in enumerate(pattern):
+        if level:
+            run.ready_low.discard(run.cycle + index)
+    for address in range(COEF, COEF + 8):
+        run.read(address)
+    run.run(len(pattern))
+    run.settle()
+    require(queued[-1].value == 0x66, f"config: read behind a held write {queued[-1]}")
+
+    # response ready toggling every cycle with reads back to back
+    run.hold_ready_low(run.cycle, 30)
+    for cycle in range(run.cycle, run.cycle + 30, 2):
+        run.ready_low.discard(cycle)
+    for address in (MU_SHIFT, KP_SHIFT, KI_SHIFT, SLOPE_FACTOR, COEF + 3, COEF + 4, WINDOW_START, CONTROL):
+        run.read(address)
+    run.settle()
+
+    # history reads timed on the write of that word and of others
+    run.reset(run.cycle + 2, 3)
+    run.run(8)
+    run.program(settings)
+    run.settle()
+    pointer = 0
+    for offset, word_delta, part in ((20, 0, 0), (21, 0, 1), (22, 0, 2), (21, 1, 3), (21, 63, 0), (19, 0, 3)):
+        base = run.tail() + 6
+        run.idle(6)
+        run.write(HIST_ADDR, (pointer + word_delta) % 64, at=base - 2, exact=True)
+        run.block(spectrum())
+        run.read(HIST_DATA + part, at=base + offset, exact=True)
+        run.read(HIST_PTR, at=base + offset + 1, exact=True)
+        run.read(HIST_DATA + part, at=base + offset + 4, exact=True)
+        run.settle()
+        pointer += 1
+    run.drain()
+
+    # HIST_ADDR moved in the cycle before a HIST_DATA read, and in the same edge as the word's write
+    base = run.block(spectrum())
+    run.write(HIST_ADDR, pointer, at=base + 20, exact=True)
+    run.read(HIST_DATA, at=base + 21, exact=True)
+    run.write(HIST_ADDR, pointer - 1, at=base + 22, exact=True)
+    run.read(HIST_DATA + 1, at=base + 23, exact=True)
+    run.drain()
+
+    # status, counters, estimate and slope read around their update edges
+    reads = {}
+    for offset, address in ((30, BLOCK_COUNT), (31, BLOCK_COUNT), (30, TAP), (31, TAP + 1), (30, STATUS),
+                            (31, STATUS), (31, ESTIMATE), (32, ESTIMATE), (33, SLOPE), (34, SLOPE),
+                            (21, HIST_PTR), (22, HIST_PTR), (32, TAP + 6), (29, BLOCK_COUNT)):
+        base = run.block(spectrum())
+        run.idle(20)
+        reads[(offset, address)] = run.read(address, at=base + offset, exact=True)
+    run.drain()
+    require(reads[(31, BLOCK_COUNT)].value == reads[(30, BLOCK_COUNT)].value + 2,
+            "config: BLOCK_COUNT does not change between reads at 30 and 31")
+
+    # step counter read around its update
+    for delta in (0, 1, 2, 3):
+        at = run.cycle + 5
+        run.strobe(at)
+        run.read(STEP_COUNT, at=at + delta, exact=True)
+        run.run(12)
+    run.settle()
+    return "register sweep, ignored packets, collisions, response backpressure and timed reads"
+
+
+def case_commit(run):
+    old_start, old = pilot_window(40, mu=6)
+    new_coefs = [4, 12, 40, 64, 40, 12, 4, 0]
+    new_start, new = pilot_window(24, new_coefs, mu=4, kp=2, ki=5)
+    channel_old = Channel(run.rng, 40, PILOT_COEFS, old_start, quiet=(24,))
+    shape = {-2: 0.05, -1: 0.3, 0: 1.0, 1: 0.3, 2: 0.05}
+
+    def spectrum(n):
+        tau = 0.5 * math.sin(2 * math.pi * n / 23)
+        words = channel_old.block(0.7, 0.6j, tau, rotation(0.04))
+        # Second pilot at bin 24, a quarter turn off the first, so the two settings differ in every bin.
+        extra = Channel(run.rng, 24, new_coefs, new_start, shape=shape, data_level=0.0, noise_level=0.0)
+        more = extra.block(0.6, 0.6, tau, pilot_phase=0.25)
+        return [add_beats(a, b) for a, b in zip(words, more)]
+
+    start(run)
+    run.program(old)
+    run.settle()
+    blocks = iter(range(1000))
+    for _ in range(3):
+        run.block(spectrum(next(blocks)))
+
+    # commit with beat 0, shadow writes spread across the block before
+    base = run.tail()
+    for _ in range(4):
+        run.block(spectrum(next(blocks)))
+    run.run_to(base - 8)
+    run.program(new, commit=False)
+    s = base + 16
+    run.commit(at=s, exact=True)
+    for delta in (1, 14, 15, 16, 18):
+        run.read(CONTROL, at=s + delta, exact=delta > 1)
+    run.settle()
+
+    # commit one cycle before beat 0, then shadow writes in the beat-0 cycle with a commit pending
+    base = run.tail()
+    for _ in range(4):
+        run.block(spectrum(next(blocks)))
+    run.run_to(base - 15)
+    run.program(old, commit=False)
+    run.commit(at=base - 1, exact=True)
+    s = base + 32
+    run.commit(at=s - 4, exact=True)
+    run.write(WINDOW_START, new_start, at=s - 1, exact=True)
+    run.write(COEF + 3, 40, at=s, exact=True)
+    run.write(SLOPE_FACTOR, slope_factor(24), at=s + 1, exact=True)
+    run.write(MU_SHIFT, 4, at=s + 2, exact=True)
+    run.settle()
+    run.run_to(run.tail() - 10)
+    run.commit()
+    run.settle()
+
+    # two commits in a row, then shadow writes while the first is pending
+    base = run.tail()
+    for _ in range(5):
+        run.block(spectrum(next(blocks)))
+    run.run_to(base + 3)
+    run.program(old, commit=False)
+    run.settle()
+    s = base + 32
+    run.commit(at=s - 1, exact=True)
+    run.commit(at=s, exact=True)
+    run.write(KP_SHIFT, 3, at=s + 1, exact=True)
+    run.read(CONTROL, at=s + 2, exact=True)
+    run.commit(at=s + 5, exact=True)
+    run.commit(at=s + 6, exact=True)
+    run.write(WINDOW_START, new_start, at=s + 7, exact=True)
+    run.settle()
+
+    # commit during a gap, and during a block that is cut short
+    run.drain()
+    run.program(new, commit=False)
+    run.settle()
+    base = run.tail()
+    run.block(spectrum(next(blocks)))
+    run.idle(9)
+    run.block(spectrum(next(blocks)))
+    run.commit(at=base + 20, exact=True)
+    run.run_to(base + 30)
+    run.program(old, commit=False)
+    run.settle()
+    base = run.tail()
+    run.block(spectrum(next(blocks)), 9)
+    run.block(spectrum(next(blocks)))
+    run.block(spectrum(next(blocks)))
+    run.commit(at=base + 4, exact=True)
+    run.run_to(base + 20)
+    run.program(new, commit=False)
+    run.settle()
+    base = run.tail()
+    run.block(spectrum(next(blocks)), 5)
+    run.idle(1)
+    run.block(spectrum(next(blocks)))
+    run.commit(at=base, exact=True)
+    run.run_to(base + 3)
+    run.write(COEF, 2)
+    run.run_to(base + 22)
+    base = run.block(spectrum(next(blocks)), 7)
+    run.block(spectrum(next(blocks)))
+    run.block(spectrum(next(blocks)))
+    run.commit(at=base + 3, exact=True)
+    run.drain()
+
+    # a commit in every block, at each position from beat 0 to beat 15
+    run.program(old)
+    run.settle()
+    base = run.tail() + 4
+    run.idle(4)
+    for n in range(17):
+        run.block(spectrum(next(blocks)))
+    for n in range(16):
+        use_new = n % 2 == 0
+        at = base + 16 * n + n
+        run.write(WINDOW_START, new_start if use_new else old_start, at=at, exact=True)
+        run.write(SLOPE_FACTOR, slope_factor(24 if use_new else 40), at=at + 1, exact=True)
+        run.write(COEF + 3, 64 if use_new else 20, at=at + 2, exact=True)
+        run.commit(at=at + 3, exact=True)
+    run.drain()
+
+    # commit with no traffic, read back while pending
+    run.program(old)
+    pending = run.read(CONTROL)
+    run.settle()
+    run.run(30)
+    base = run.block(spectrum(next(blocks)))
+    after = run.read(CONTROL, at=base + 1, exact=True)
+    run.block(spectrum(next(blocks)))
+    run.drain()
+    require(pending.value == 1 and after.value == 0, f"commit: pending flag {pending} {after}")
+    return "commits and shadow writes at and around beat 0, in gaps and in cut-short blocks"
+
+
+def add_beats(first, second):
+    word = 0
+    for field in range(64):
+        a = signed(first >> (10 * field), 10)
+        b = signed(second >> (10 * field), 10)
+        word |= (max(-512, min(511, a + b)) & 0x3FF) << (10 * field)
+    return word
+
+
+def case_pilot_edges(run):
+    start(run)
+    cases = [
+        (0, 0, [64, 20, 0, 0, 0, 0, 0, 0], {0: 1.0, 1: 0.3}),
+        (0, 3, [0, 6, 20, 64, 20, 6, 0, 0], None),
+        (12, 14, [-8, 30, 127, 30, -8, 0, 0, 0], None),
+        (123, 127, [0, 10, -30, 64, 100, 64, -30, 10], {0: 1.0, -1: 0.5, 1: 0.5}),
+        (127, 128, [-128, 127, -60, 60, 0, 1, -1, 0], {-1: 0.3, 0: 1.0, 1: 0.3}),
+        (128, 130, [5, 25, 64, 25, 5, -5, 0, 0], None),
+        (248, 252, [0, 0, 0, 32, 64, 32, 0, 0], None),
+        (250, 254, [16, 16, 16, 16, 64, 64, 16, 16], {-1: 0.4, 0: 1.0, 1: 0.4, 2: 0.2}),
+        (255, 0, [0, 64, 20, 0, 0, 0, 0, 0], {0: 1.0, 1: 0.3}),
+        (255, 255, [64, 20, 0, 0, 0, 0, 0, -20], {-1: 0.3, 0: 1.0, 1: 0.3}),
+    ]
+    for window_start, pilot_bin, coefs, shape in cases:
+        channel = Channel(run.rng, pilot_bin, coefs, window_start, shape=shape)
+        run.program(window_settings(window_start, coefs, slope_factor(pilot_bin), mu=5))
+        run.settle()
+        for n in range(5):
+            tone = 0.7 * complex(math.cos(0.4 * n), math.sin(0.4 * n))
+            tau = 0.4 * math.sin(n)
+            run.block(channel.block(tone, 0.5 + 0.2j * n, tau, rotation(0.02 * n)))
+        run.idle(3)
+        run.block(channel.block(0.3, -0.6, 0.1))
+        for address in (ESTIMATE, SLOPE, TAP, TAP + 1, TAP + 2):
+            run.read(address)
+        run.settle()
+    run.drain()
+    return "pilot windows at the bin edges, wrapping from beat 15 to beat 0, with back-to-back blocks"
+
+
+def case_saturation(run):
+    coefs = [127, 127, 127, 127, 127, 127, 127, 127]
+    channel = Channel(run.rng, 60, coefs, 58, shape={o: 1.0 for o in range(-2, 6)}, data_level=0.2)
+    start(run)
+    before = run.read(STATUS)
+    run.program(window_settings(58, coefs, slope_factor(60), mu=0))
+    run.settle()
+
+    during = []
+    for n in range(12):
+        tone = 6.0 * complex(math.cos(0.9 * n), math.sin(0.9 * n))
+        base = run.block(channel.block(tone, 2.0 - 4.0j, 0.1 * n))
+        during.append(run.read(STATUS, at=base + 34, exact=True))
+        run.read(TAP + n % 8, at=base + 40, exact=True)
+    run.idle(10)
+    for n in range(6):
+        run.block(channel.block(-10.0 + 10.0j, 10.0 - 10.0j, 0.0))
+    run.drain()
+    taps = read_taps(run)
+
+    # moderate tones with the smallest step, then silence
+    run.program(window_settings(58, [-128, 0, 0, 0, 0, 0, 0, 127], slope_factor(60), mu=0))
+    run.settle()
+    for n in range(6):
+        run.block(channel.block(0.2, 0.1j, 0.0))
+    run.drain()
+    run.program(window_settings(58, [0] * 8, slope_factor(60), mu=8))
+    run.settle()
+    after = []
+    for n in range(4):
+        base = run.block(channel.block(0.5, 0.5, 0.0))
+        after.append(run.read(STATUS, at=base + 34, exact=True))
+    run.drain()
+    final = run.read_now(STATUS)
+
+    # estimate and slope past their range, full-scale bins through the rotator
+    run.reset(run.cycle + 2, 3)
+    run.run(8)
+    channel = Channel(run.rng, 60, PILOT_COEFS, 57, data_level=1.0, noise_level=0.02)
+    run.program(pilot_window(60, mu=15)[1])
+    run.settle()
+    estimates_before = len(run.estimates)
+    slopes = []
+    turns = 0.0
+    for n in range(72):
+        turns += 0.42 if n < 24 else -0.42
+        tone = 0.8 * complex(math.cos(2 * math.pi * turns), math.sin(2 * math.pi * turns))
+        base = run.block(channel.block(tone, tone, 0.0))
+        if n % 4 == 3:
+            slopes.append(run.read(SLOPE, at=base + 40, exact=True))
+    run.drain()
+    estimates = [value for _, value in run.estimates[estimates_before:]]
+    slope_values = {signed(read.value, 16) for read in slopes}
+
+    require(before.value == 0, f"saturation: STATUS before {before}")
+    require(max(estimates) == 32767 and min(estimates) == -32768, "saturation: estimate never clipped")
+    require(32767 in slope_values and -32768 in slope_values, f"saturation: slope never clipped {slope_values}")
+    require(any(read.value & 1 for read in during), f"saturation: flag never set {during}")
+    require(any(abs(tap.real) > 3.99 or abs(tap.imag) > 3.99 for tap in taps), f"saturation: taps {taps}")
+    require(after[-1].value & 1 == 0 and final & 1 == 0, f"saturation: flag stays set {after} {final}")
+    return "tap, tone, estimate, slope and output saturation, STATUS before, during and after"
+
+
+def case_steps(run):
+    channel = Channel(run.rng, 90, PILOT_COEFS, 87)
+    start(run)
+    run.strobe(1, 4, 5)
+    run.program(pilot_window(90, mu=6)[1])
+    run.settle()
+
+    def spectrum():
+        return channel.block(0.6, 0.6, 0.2 * run.rng.standard_normal())
+
+    count = 0
+
+    # strobe before the first block, then one at every beat position
+    run.strobe(run.cycle + 2)
+    count += 1
+    run.run(6)
+    status = []
+    for beat in range(16):
+        base = run.block(spectrum())
+        run.strobe(base + beat)
+        count += 1
+        status.append(run.read(STATUS, at=base + 36, exact=True))
+        run.read(STEP_COUNT, at=base + 40, exact=True)
+    run.block(spectrum())
+    run.block(spectrum())
+    run.drain()
+    require(run.read_now(STEP_COUNT) == count, f"steps: STEP_COUNT after beat positions, expected {count}")
+    require(all(read.value & 2 for read in status), f"steps: own flags {status}")
+    require(all(read.value & 4 for read in status[1:]) and not status[0].value & 4,
+            f"steps: previous flags {status}")
+
+    # strobes in gaps, on beat 0 and beat 15, in cut-short blocks
+    base = run.block(spectrum())
+    run.idle(6)
+    run.strobe(base + 18)
+    run.block(spectrum())
+    run.block(spectrum())
+    run.strobe(base + 22 + 16)
+    run.block(spectrum(), 7)
+    run.strobe(base + 22 + 32 + 3)
+    run.block(spectrum())
+    run.block(spectrum(), 5)
+    run.idle(1)
+    run.strobe(base + 22 + 32 + 7 + 16 + 5)
+    run.block(spectrum())
+    run.block(spectrum())
+    run.strobe(base + 22 + 32 + 7 + 16 + 6 + 16 + 15)
+    run.block(spectrum())
+    count += 5
+    for block_start in sorted(run.block_starts)[-8:]:
+        if block_start + 36 >= run.cycle:
+            run.read(STATUS, at=block_start + 36, exact=True)
+    run.drain()
+    require(run.read_now(STEP_COUNT) == count, "steps: STEP_COUNT after gaps and cuts")
+
+    # consecutive strobes across a block boundary, and a strobe every cycle for a while
+    base = run.block(spectrum())
+    run.block(spectrum())
+    run.block(spectrum())
+    run.block(spectrum())
+    run.strobe(base + 14, base + 15, base + 16, base + 17)
+    run.strobe(*range(base + 40, base + 60))
+    count += 24
+    for block_start in (base, base + 16, base + 32, base + 48):
+        run.read(STATUS, at=block_start + 36, exact=True)
+        run.read(STEP_COUNT, at=block_start + 38, exact=True)
+    run.block(spectrum())
+    run.drain()
+    require(run.read_now(STEP_COUNT) == count, "steps: STEP_COUNT after consecutive strobes")
+
+    # a strobe in the cycle of beat 15 of a block that then stops, strobes around a reset
+    base = run.block(spectrum())
+    run.strobe(base + 15)
+    run.idle(4)
+    run.block(spectrum())
+    run.read(STATUS, at=base + 20 + 36, exact=True)
+    run.drain()
+    first = run.cycle + 2
+    run.reset(first, 2)
+    run.strobe(first, first + 1, first + 2, first + 3, first + 4)
+    run.run(10)
+    require(run.read_now(STEP_COUNT) == 1, "steps: strobes in reset counted")
+    return "phase-step strobes at every beat, in gaps, cut-short blocks, on block edges and in a row"
+
+
+def case_unequal(run):
+    coefs = [0, 0, 64, 64, 0, 0, 0, 0]
+    channel = Channel(run.rng, 51, coefs, 49, shape={0: 0.5, 1: 0.5}, data_level=0.25, noise_level=0.0)
+    start(run)
+    run.program(window_settings(49, coefs, slope_factor(51), mu=5))
+    run.settle()
+
+    blocks = 72
+    for n in range(blocks):
+        run.block(channel.block(1.0, 0.5j, 0.0))
+    for n in range(blocks // 8):
+        run.run(16 * 8 - 12)
+        run.read(TAP + 6)
+        run.read(TAP + 7)
+    run.drain()
+
+    pointer = run.read_now(HIST_PTR)
+    require(pointer == blocks % 64, f"unequal: HIST_PTR {pointer}")
+    taps = read_taps(run)
+    early = [read_history(run, word) for word in (8, 9)]
+    late = [read_history(run, (pointer - 1 - j) % 64) for j in range(4)]
+    for x, y in late:
+        require(abs(abs(x) - 1) < 0.03 and abs(abs(y) - 1) < 0.03, f"unequal: |x'| {abs(x)} |y'| {abs(y)}")
+    require(abs(early[0][1]) < 0.9, f"unequal: |y'| {abs(early[0][1])} already near 1 in block 8")
+    run.note = (f"|y'| {abs(early[0][1]):.3f} in block 8, {abs(late[0][1]):.3f} at the end, "
+                f"hyx {taps[2]:.3f} hyy {taps[3]:.3f}")
+    return "tx = 1 and ty = 0.5j, y' converges to unit modulus"
+
+
+def case_lane_slip(run):
+    channel = Channel(run.rng, 64, PILOT_COEFS, 61, data_level=0.2)
+    start(run)
+    run.program(pilot_window(64, mu=15)[1])
+    run.settle()
+
+    profile = [(1.0, 0.0)] * 10 + [(0.15, 0.0)] * 4 + [(0.15, 0.4)] * 6 + [(0.15, 0.8)] * 6 + [(1.0, 0.0)] * 24
+    for amplitude, turns in profile:
+        tone = amplitude * complex(math.cos(2 * math.pi * turns), math.sin(2 * math.pi * turns))
+        run.block(channel.block(tone, 1.0, 0.0))
+    run.drain()
+
+    values = [value for _, value in run.estimates]
+    require(len(values) == len(profile), f"lane_slip: {len(values)} estimates")
+    require(max(abs(v) for v in values[20:26]) > 300, "lane_slip: estimate did not move with the slip")
+    require(all(abs(v) < 40 for v in values[-8:]), f"lane_slip: estimate does not return to 0: {values[-8:]}")
+    run.note = f"largest estimate {max(abs(v) for v in values)}, last {values[-1]}"
+    return "pilot at bin 64, x tone fades and slips by 0.8 turn, y stays, estimate returns to 0"
+
+
+def case_jitter(run):
+    pilot = 32
+    channel = Channel(run.rng, pilot, PILOT_COEFS, pilot - 3, data_level=0.25)
+    start(run)
+    run.program(pilot_window(pilot, mu=5)[1])
+    run.settle()
+
+    blocks = 120
+    taus = []
+    starts = []
+    for n in range(blocks):
+        tau = 0.0 if n < 30 else 1.5
+        if n >= 60:
+            tau += 0.75 * math.sin(2 * math.pi * (n - 60) / 40)
+        taus.append(tau)
+        angle = 0.02 + 0.04 * n / blocks
+        starts.append(run.block(channel.block(0.7, 0.7, tau, rotation(angle))))
+    for n in range(blocks // 10):
+        run.run(16 * 10 - 5)
+        run.read(SLOPE)
+    run.drain()
+
+    require(len(run.estimates) == blocks, f"jitter: {len(run.estimates)} estimates")
+    worst = 0.0
+    for n, (_, value) in enumerate(run.estimates):
+        if 12 <= n < 30 or 45 <= n:
+            expected = -pilot * taus[n] / 256
+            error = value / 4096 - expected
+            worst = max(worst, abs(error))
+    require(worst < 0.02, f"jitter: estimate off the timing by {worst:.4f} turn")
+    run.note = f"largest tracking error {worst:.4f} turn of the pilot"
+    return "timing step and sinusoidal jitter on both polarizations with a slow rotation"
+
+
+CASES = {
+    "workload": (case_workload, 1),
+    "gaps": (case_gaps, 2),
+    "reset": (case_reset, 3),
+    "config": (case_config, 4),
+    "commit": (case_commit, 5),
+    "pilot_edges": (case_pilot_edges, 6),
+    "saturation": (case_saturation, 7),
+    "steps": (case_steps, 8),
+    "unequal": (case_unequal, 9),
+    "lane_slip": (case_lane_slip, 10),
+    "jitter": (case_jitter, 11),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="runs to generate, all when none is given")
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    options = parser.parse_args()
+
+    out = pathlib.Path(options.out)
+    out.mkdir(parents=True, exist_ok=True)
+    failed = 0
+    for name in options.names or CASES:
+        function, seed = CASES[name]
+        run = Run(name, seed)
+        run.note = ""
+        try:
+            description = function(run)
+        except CaseError as error:
+            print(f"FAIL {name}: {error}")
+            failed += 1
+            continue
+        path = out / f"{name}.vec"
+        path.write_text(run.text(description))
+        size = path.stat().st_size
+        print(f"ok   {name}: {run.cycle} cycles, {size / 1e6:.2f} MB {run.note}")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
