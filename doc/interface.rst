@@ -392,7 +392,10 @@ the shadow values written by all packets taken before cycle ``s``. A block
 whose beat 0 is in the same cycle as the commit uses the old settings, and
 the commit stays pending for the next block. ``CONTROL`` bit 0 reads 1 from
 edge ``t+1`` until the edge ``s+1`` at which the commit is applied. A commit
-taken while one is pending changes nothing.
+taken while one is pending changes nothing. When a pending commit is applied
+by a block whose beat 0 is in the cycle of a new commit, the new commit stays
+pending for the next block, because the set and the clear of ``CONTROL`` bit
+0 meet at edge ``s+1`` and the set wins.
 
 Where requests meet
 -------------------
@@ -448,13 +451,20 @@ output, so neither handshake completes in a cycle in which ``rst_n`` is low,
 and ``cfg_out_data`` is zero with them. ``cfg_in_ready`` can be high again
 from cycle ``r+2``. A packet taken then reaches the estimator at edge
 ``r+4``, after the estimator's reset has ended. ``out_valid``, ``out_sob``,
-``out_data`` and ``tr_estimate_valid`` are registers of the top and go low
-at the first reset edge.
+``out_data``, ``tr_estimate`` and ``tr_estimate_valid`` are registers of the
+top and go to zero at the first reset edge.
+
+A beat or strobe at the pins in cycle ``t`` reaches the estimator only when
+the synchronizer's output is high in cycles ``t`` to ``t+3``, and a beat
+reaches the output pins only when it is high in cycles ``t`` to ``t+L-1``.
+The register updates of a complete block, at the edges listed above, are
+lost when the estimator is reset at or before their edge.
 
 During reset:
 
 - ``cfg_in_ready``, ``cfg_out_valid``, ``out_valid``, ``out_sob`` and
-  ``tr_estimate_valid`` are low, ``cfg_out_data`` and ``out_data`` are zero.
+  ``tr_estimate_valid`` are low, ``cfg_out_data``, ``out_data`` and
+  ``tr_estimate`` are zero.
 - Input beats and strobes are ignored, and responses still queued are lost.
 - Settings, shadows, the commit, taps, phase lanes, slope, estimate,
   counters and status return to their reset values.

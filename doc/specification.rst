@@ -311,7 +311,13 @@ saturation flag. The first block after reset has a previous flag of 0.
 In the A-step the flags are read and counted but freeze nothing. The B-step
 gates the tap commit and the phase-lane commit of a block with the OR of its
 two flags, so the block in which a strobe arrives and the block after it
-leave the taps and the estimate as they were.
+leave the taps and the estimate as they were. A frozen block is still
+counted, writes the status register and the history, and updates
+``ESTIMATE`` and ``SLOPE`` with a strobe on ``tr_estimate_valid``. The
+combined estimate is formed from the lanes as they were, and the slope uses
+the block's own ``SLOPE_FACTOR``. Its status keeps the saturation flag of the
+update that was not applied, while the sticky bit is set only by an update
+that was applied.
 
 Schedule and latency
 --------------------

@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pjc_model import (PHASE_ANGLES, PjcTop, Rotator, cma_update, cordic_phase, demix, lane_update,
-                       pack_beat, rotate, rotator_angles, unpack_beat, IDENTITY_TAPS, RESET_LANES)
+                       pack_beat, rotate, rotator_angles, IDENTITY_TAPS)
 
 failures = []
 

@@ -1,4 +1,4 @@
-// Block tracking, phase-step flags, schedule tokens and event counters.
+// Block tracking, phase-step flags and event counters.
 module pjc_est_blocks (
   input  logic        clk,
   input  logic        srst_n,

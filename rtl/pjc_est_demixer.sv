@@ -110,7 +110,9 @@ module pjc_est_demixer
   );
 
   always_ff @(posedge mix_clk) begin
-    mixed <= mix_next;
+    for (int c = 0; c < 4; c++) begin
+      mixed[c] <= mix_next[c];
+    end
   end
 
   // MODULUS AND GRADIENT MULTIPLIERS
@@ -166,7 +168,9 @@ module pjc_est_demixer
     for (int r = 0; r < 2; r++) begin
       power[r] <= power_sum[r][31:0];
     end
-    error <= error_next;
+    for (int r = 0; r < 2; r++) begin
+      error[r] <= error_next[r];
+    end
   end
 
   // ROW GRADIENT
@@ -193,7 +197,9 @@ module pjc_est_demixer
   );
 
   always_ff @(posedge gain_clk) begin
-    gain <= gain_next;
+    for (int c = 0; c < 4; c++) begin
+      gain[c] <= gain_next[c];
+    end
   end
 
   // TAP STEP
@@ -221,7 +227,9 @@ module pjc_est_demixer
   );
 
   always_ff @(posedge delta_clk) begin
-    delta <= delta_next;
+    for (int i = 0; i < 8; i++) begin
+      delta[i] <= delta_next[i];
+    end
   end
 
   // TAP COMMIT
@@ -259,7 +267,9 @@ module pjc_est_demixer
         tap[i] <= (i == 0 || i == 6) ? 16'sd8192 : 16'sd0;
       end
     end else begin
-      tap <= tap_next;
+      for (int i = 0; i < 8; i++) begin
+        tap[i] <= tap_next[i];
+      end
     end
   end
 

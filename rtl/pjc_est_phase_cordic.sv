@@ -13,10 +13,10 @@ module pjc_est_phase_cordic
   localparam int VECTOR_WIDTH = 20;
   localparam int ANGLE_WIDTH = 18;
 
-  // Angles round(2^16 atan(2^-i) / 2 pi) for i = 0 to 14.
-  localparam logic [15:0] ANGLE [15] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81,
-    16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1, 16'd1
+  // Angles round(2^16 atan(2^-i) / 2 pi) for i = 0 to 14, i = 0 at the right.
+  localparam logic [15*16-1:0] ANGLE = {
+    16'd1, 16'd1, 16'd3, 16'd5, 16'd10, 16'd20, 16'd41, 16'd81,
+    16'd163, 16'd326, 16'd651, 16'd1297, 16'd2555, 16'd4836, 16'd8192
   };
 
   logic signed [VECTOR_WIDTH-1:0] u;
@@ -45,7 +45,7 @@ module pjc_est_phase_cordic
   always_comb begin
     stage_u[0] = step[0] ? start_u : u;
     stage_v[0] = step[0] ? start_v : v;
-    stage_z[0] = step[0] ? (flip ? ANGLE_WIDTH'(32768) : '0) : z;
+    stage_z[0] = step[0] ? (flip ? ANGLE_WIDTH'(32768) : ANGLE_WIDTH'(0)) : z;
     for (int s = 0; s < 3; s++) begin
       shift_u[s] = '0;
       shift_v[s] = '0;
@@ -54,7 +54,7 @@ module pjc_est_phase_cordic
         if (step[k]) begin
           shift_u[s] = stage_u[s] >>> (3*k + s);
           shift_v[s] = stage_v[s] >>> (3*k + s);
-          angle[s] = ANGLE_WIDTH'(ANGLE[3*k + s]);
+          angle[s] = ANGLE_WIDTH'(ANGLE[16*(3*k + s) +: 16]);
         end
       end
       if (!stage_v[s][VECTOR_WIDTH-1]) begin

@@ -60,7 +60,9 @@ module pjc_est_phase_lanes
   );
 
   always_ff @(posedge unwrap_clk) begin
-    unwrapped <= unwrap_next;
+    for (int l = 0; l < 2; l++) begin
+      unwrapped[l] <= unwrap_next[l];
+    end
   end
 
   // LANE COMPARISON AND ERROR
@@ -89,7 +91,9 @@ module pjc_est_phase_lanes
   );
 
   always_ff @(posedge compare_clk) begin
-    error <= error_next;
+    for (int l = 0; l < 2; l++) begin
+      error[l] <= error_next[l];
+    end
     turns <= 8'((distance + (W+1)'(32768)) >>> 16);
     apart <= (distance > (W+1)'(32768)) || (distance < -(W+1)'(32768));
     x_weaker <= power[0] < power[1];
@@ -120,7 +124,9 @@ module pjc_est_phase_lanes
   );
 
   always_ff @(posedge filter_clk) begin
-    integral <= integral_next;
+    for (int l = 0; l < 2; l++) begin
+      integral[l] <= integral_next[l];
+    end
     for (int l = 0; l < 2; l++) begin
       proportional[l] <= error[l] >>> kp_shift;
     end

@@ -67,13 +67,13 @@ module pjc_est_registers
 
   // SHADOW SETTINGS
   // Settings are numbered as their addresses from COEF0: eight coefficients,
-  // MU_SHIFT, KP_SHIFT, KI_SHIFT and SLOPE_FACTOR.
-  localparam logic [15:0] RESET_VALUE [SETTINGS] = '{
-    16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd8, 16'd1, 16'd4, 16'd0
+  // MU_SHIFT, KP_SHIFT, KI_SHIFT and SLOPE_FACTOR, with setting 0 at the right.
+  localparam logic [SETTINGS*16-1:0] RESET_VALUE = {
+    16'd0, 16'd4, 16'd1, 16'd8, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0
   };
-  localparam logic [15:0] FIELD [SETTINGS] = '{
-    16'h00ff, 16'h00ff, 16'h00ff, 16'h00ff, 16'h00ff, 16'h00ff, 16'h00ff, 16'h00ff,
-    16'h000f, 16'h000f, 16'h000f, 16'hffff
+  localparam logic [SETTINGS*16-1:0] FIELD = {
+    16'hffff, 16'h000f, 16'h000f, 16'h000f,
+    16'h00ff, 16'h00ff, 16'h00ff, 16'h00ff, 16'h00ff, 16'h00ff, 16'h00ff, 16'h00ff
   };
 
   logic [15:0]         shadow [SETTINGS];
@@ -95,9 +95,9 @@ module pjc_est_registers
 
     always_ff @(posedge shadow_clk[s]) begin
       if (!srst_n) begin
-        value <= RESET_VALUE[s];
+        value <= RESET_VALUE[16*s +: 16];
       end else begin
-        value <= request_wdata & FIELD[s];
+        value <= request_wdata & FIELD[16*s +: 16];
       end
     end
 
@@ -115,10 +115,12 @@ module pjc_est_registers
   );
 
   always_ff @(posedge active_clk) begin
-    if (!srst_n) begin
-      active <= RESET_VALUE;
-    end else begin
-      active <= shadow;
+    for (int s = 0; s < SETTINGS; s++) begin
+      if (!srst_n) begin
+        active[s] <= RESET_VALUE[16*s +: 16];
+      end else begin
+        active[s] <= shadow[s];
+      end
     end
   end
 

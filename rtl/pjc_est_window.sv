@@ -17,7 +17,8 @@ module pjc_est_window
   localparam int SUM_WIDTH = 21;
 
   // PAIR PRODUCTS
-  logic signed [COEF_WIDTH-1:0]    weight [WINDOW];
+  // Products outside the mask are forced to zero after the multiplier, so
+  // that data never loaded since power-up cannot reach the sums.
   logic signed [SAMPLE_WIDTH-1:0]  sample [WINDOW][4];
   logic signed [PRODUCT_WIDTH-1:0] product [WINDOW][4];
   logic signed [PAIR_WIDTH-1:0]    pair_next [4][WINDOW/2];
@@ -26,10 +27,9 @@ module pjc_est_window
 
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
-      weight[i] = beat_mask[i] ? coef[i] : '0;
       for (int c = 0; c < 4; c++) begin
         sample[i][c] = $signed(beat_data[LANE_BITS*i + SAMPLE_WIDTH*c +: SAMPLE_WIDTH]);
-        product[i][c] = weight[i] * sample[i][c];
+        product[i][c] = beat_mask[i] ? coef[i] * sample[i][c] : PRODUCT_WIDTH'(0);
       end
     end
     for (int c = 0; c < 4; c++) begin
@@ -40,7 +40,11 @@ module pjc_est_window
   end
 
   always_ff @(posedge clk) begin
-    pair <= pair_next;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < WINDOW/2; k++) begin
+        pair[c][k] <= pair_next[c][k];
+      end
+    end
     pair_first <= beat_first;
   end
 
@@ -67,7 +71,9 @@ module pjc_est_window
   end
 
   always_ff @(posedge clk) begin
-    sum <= sum_next;
+    for (int c = 0; c < 4; c++) begin
+      sum[c] <= sum_next[c];
+    end
   end
 
   // TONE REGISTER
@@ -81,7 +87,9 @@ module pjc_est_window
   );
 
   always_ff @(posedge tone_clk) begin
-    tone <= tone_next;
+    for (int c = 0; c < 4; c++) begin
+      tone[c] <= tone_next[c];
+    end
   end
 
 endmodule

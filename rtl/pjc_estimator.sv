@@ -2,28 +2,28 @@
 module pjc_estimator
   import pjc_pkg::*;
 (
-  input  logic        clk,
-  input  logic        srst_n,
-  input  logic        reg_valid,
-  input  logic        reg_write,
-  input  logic [5:0]  reg_addr,
-  input  logic [15:0] reg_wdata,
-  output logic        reg_rvalid,
-  output logic [15:0] reg_rdata,
-  input  logic        pw_valid,
-  input  logic        pw_sob,
-  input  logic        pw_commit,
-  input  logic [7:0]  pw_mask,
+  input  logic         clk,
+  input  logic         srst_n,
+  input  logic         reg_valid,
+  input  logic         reg_write,
+  input  logic [5:0]   reg_addr,
+  input  logic [15:0]  reg_wdata,
+  output logic         reg_rvalid,
+  output logic [15:0]  reg_rdata,
+  input  logic         pw_valid,
+  input  logic         pw_sob,
+  input  logic         pw_commit,
+  input  logic [7:0]   pw_mask,
   input  logic [319:0] pw_data,
-  input  logic        step,
-  output logic [17:0] slope,
-  output logic [15:0] estimate,
-  output logic        estimate_valid,
-  input  logic        scan_en,
+  input  logic         step,
+  output logic [17:0]  slope,
+  output logic [15:0]  estimate,
+  output logic         estimate_valid,
+  input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [3:0]  scan_in,         // chains are stitched in the layout
+  input  logic [3:0]   scan_in,         // chains are stitched in the layout
   // verilator lint_on UNUSEDSIGNAL
-  output logic [3:0]  scan_out
+  output logic [3:0]   scan_out
 );
 
   assign scan_out = '0;
@@ -107,7 +107,8 @@ module pjc_estimator
   end
 
   // COMMIT ENABLES
-  // Each commit has one enable, kept beside both step flags of the block.
+  // The B-step gates these two enables with the step flags of the block, so
+  // each commit must stay behind a single enable.
   logic lane_commit;
   logic tap_commit;
 

@@ -43,7 +43,7 @@ module pjc_slice
   logic [RAMP_WIDTH-1:0]         ramp_base;
   logic [PIPE_STAGES-1:0]        valid_pipe;
   logic [PIPE_STAGES-1:0]        sob_pipe;
-  logic                          keep;
+  logic                          result_valid;
 
   assign scan_out = '0;
 
@@ -103,6 +103,8 @@ module pjc_slice
   // RAMP BASE
   // Bin k of lane j is 16 c + 4 s + j, and {c, s} read as a signed number is
   // k / 4 with beats 8 to 15 already negative. The lanes add j times the slope.
+  // The rounding half step and an eighth of a turn are subtracted here, so the
+  // lanes can take the angle from inverted bits without another adder.
   assign bin_group = {beat_index, slice_id_q};
   assign bin_product = 24'(slope_now) * 24'(bin_group);
 
@@ -125,7 +127,7 @@ module pjc_slice
     end
   end
 
-  assign keep = valid_pipe[PIPE_STAGES-1] && srst_n_q;
+  assign result_valid = valid_pipe[PIPE_STAGES-1] && srst_n_q;
 
   // LANES
   for (genvar lane = 0; lane < SLICE_LANES; lane++) begin : g_lane
@@ -136,7 +138,7 @@ module pjc_slice
       .ramp_base(ramp_base),
       .slope(slope_hold),
       .sample(read_data[LANE_BITS*lane +: LANE_BITS]),
-      .keep(keep),
+      .valid(result_valid),
       .result(out_data[LANE_BITS*lane +: LANE_BITS])
     );
   end

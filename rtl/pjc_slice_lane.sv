@@ -8,7 +8,7 @@ module pjc_slice_lane
   input  logic [21:0]                    ramp_base,
   input  logic signed [SLOPE_WIDTH-1:0]  slope,
   input  logic [LANE_BITS-1:0]           sample,
-  input  logic                           keep,
+  input  logic                           valid,
   output logic [LANE_BITS-1:0]           result
 );
 
@@ -16,6 +16,7 @@ module pjc_slice_lane
   localparam int RAMP_SHIFT = RAMP_WIDTH - PHASE_WIDTH;
   localparam int ANGLE_WIDTH = PHASE_WIDTH + 1;
 
+  // ROTATION ANGLES PER PHASE WIDTH
   localparam logic [14*16-1:0] ATAN_10 = {16'd0, 16'd0, 16'd0, 16'd0, 16'd1, 16'd3, 16'd5, 16'd10, 16'd20, 16'd41, 16'd81, 16'd160, 16'd302, 16'd512};
   localparam logic [14*16-1:0] ATAN_11 = {16'd0, 16'd0, 16'd0, 16'd1, 16'd3, 16'd5, 16'd10, 16'd20, 16'd41, 16'd81, 16'd162, 16'd319, 16'd605, 16'd1024};
   localparam logic [14*16-1:0] ATAN_12 = {16'd0, 16'd0, 16'd1, 16'd3, 16'd5, 16'd10, 16'd20, 16'd41, 16'd81, 16'd163, 16'd324, 16'd639, 16'd1209, 16'd2048};
@@ -39,9 +40,8 @@ module pjc_slice_lane
   end
 
   // RAMP PHASE
-  // The base already holds minus the rounding half step and minus an eighth of
-  // a turn, so the inverted upper bits give the angle offset by an eighth. The
-  // quarter turn and the residual then come out without a further adder.
+  // The inverted upper bits are the angle plus an eighth of a turn. Their top two
+  // bits are the quarter turn, and the rest less an eighth is the residual.
   assign ramp = ramp_base + RAMP_WIDTH'(slope * LANE);
   assign phase = ~PHASE_WIDTH'(ramp >> RAMP_SHIFT);
   assign quadrant = phase[PHASE_WIDTH-1:PHASE_WIDTH-2];
@@ -77,7 +77,7 @@ module pjc_slice_lane
     .quadrant(quadrant),
     .sample(sample_q[2*SAMPLE_WIDTH-1:0]),
     .turn(turn),
-    .keep(keep),
+    .valid(valid),
     .result(result[2*SAMPLE_WIDTH-1:0])
   );
 
@@ -86,7 +86,7 @@ module pjc_slice_lane
     .quadrant(quadrant),
     .sample(sample_q[4*SAMPLE_WIDTH-1:2*SAMPLE_WIDTH]),
     .turn(turn),
-    .keep(keep),
+    .valid(valid),
     .result(result[4*SAMPLE_WIDTH-1:2*SAMPLE_WIDTH])
   );
 

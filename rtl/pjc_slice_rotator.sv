@@ -6,23 +6,29 @@ module pjc_slice_rotator
   input  logic [1:0]                quadrant,
   input  logic [2*SAMPLE_WIDTH-1:0] sample,   // Q, I
   input  logic [PHASE_WIDTH-1:0]    turn,     // 1 rotates by a positive step
-  input  logic                      keep,
+  input  logic                      valid,
   output logic [2*SAMPLE_WIDTH-1:0] result    // Q, I
 );
 
-  localparam int WIDTH = 15;
+  localparam int WIDTH = 15;                       // 8 x 512 x sqrt(2) x 1.647 < 2^14
   localparam int GAIN_WIDTH = 24;
   localparam int ROUNDED_WIDTH = GAIN_WIDTH - 12;
   localparam logic signed [GAIN_WIDTH-1:0] GAIN_ROUND = GAIN_WIDTH'(2048);
   localparam logic signed [ROUNDED_WIDTH-1:0] SAMPLE_MAX = ROUNDED_WIDTH'((1 << (SAMPLE_WIDTH - 1)) - 1);
   localparam logic signed [ROUNDED_WIDTH-1:0] SAMPLE_MIN = -SAMPLE_MAX - ROUNDED_WIDTH'(1);
 
-  logic signed [SAMPLE_WIDTH-1:0] in_i;
-  logic signed [SAMPLE_WIDTH-1:0] in_q;
-  logic signed [SAMPLE_WIDTH:0]   turned_i;
-  logic signed [SAMPLE_WIDTH:0]   turned_q;
-  logic signed [WIDTH-1:0]        x [CORDIC_STAGES+1];
-  logic signed [WIDTH-1:0]        y [CORDIC_STAGES+1];
+  logic signed [SAMPLE_WIDTH-1:0]  in_i;
+  logic signed [SAMPLE_WIDTH-1:0]  in_q;
+  logic signed [SAMPLE_WIDTH:0]    turned_i;
+  logic signed [SAMPLE_WIDTH:0]    turned_q;
+  logic signed [WIDTH-1:0]         x [CORDIC_STAGES+1];
+  logic signed [WIDTH-1:0]         y [CORDIC_STAGES+1];
+  logic signed [GAIN_WIDTH-1:0]    x_wide;
+  logic signed [GAIN_WIDTH-1:0]    y_wide;
+  logic signed [GAIN_WIDTH-1:0]    x_product;
+  logic signed [GAIN_WIDTH-1:0]    y_product;
+  logic signed [ROUNDED_WIDTH-1:0] x_rounded;
+  logic signed [ROUNDED_WIDTH-1:0] y_rounded;
 
   // QUARTER TURN
   assign in_i = sample[SAMPLE_WIDTH-1:0];
@@ -95,13 +101,6 @@ module pjc_slice_rotator
   // GAIN CORRECTION
   // The gain 622 / 2^13 is applied as 311 / 2^12 with 311 = 256 + 64 - 8 - 1,
   // which keeps the product to three adders and gives the same rounding.
-  logic signed [GAIN_WIDTH-1:0]    x_wide;
-  logic signed [GAIN_WIDTH-1:0]    y_wide;
-  logic signed [ROUNDED_WIDTH-1:0] x_rounded;
-  logic signed [ROUNDED_WIDTH-1:0] y_rounded;
-  logic signed [GAIN_WIDTH-1:0]    x_product;
-  logic signed [GAIN_WIDTH-1:0]    y_product;
-
   assign x_wide = GAIN_WIDTH'(x[CORDIC_STAGES]);
   assign y_wide = GAIN_WIDTH'(y[CORDIC_STAGES]);
   assign x_product = (x_wide <<< 8) + (x_wide <<< 6) - (x_wide <<< 3) - x_wide + GAIN_ROUND;
@@ -123,7 +122,7 @@ module pjc_slice_rotator
   endfunction
 
   always_ff @(posedge clk) begin
-    if (keep) begin
+    if (valid) begin
       result <= {saturate(y_rounded), saturate(x_rounded)};
     end else begin
       result <= '0;

@@ -87,20 +87,23 @@ module pjc_tb;
   int       block_cycles_max = -1;
 
   // CLOCK
-  initial begin
+  function automatic int clock_period_ps();
     real period_ns;
 
     period_ns = 0.8889;
     void'($value$plusargs("period_ns=%f", period_ns));
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    drive_ps = period_ps / 8;
-    margin_ps = period_ps / 8;
+    return $rtoi(period_ns * 1000.0 + 0.5);
+  endfunction
+
+  initial begin
+    int period;
 
     // First rising edge at one full period, so cycle 0 starts at time 0.
-    #((period_ps / 2) / 1000.0);
+    period = clock_period_ps();
+    #((period / 2) / 1000.0);
     forever begin
-      #((period_ps - period_ps / 2) / 1000.0) clk = 1'b1;
-      #((period_ps / 2) / 1000.0) clk = 1'b0;
+      #((period - period / 2) / 1000.0) clk = 1'b1;
+      #((period / 2) / 1000.0) clk = 1'b0;
     end
   end
 
@@ -233,6 +236,9 @@ module pjc_tb;
   initial begin
     bit found;
 
+    period_ps = clock_period_ps();
+    drive_ps = period_ps / 8;
+    margin_ps = period_ps / 8;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
       finish_fail("no +test=NAME given");

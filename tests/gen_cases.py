@@ -61,8 +61,6 @@ def require(condition, message):
 
 # SPECTRA
 class Channel:
-    """Pilot tone, 16-QAM data and noise on both polarizations of a 256-bin block."""
-
     def __init__(self, rng, pilot_bin, coefs=None, window_start=None, shape=None,
                  data_level=0.3, noise_level=0.01, guard=5, quiet=()):
         self.rng = rng
@@ -180,11 +178,9 @@ class Run:
         self.strobes = set()
         self.resets = set()
         self.ready_low = set()
-        self.hooks = {}
         self.lines = []
         self.estimates = []
         self.block_starts = []
-        self.last_ready = 0
 
     # Stimulus queues
     def tail(self):
@@ -222,18 +218,14 @@ class Run:
     def hold_ready_low(self, first, count):
         self.ready_low.update(range(first, first + count))
 
-    def at(self, cycle, action):
-        require(cycle >= self.cycle, f"hook at {cycle} is in the past ({self.cycle})")
-        self.hooks.setdefault(cycle, []).append(action)
-
     # Configuration master
     def send(self, word, at=None, exact=False, read=None):
         at = self.cycle if at is None else at
         if exact:
             require(at >= self.cycle, f"timed packet at {at} is in the past ({self.cycle})")
-        packet = Packet(word, at, exact, read)
-        self.packets.append(packet)
-        return packet
+        queued = Packet(word, at, exact, read)
+        self.packets.append(queued)
+        return queued
 
     def write(self, address, value, at=None, exact=False, unused=0):
         return self.send(packet(WRITE, address, value, unused), at, exact)
@@ -255,16 +247,13 @@ class Run:
     # Stepping
     def step(self):
         c = self.cycle
-        for action in self.hooks.pop(c, []):
-            action()
-
         valid, sob, data = self.beats.popleft() if self.beats else (0, 0, 0)
         presented = None
         if self.packets and self.packets[0].at <= c:
             presented = self.packets[0]
-        for packet_ in self.packets:
-            if packet_.exact and packet_.at == c:
-                require(packet_ is presented, f"{self.name}: packet for cycle {c} is queued behind another")
+        for queued in self.packets:
+            if queued.exact and queued.at == c:
+                require(queued is presented, f"{self.name}: packet for cycle {c} is queued behind another")
         inputs = dict(rst_n=0 if c in self.resets else 1,
                       in_valid=valid, in_sob=sob, in_data=data,
                       cfg_in_valid=1 if presented else 0,
@@ -500,7 +489,7 @@ def case_gaps(run):
 
 def case_reset(run):
     channel = Channel(run.rng, 100, PILOT_COEFS, 97)
-    window, settings = pilot_window(100, mu=5, kp=2, ki=5)
+    settings = pilot_window(100, mu=5, kp=2, ki=5)[1]
 
     def spectrum():
         return channel.block(0.5, 0.6, 0.4 * run.rng.standard_normal(), rotation(0.05))
@@ -523,12 +512,15 @@ def case_reset(run):
     for _ in range(6):
         run.block(spectrum())
     reset_at = base + 16 * 3 + 7
+    run.run_to(base)
     run.hold_ready_low(base, 60)
+    streamed = []
+    addresses = [TAP, TAP + 6, STATUS, BLOCK_COUNT, WINDOW_START, COEF + 1, ESTIMATE, TAP + 1]
     for n in range(30):
         if n % 3 == 2:
             run.write(COEF + n % 8, n * 7)
         else:
-            run.read([STATUS, BLOCK_COUNT, TAP, WINDOW_START, COEF + 1, ESTIMATE][n % 6])
+            streamed.append(run.read(addresses[len(streamed) % len(addresses)]))
     for cycle in range(base + 30, reset_at, 3):
         run.ready_low.discard(cycle)
     run.run_to(reset_at)
@@ -545,6 +537,9 @@ def case_reset(run):
     run.run(run.model.latency + 20)
     run.settle()
     require(held.taken == reset_at + 3 + 2, f"reset: held read taken in cycle {held.taken}")
+    moved = [read.value for read in streamed if read.address == TAP and read.value is not None]
+    require(moved and all(value != 8192 for value in moved), f"reset: taps at identity before the reset {moved}")
+    require(any(read.lost for read in streamed), "reset: no response was pending at the reset")
     identity = [8192, 0, 0, 0, 0, 0, 8192, 0]
     taps = [read.value for read in after[-10:-2]]
     require(taps == identity, f"reset: taps after reset {taps}")
@@ -565,9 +560,12 @@ def case_reset(run):
     run.block(spectrum())
     run.block(spectrum())
     run.reset(base - 1, 2)
+    resumed = run.write(WINDOW_START, 0x61, at=base - 1)
+    echo = run.read(WINDOW_START)
     for _ in range(4):
         run.block(spectrum())
     run.drain()
+    require(resumed.taken == base + 3 and echo.value == 0x61, f"reset: resumed write {resumed.taken} {echo}")
 
     # one-cycle reset on beat 0 with a commit pending, then a block two cycles later
     run.program(pilot_window(100, mu=6)[1])
@@ -608,7 +606,7 @@ def case_reset(run):
 
 def case_config(run):
     channel = Channel(run.rng, 20, PILOT_COEFS, 17)
-    window, settings = pilot_window(20, mu=6)
+    settings = pilot_window(20, mu=6)[1]
 
     def spectrum():
         return channel.block(0.8, 0.4 + 0.3j, 0.3 * run.rng.standard_normal(), rotation(0.02))
@@ -636,7 +634,7 @@ def case_config(run):
     run.write(MU_SHIFT, 0xFFF7)
     run.write(KI_SHIFT, 0x0013)
     run.write(SLOPE_FACTOR, 0x8001)
-    run.write(HIST_ADDR, 0xFFC2)
+    run.write(HIST_ADDR, 0xFFE2)
     for address in (ID, STATUS, STEP_COUNT, CUT_COUNT, BLOCK_COUNT, ESTIMATE, SLOPE, TAP, TAP + 5,
                     HIST_DATA, HIST_PTR, 0x03, 0x1C, 0x40, 0x50, 0x58, 0x82, 0xFF):
         run.write(address, 0x5A5A)
@@ -1084,12 +1082,14 @@ def case_unequal(run):
     pointer = run.read_now(HIST_PTR)
     require(pointer == blocks % 64, f"unequal: HIST_PTR {pointer}")
     taps = read_taps(run)
-    early = [read_history(run, word) for word in (8, 9)]
+    early = [read_history(run, word) for word in (8, 40)]
     late = [read_history(run, (pointer - 1 - j) % 64) for j in range(4)]
     for x, y in late:
         require(abs(abs(x) - 1) < 0.03 and abs(abs(y) - 1) < 0.03, f"unequal: |x'| {abs(x)} |y'| {abs(y)}")
     require(abs(early[0][1]) < 0.9, f"unequal: |y'| {abs(early[0][1])} already near 1 in block 8")
-    run.note = (f"|y'| {abs(early[0][1]):.3f} in block 8, {abs(late[0][1]):.3f} at the end, "
+    require(abs(early[1][1]) > abs(early[0][1]) + 0.1, f"unequal: |y'| in block 40 {abs(early[1][1])}")
+    run.note = (f"|y'| {abs(early[0][1]):.3f} in block 8, {abs(early[1][1]):.3f} in block 40, "
+                f"{abs(late[0][1]):.3f} at the end, "
                 f"hyx {taps[2]:.3f} hyy {taps[3]:.3f}")
     return "tx = 1 and ty = 0.5j, y' converges to unit modulus"
 

@@ -39,13 +39,13 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
 
 # SIMULATE
 failed=0
-total_start=$(date +%s.%N)
+total_start=$(date +%s%N)
 for run in "${runs[@]}"; do
   log=$build/$run.log
-  start=$(date +%s.%N)
+  start=$(date +%s%N)
   status=0
   "$build/obj/pjc_tb" +verilator+rand+reset+2 +verilator+seed+1 "+test=$run" +period_ns=0.8889 > "$log" 2>&1 || status=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  milliseconds=$((($(date +%s%N) - start) / 1000000))
   cycles=$(grep -oE '^[0-9]+ cycles' "$log" | tail -n 1 | cut -d' ' -f1 || true)
   # Lines that start with "- " are the simulator's own closing report.
   last=$(grep -v '^- ' "$log" | tail -n 1 || true)
@@ -55,8 +55,8 @@ for run in "${runs[@]}"; do
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-4s %-12s %6s cycles %6.2f s  %s\n' "$verdict" "$run" "${cycles:-?}" "$seconds" "$log"
+  printf '%-4s %-12s %6s cycles %6d ms  %s\n' "$verdict" "$run" "${cycles:-?}" "$milliseconds" "$log"
 done
-total=$(echo "$(date +%s.%N) - $total_start" | bc)
-printf 'total %.2f s for %d runs, %d failed\n' "$total" "${#runs[@]}" "$failed"
+total=$((($(date +%s%N) - total_start) / 1000000))
+printf 'total %d ms for %d runs, %d failed\n' "$total" "${#runs[@]}" "$failed"
 ((failed == 0))
