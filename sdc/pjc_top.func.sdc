@@ -1,0 +1,63 @@
+# CLOCK
+set period 888.9
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# scan_en is held low so that only the functional paths are timed here. Shift paths have their own mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT REFERENCE
+# Port delays count from the mean clock arrival at the registers. Before the tree is built this is the clock itself.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# SPECTRUM
+set spectrum_in [get_ports {in_valid in_sob in_data[*]}]
+set spectrum_out [get_ports {out_valid out_sob out_data[*]}]
+set_input_delay {*}$outside -min 0 $spectrum_in
+set_input_delay {*}$outside -max 400 $spectrum_in
+set_output_delay {*}$outside -min 0 $spectrum_out
+set_output_delay {*}$outside -max 356 $spectrum_out
+
+# CONFIGURATION
+set config_in [get_ports {cfg_in_valid cfg_in_data[*] cfg_out_ready}]
+set config_out [get_ports {cfg_in_ready cfg_out_valid cfg_out_data[*]}]
+set_input_delay {*}$outside -min 0 $config_in
+set_input_delay {*}$outside -max 444 $config_in
+set_output_delay {*}$outside -min 0 $config_out
+set_output_delay {*}$outside -max 444 $config_out
+
+# TIMING RECOVERY
+set recovery_in [get_ports tr_step]
+set recovery_out [get_ports {tr_estimate_valid tr_estimate[*]}]
+set_input_delay {*}$outside -min 0 $recovery_in
+set_input_delay {*}$outside -max 578 $recovery_in
+set_output_delay {*}$outside -min 0 $recovery_out
+set_output_delay {*}$outside -max 578 $recovery_out
+
+# SCAN
+set scan_ports_in [get_ports {scan_en scan_in[*]}]
+set scan_ports_out [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -min 0 $scan_ports_in
+set_input_delay {*}$outside -max [expr {0.4 * $period}] $scan_ports_in
+set_output_delay {*}$outside -min 0 $scan_ports_out
+set_output_delay {*}$outside -max [expr {0.4 * $period}] $scan_ports_out
+
+# RESET
+# rst_n is asynchronous and reaches only the synchronizer's reset pins, so it gets a bound of one period in place
+# of a budget.
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+# The synchronizer retimes the release, so the raw pin has no removal check.
+set_false_path -hold -from [get_ports rst_n]

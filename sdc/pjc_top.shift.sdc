@@ -1,0 +1,40 @@
+# CLOCK
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# scan_en is held high so that every flop shifts. The functional paths are timed in their own mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT REFERENCE
+# Port delays count from the mean clock arrival at the registers. Before the tree is built this is the clock itself.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# PORTS
+set budget [expr {0.4 * $period}]
+set inputs [get_ports {in_valid in_sob in_data[*] cfg_in_valid cfg_in_data[*] cfg_out_ready tr_step scan_en scan_in[*]}]
+set outputs [all_outputs]
+set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -max $budget $inputs
+set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -max $budget $outputs
+
+# RESET
+# rst_n is asynchronous and reaches only the synchronizer's reset pins, so it gets a bound of one period in place
+# of a budget.
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+# The synchronizer retimes the release, so the raw pin has no removal check.
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,59 @@
+include = "signoff/pjc_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pjc_top/1_synth.v"
+odb = "build/pjc_top/11_final.odb"
+gds = "build/pjc_top/pjc_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/pjc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/pjc_top.shift.sdc"]
+
+# HARDENED PARTITIONS
+[[macro]]
+name = "pjc_slice"
+lef = "build/pjc_slice/views/pjc_slice.lef"
+gds = "build/pjc_slice/views/pjc_slice.gds"
+lib = { slow = "build/pjc_slice/views/pjc_slice.ss.lib", typical = "build/pjc_slice/views/pjc_slice.tt.lib", fast = "build/pjc_slice/views/pjc_slice.ff.lib" }
+
+[[macro]]
+name = "pjc_estimator"
+lef = "build/pjc_estimator/views/pjc_estimator.lef"
+gds = "build/pjc_estimator/views/pjc_estimator.gds"
+lib = { slow = "build/pjc_estimator/views/pjc_estimator.ss.lib", typical = "build/pjc_estimator/views/pjc_estimator.tt.lib", fast = "build/pjc_estimator/views/pjc_estimator.ff.lib" }
+
+# SRAMS
+# The kit's models of the register files have other ports and OR the write data into the old word.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, asserted at once and released by the two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the synchronizer flops are not scan flops, so shifting leaves the reset path as in functional mode"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched in the layout"
