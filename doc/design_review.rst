@@ -18,7 +18,7 @@ and each names the testbench run or check that covers it. Runs are the
      - Fix
      - Covered by
    * - R1
-     - The delay-line read trails the write by 35 words, so the first reads
+     - The delay-line read trails the write by 38 words, so the first reads
        after a reset return words that the reset never wrote: unknown at
        power-up, or beats from before a mid-traffic reset with ``valid`` and
        ``sob`` set.

@@ -178,7 +178,7 @@ Spectrum streams
 ----------------
 
 A beat at the input pins in cycle ``t`` appears at the output pins in cycle
-``t + L``, with ``L = 44 + ceil(PHASE_WIDTH/2)`` (50 as built). Blocks may
+``t + L``, with ``L = 47 + ceil(PHASE_WIDTH/2)`` (53 as built). Blocks may
 follow each other back to back or with idle cycles. There is no
 backpressure. The rules for complete and cut-short blocks are in the
 specification.
@@ -371,13 +371,13 @@ Estimator status changes at these edges, counted from cycle 0 of the block
    * - Register
      - Edge
    * - ``HIST_PTR`` and the history word
-     - 24 of a complete block
+     - 26 of a complete block
    * - ``TAP``, ``STATUS``, ``BLOCK_COUNT``
-     - 33 of a complete block
+     - 35 of a complete block
    * - ``ESTIMATE``
-     - 34 of a complete block
+     - 38 of a complete block
    * - ``SLOPE``
-     - 36 of a complete block
+     - 39 of a complete block
    * - ``STEP_COUNT``
      - ``t+4`` for a strobe in cycle ``t``
    * - ``CUT_COUNT``

@@ -227,7 +227,7 @@ vectoring mode, defined exactly as follows for input ``(u, v)`` = ``x'`` or
 
 1. ``u = 4 re``, ``v = 4 im``, ``z = 0``. If ``u < 0``, negate both and set
    ``z = 2^15`` (half a turn).
-2. For ``i = 0`` to 14: if ``v >= 0`` then ``u, v, z = u + (v >> i),
+2. For ``i = 0`` to 13: if ``v >= 0`` then ``u, v, z = u + (v >> i),
    v - (u >> i), z + A_i``, else ``u, v, z = u - (v >> i), v + (u >> i),
    z - A_i``, with ``A_i = round(2^16 atan(2^-i) / (2 pi))``.
 3. The raw phase is ``wrap_16(z)``.
@@ -325,7 +325,8 @@ Schedule and latency
 Cycle 0 is the cycle in which beat 0 of block ``n`` is at the input pins.
 "Edge ``e``" is the rising clock edge at the end of cycle ``e``. The
 estimator waits for the block's last beat whatever the pilot position, so
-the schedule is fixed.
+the schedule is fixed. No stage of the estimator holds more than about two
+20-bit adders, or one 16 x 8 multiply and an adder.
 
 .. list-table::
    :header-rows: 1
@@ -345,66 +346,84 @@ the schedule is fixed.
        shadows on beat 0
    * - 4 to 19
      - window products of each beat, one edge after its ``pw_`` input
-   * - 20
+   * - 5 to 20
+     - window sums accumulated
+   * - 21
      - window sums rounded into the tone register
-   * - 21, 22
+   * - 22, 23
      - demixer products
-   * - 23
-     - ``x'`` and ``y'``
    * - 24
-     - tone history write; ``|x'|^2`` and ``|y'|^2`` products (24, 25);
-       phase CORDIC (24 to 28, three iterations an edge)
-   * - 26, 27, 28, 29
-     - ``ex``; ``gx`` products (27, 28); ``gx`` rounded (29)
+     - demixer sums, each formed exactly from four products
+   * - 25
+     - ``x'`` and ``y'`` rounded and saturated
+   * - 26
+     - tone history write (``HIST_PTR`` advances); ``|x'|^2`` and ``|y'|^2``
+       products (26, 27); phase CORDIC (26 to 32, two iterations an edge,
+       with the half-turn step in the first edge)
+   * - 28
+     - ``ex`` and ``ey``
    * - 29, 30, 31
-     - unwrap; lane comparison; loop-filter error and integrator
-   * - 30, 31
+     - ``gx`` and ``gy`` products (29, 30); ``gx`` and ``gy`` rounded (31)
+   * - 32, 33
      - tap-update products
-   * - 32
-     - phase-lane commit (``U``, ``E``, ``I`` of both lanes, one enable)
    * - 33
-     - tap commit (all taps, one enable); status flags; combined estimate
+     - unwrap of the raw phase from edge 32
    * - 34
-     - estimator ``estimate`` output register; slope product (34, 35)
+     - tap-update terms shifted and rounded; lane difference and turn count;
+       loop-filter error
    * - 35
-     - ``tr_estimate`` register at the north pins
+     - tap commit (all taps added and saturated, one enable); status flags;
+       ``BLOCK_COUNT``; integrator and partial estimate
+       ``E + (err >> KP_SHIFT)``
    * - 36
-     - estimator ``slope`` output register
+     - phase-lane commit (``U``, ``E``, ``I`` of both lanes, one enable)
    * - 37
-     - slope register in the channel beside each slice
-   * - 37
-     - delay-line read address of beat 0 (35 words behind the write)
+     - combined estimate
    * - 38
+     - estimator ``estimate`` output register; slope partial products
+   * - 39
+     - estimator ``slope`` output register; ``tr_estimate`` register at the
+       north pins
+   * - 40
+     - slope register in the channel beside each slice; delay-line read
+       address of beat 0 (38 words behind the write)
+   * - 41
      - delay-line read register; slope sampled at the read-side block start
-   * - 39, 40
+   * - 42, 43
      - ramp products; ramp rounding, quarter-turn step and residual
-   * - 41 to 40 + C
+   * - 44 to 43 + C
      - rotator, two CORDIC iterations an edge, ``C = ceil(PHASE_WIDTH/2)``
-   * - 41 + C
+   * - 44 + C
      - gain products
-   * - 42 + C
+   * - 45 + C
      - rounding and saturation, slice output register
-   * - 43 + C
+   * - 46 + C
      - top output register (east strip)
 
-So ``L = 44 + C`` cycles, 50 with ``PHASE_WIDTH = 12`` and at most 51 with
-14, against the limit of 56. ``tr_estimate_valid`` is high in cycle 36 of
+So ``L = 47 + C`` cycles, 53 with ``PHASE_WIDTH = 12`` and at most 54 with
+14, against the limit of 56. ``tr_estimate_valid`` is high in cycle 40 of
 every complete block.
 
+The loop-filter error is formed in the same edge as the lane comparison,
+because taking the same whole turns out of ``U`` and ``E`` of the weaker
+lane leaves ``U - E`` unchanged.
+
 The next block can start in cycle 16. Its demixer products start at edge
-37, after the tap commit of edge 33, so back-to-back blocks see every
-update. Its slope reaches the channel register at edge 53, after the read
-of this block's slope at edge 38. The multipliers of the demixer (edges 21
-and 22) also serve the tap update (30 and 31), since the two never overlap
-for blocks 16 cycles apart.
+38, after the tap commit of edge 35, and its unwrap at edge 49 comes after
+the phase-lane commit of edge 36, so back-to-back blocks see every update.
+Its slope reaches the channel register at edge 56, after the read of this
+block's slope at edge 41. The multipliers of the demixer (edges 22 and 23)
+also serve the tap update (32 and 33), and the four multipliers of
+``|x'|^2`` and ``|y'|^2`` (26 and 27) also serve ``gx`` and ``gy`` (29 and
+30). Neither pair overlaps for blocks 16 cycles apart.
 
 Delay line
 ~~~~~~~~~~
 
 Each slice writes one 192-bit word per cycle into its three SRAMs: the 160
 data bits, ``valid``, ``sob`` and 30 unused bits that are written as 0. The
-write address advances every cycle, and the read address trails it by 35
-words. 128 words hold eight blocks, more than the 35 the latency needs.
+write address advances every cycle, and the read address trails it by 38
+words. 128 words hold eight blocks, more than the 38 the latency needs.
 
 A fill count, cleared by reset, holds the read-side ``valid`` and ``sob``
 low until the first word written after the slice's reset ended is read

@@ -24,7 +24,7 @@ def signed_bin(k):
     return k if k < 128 else k - 256
 
 
-PHASE_ANGLES = [round_away(2 ** 16 * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(15)]
+PHASE_ANGLES = [round_away(2 ** 16 * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(14)]
 
 
 def rotator_angles(width):
@@ -130,11 +130,11 @@ def cordic_phase(real, imag):
     z = 0
     if u < 0:
         u, v, z = -u, -v, 1 << 15
-    for i in range(15):
+    for i, angle in enumerate(PHASE_ANGLES):
         if v >= 0:
-            u, v, z = u + (v >> i), v - (u >> i), z + PHASE_ANGLES[i]
+            u, v, z = u + (v >> i), v - (u >> i), z + angle
         else:
-            u, v, z = u - (v >> i), v + (u >> i), z - PHASE_ANGLES[i]
+            u, v, z = u - (v >> i), v + (u >> i), z - angle
     return wrap(z, 16)
 
 
@@ -287,28 +287,40 @@ class BlockEstimator:
         self.taps = IDENTITY_TAPS
         self.lanes = RESET_LANES
 
-    def process(self, tone, settings, freeze=False, commit=True):
+    def demix_step(self, tone, settings):
+        """Demixer, tap update and raw phases from the taps as they stand now."""
         demixed = demix(self.taps, tone)
         taps, clipped, power_x, power_y = cma_update(self.taps, tone, demixed, settings.mu_shift)
-        phase_x = cordic_phase(demixed[0], demixed[1])
-        phase_y = cordic_phase(demixed[2], demixed[3])
-        lanes = lane_update(self.lanes, phase_x, phase_y, power_x, power_y,
-                            settings.kp_shift, settings.ki_shift)
-        combined = combined_estimate(self.lanes if freeze else lanes)
-        if commit and not freeze:
-            self.taps = taps
-            self.lanes = lanes
         return {
             "demixed": demixed,
             "taps": taps,
-            "lanes": lanes,
             "saturated": clipped,
-            "phase_x": phase_x,
-            "phase_y": phase_y,
+            "power_x": power_x,
+            "power_y": power_y,
+            "phase_x": cordic_phase(demixed[0], demixed[1]),
+            "phase_y": cordic_phase(demixed[2], demixed[3]),
+        }
+
+    def lane_step(self, front, settings, freeze=False):
+        """Unwrap, comparison and loop filter from the lanes as they stand now."""
+        lanes = lane_update(self.lanes, front["phase_x"], front["phase_y"], front["power_x"], front["power_y"],
+                            settings.kp_shift, settings.ki_shift)
+        combined = combined_estimate(self.lanes if freeze else lanes)
+        return {
+            "lanes": lanes,
             "combined": combined,
             "estimate": estimate_output(combined),
             "slope": slope_of(combined, settings.slope_factor),
         }
+
+    def process(self, tone, settings, freeze=False, commit=True):
+        """One block from start to end with nothing in between."""
+        result = self.demix_step(tone, settings)
+        result.update(self.lane_step(result, settings, freeze))
+        if commit and not freeze:
+            self.taps = result["taps"]
+            self.lanes = result["lanes"]
+        return result
 
 
 # REGISTER MAP
@@ -358,6 +370,31 @@ class _Block:
         self.data = [data]
 
 
+class _Record:
+    __slots__ = ("block", "tone", "freeze", "front", "back")
+
+    def __init__(self, block, tone, freeze):
+        self.block = block
+        self.tone = tone
+        self.freeze = freeze
+        self.front = None
+        self.back = None
+
+
+# Edges of a complete block from the cycle of its beat 0 at the input pins. The demixer step reads the taps and the
+# unwrap step the lanes, so a back-to-back block sees the commits of the block before it.
+BLOCK_EVENTS = (
+    (22, "demix"),
+    (26, "history"),
+    (33, "unwrap"),
+    (35, "tap_commit"),
+    (36, "lane_commit"),
+    (38, "estimate"),
+    (39, "slope"),
+)
+BLOCK_STEPS = ("demix", "unwrap")
+
+
 class _Response:
     __slots__ = ("taken", "address", "value", "known")
 
@@ -377,7 +414,7 @@ class PjcTop:
         assert step in ("a", "b")
         self.phase_width = phase_width
         self.step = step
-        self.latency = 44 + (phase_width + 1) // 2
+        self.latency = 47 + (phase_width + 1) // 2
         self.rotator = Rotator(phase_width)
         self.known = False
         self.cycle_count = 0
@@ -533,7 +570,7 @@ class PjcTop:
             if len(block.data) == 16:
                 self._last_own = block.own
                 self._block = None
-                self._complete(edge, block)
+                self._complete(block)
             return
 
         if beat is None and block is not None:
@@ -545,44 +582,48 @@ class PjcTop:
         self._last_own = block.own
         self._block = None
 
-    def _complete(self, edge, block):
-        start = block.start
-        settings = block.settings
-        tone = window_tone(settings.coefs, window_bins(block.window, block.data))
+    def _complete(self, block):
+        tone = window_tone(block.settings.coefs, window_bins(block.window, block.data))
         freeze = self.step == "b" and (block.own or block.previous)
-        result = self.core.process(tone, settings, freeze, commit=False)
-        status = int(result["saturated"]) | (int(block.own) << 1) | (int(block.previous) << 2)
-        sticky_set = self.step == "b" and result["saturated"] and not freeze
-        events = self._events
-        events.setdefault(start + 24, []).append(("history", result["demixed"]))
-        if not freeze:
-            events.setdefault(start + 32, []).append(("lanes", result["lanes"]))
-        events.setdefault(start + 33, []).append(("commit", status, sticky_set, None if freeze else result["taps"]))
-        events.setdefault(start + 34, []).append(("estimate", result["estimate"]))
-        events.setdefault(start + 36, []).append(("slope", result["slope"]))
+        record = _Record(block, tone, freeze)
+        for offset, kind in BLOCK_EVENTS:
+            self._events.setdefault(block.start + offset, []).append((kind, record))
 
     def _estimator_events(self, edge):
-        for event in self._events.pop(edge, ()):
-            kind = event[0]
-            if kind == "history":
-                xr, xi, yr, yi = event[1]
+        events = self._events.pop(edge, None)
+        if events is None:
+            return
+
+        # Steps read what earlier edges left, so an update at this edge is applied after every step.
+        events.sort(key=lambda event: event[0] not in BLOCK_STEPS)
+        core = self.core
+        for kind, record in events:
+            block = record.block
+            if kind == "demix":
+                record.front = core.demix_step(record.tone, block.settings)
+            elif kind == "unwrap":
+                record.back = core.lane_step(record.front, block.settings, record.freeze)
+            elif kind == "history":
+                xr, xi, yr, yi = record.front["demixed"]
                 word = (xr & 0xFFFF) | ((xi & 0xFFFF) << 16) | ((yr & 0xFFFF) << 32) | ((yi & 0xFFFF) << 48)
                 self.hist_memory[self.hist_ptr] = word if self.known else None
                 self.hist_ptr = (self.hist_ptr + 1) & 63
-            elif kind == "lanes":
-                self.core.lanes = event[1]
-            elif kind == "commit":
-                if event[3] is not None:
-                    self.core.taps = event[3]
-                self.status = event[1]
-                if event[2]:
-                    self.sticky = 1
+            elif kind == "tap_commit":
+                saturated = record.front["saturated"]
+                if not record.freeze:
+                    core.taps = record.front["taps"]
+                    if self.step == "b" and saturated:
+                        self.sticky = 1
+                self.status = int(saturated) | (int(block.own) << 1) | (int(block.previous) << 2)
                 self.block_count = (self.block_count + 1) & 0xFFFF
+            elif kind == "lane_commit":
+                if not record.freeze:
+                    core.lanes = record.back["lanes"]
             elif kind == "estimate":
-                self.estimate = event[1]
+                self.estimate = record.back["estimate"]
                 self.estimate_valid = 1
             elif kind == "slope":
-                self.slope = event[1]
+                self.slope = record.back["slope"]
 
     # CYCLE
 
@@ -730,8 +771,8 @@ class PjcTop:
         self.slope_channel = slope_before
 
         # slice read side
-        beat = beats.get(c - 38)
-        if beat is not None and low_before < c - 38:
+        beat = beats.get(c - 41)
+        if beat is not None and low_before < c - 41:
             if beat.sob:
                 self.read_index = 0
                 self.read_slope = slope_channel_before

@@ -6,8 +6,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from pjc_model import (PHASE_ANGLES, PjcTop, Rotator, cma_update, cordic_phase, demix, lane_update,
-                       pack_beat, rotate, rotator_angles, IDENTITY_TAPS)
+from pjc_model import (PHASE_ANGLES, BlockEstimator, PjcTop, Rotator, Settings, cma_update, cordic_phase, demix,
+                       lane_update, pack_beat, rotate, rotator_angles, window_bins, window_tone, wrap, IDENTITY_TAPS)
 
 failures = []
 
@@ -74,6 +74,7 @@ def random_beat(rng, scale=200):
 # TABLES
 
 check("phase table A_0..A_2", PHASE_ANGLES[:3] == [8192, 4836, 2555], str(PHASE_ANGLES[:3]))
+check("phase table ends at A_13", len(PHASE_ANGLES) == 14 and PHASE_ANGLES[-1] == 1, str(PHASE_ANGLES[-2:]))
 check("rotator table W=12", rotator_angles(12)[:3] == [2048, 1209, 639], str(rotator_angles(12)[:3]))
 
 
@@ -113,7 +114,8 @@ for _ in range(4000):
     error = (cordic_phase(real, imag) - expected + 32768) % 65536 - 32768
     worst = max(worst, abs(error))
 check("phase CORDIC accuracy", worst <= 8, "worst %.2f units of 2^-16 turn" % worst)
-check("phase CORDIC half turn", cordic_phase(-4096, 0) in (-32768, 32767), str(cordic_phase(-4096, 0)))
+half_turn = cordic_phase(-4096, 0)
+check("phase CORDIC half turn", abs(wrap(half_turn - 32768, 16)) <= 2, str(half_turn))
 
 
 # DEMIXER AND CMA
@@ -192,12 +194,12 @@ start = driver.block(beats)
 for _ in range(60):
     driver.run()
 valid = [n - start for n, (_, outputs) in enumerate(driver.trace) if outputs["out_valid"]]
-check("latency is 50 cycles", valid == list(range(50, 66)), str(valid[:2]))
+check("latency is 53 cycles", valid == list(range(53, 69)), str(valid[:2]))
 rotator = Rotator(12)
-same = all(driver.trace[start + 50 + b][1]["out_data"] == rotator.beat(beats[b], b, 0) for b in range(16))
+same = all(driver.trace[start + 53 + b][1]["out_data"] == rotator.beat(beats[b], b, 0) for b in range(16))
 check("first block rotated with slope 0", same)
 strobes = [n - start for n, (_, outputs) in enumerate(driver.trace) if outputs["tr_estimate_valid"]]
-check("estimate strobe in cycle 36", strobes == [36], str(strobes))
+check("estimate strobe in cycle 40", strobes == [40], str(strobes))
 idle_zero = all(outputs["out_data"] == 0 for _, outputs in driver.trace if not outputs["out_valid"])
 check("out_data zero when not valid", idle_zero)
 
@@ -230,7 +232,7 @@ start = driver.block(beats)
 for _ in range(60):
     driver.run()
 valid = [n - start for n, (_, outputs) in enumerate(driver.trace[start - 4:], start - 4) if outputs["out_valid"]]
-check("beats before reset are lost", valid == list(range(50, 66)), str(valid[:3]))
+check("beats before reset are lost", valid == list(range(53, 69)), str(valid[:3]))
 
 
 # COMMIT TIMING
@@ -267,7 +269,7 @@ driver.reset()
 driver.write(0x10, 64)
 driver.write(0x01, 1)
 start = driver.block(beats)
-while len(driver.trace) < start + 20:
+while len(driver.trace) < start + 22:
     driver.run()
 early = driver.packet(2, 0x31)
 forwarded = driver.packet(2, 0x31)
@@ -276,7 +278,7 @@ while len(words) < 2:
     outputs = driver.run()
     if outputs["cfg_out_valid"]:
         words.append((outputs["cfg_out_data"] & 0xFFFF, outputs["cfg_out_data_known"]))
-check("history read one edge early is undefined", early == start + 20 and words[0][1] == 0, str(words[0]))
+check("history read one edge early is undefined", early == start + 22 and words[0][1] == 0, str(words[0]))
 check("history write forwarded to a read at the same edge", words[1] == (200 * 64 >> 3, 1), str(words[1]))
 
 
@@ -292,6 +294,37 @@ while len(driver.trace) < start + 80:
     driver.run()
 strobes = [n for n, (_, outputs) in enumerate(driver.trace) if outputs["tr_estimate_valid"]]
 check("reset at edge 30 cancels the estimate", not strobes and driver.model.hist_ptr == 0)
+
+
+# BACK-TO-BACK BLOCKS
+
+def sequential_estimates(blocks, settings):
+    core = BlockEstimator()
+    estimates = []
+    for beats in blocks:
+        tone = window_tone(settings.coefs, window_bins(0, beats))
+        estimates.append(core.process(tone, settings)["estimate"] & 0xFFFF)
+    return estimates, core.taps
+
+
+local = random.Random(5)
+blocks = [pilot_beats(local, 300 + 20 * n, 0.13 * n) for n in range(8)]
+driver = Driver()
+driver.reset()
+driver.write(0x10, 100)
+driver.write(0x18, 1)
+driver.write(0x01, 1)
+for _ in range(4):
+    driver.run()
+for beats in blocks:
+    driver.block(beats)
+for _ in range(60):
+    driver.run()
+estimates = [outputs["tr_estimate"] for _, outputs in driver.trace if outputs["tr_estimate_valid"]]
+expected, taps = sequential_estimates(blocks, Settings((100,) + (0,) * 7, mu_shift=1))
+check("back-to-back blocks see every tap and lane commit",
+      estimates == expected and driver.model.core.taps == taps and taps != IDENTITY_TAPS,
+      "%s %s" % (estimates, expected))
 
 
 # B-STEP FREEZE AND STICKY BIT

@@ -5,6 +5,7 @@ module pjc_est_blocks (
   input  logic        beat_valid,
   input  logic        beat_sob,
   input  logic        step,
+  input  logic        flag_load,        // flags of the block ahead of its commits
   input  logic        block_commit,
   output logic        block_done,       // beat 15 of a complete block
   output logic        block_step_own,
@@ -58,13 +59,29 @@ module pjc_est_blocks (
     end
   end
 
+  // The flags are taken with the last beat and move on once more before the
+  // commits, because the next block's last beat can come in the cycle of
+  // this block's tap commit.
+  logic done_own;
+  logic done_previous;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      done_own <= 1'b0;
+      done_previous <= 1'b0;
+    end else if (block_done) begin
+      done_own <= own_flag | step;
+      done_previous <= previous_flag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       block_step_own <= 1'b0;
       block_step_prev <= 1'b0;
-    end else if (block_done) begin
-      block_step_own <= own_flag | step;
-      block_step_prev <= previous_flag;
+    end else if (flag_load) begin
+      block_step_own <= done_own;
+      block_step_prev <= done_previous;
     end
   end
 

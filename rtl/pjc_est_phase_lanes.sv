@@ -5,9 +5,12 @@ module pjc_est_phase_lanes
   input  logic                               clk,
   input  logic                               srst_n,
   input  logic                               scan_en,
-  input  logic signed [TONE_WIDTH-1:0]       mixed [4],     // x' re, x' im, y' re, y' im
-  input  logic [31:0]                        power [2],     // |x'|^2, |y'|^2
-  input  logic [4:0]                         cordic_step,
+  input  logic signed [16:0]                 turned_re [2],  // tones after the half-turn step
+  input  logic signed [16:0]                 turned_im [2],
+  input  logic [1:0]                         half_turn,
+  input  logic                               x_weaker,
+  input  logic                               cordic_start,
+  input  logic [6:0]                         cordic_step,
   input  logic                               unwrap_load,
   input  logic                               compare_load,
   input  logic                               filter_load,
@@ -30,25 +33,37 @@ module pjc_est_phase_lanes
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     pjc_est_phase_cordic u_cordic (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .step    (cordic_step),
-      .re      (mixed[2*l]),
-      .im      (mixed[2*l+1]),
-      .phase   (phase[l])
+      .clk       (clk),
+      .scan_en   (scan_en),
+      .start     (cordic_start),
+      .step      (cordic_step),
+      .start_re  (turned_re[l]),
+      .start_im  (turned_im[l]),
+      .half_turn (half_turn[l]),
+      .phase     (phase[l])
     );
   end
 
   // UNWRAP
-  logic signed [15:0]  turn_step [2];
+  // The low half of the unwrapped phase is the raw phase itself, and the
+  // high half moves by at most one turn.
   logic signed [W-1:0] unwrap_next [2];
   logic signed [W-1:0] unwrapped [2];
   logic                unwrap_clk;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      turn_step[l] = phase[l] - lane_u[l][15:0];
-      unwrap_next[l] = lane_u[l] + W'(turn_step[l]);
+      logic [16:0] difference;
+      logic [7:0]  turn;
+
+      difference = {1'b0, phase[l]} - {1'b0, lane_u[l][15:0]};
+      turn = lane_u[l][W-1:16];
+      if (difference[16:15] == 2'b01) begin
+        turn = turn - 8'd1;
+      end else if (difference[16:15] == 2'b10) begin
+        turn = turn + 8'd1;
+      end
+      unwrap_next[l] = {turn, phase[l]};
     end
   end
 
@@ -60,9 +75,7 @@ module pjc_est_phase_lanes
   );
 
   always_ff @(posedge unwrap_clk) begin
-    for (int l = 0; l < 2; l++) begin
-      unwrapped[l] <= unwrap_next[l];
-    end
+    unwrapped <= unwrap_next;
   end
 
   // LANE COMPARISON AND ERROR
@@ -71,13 +84,13 @@ module pjc_est_phase_lanes
   logic signed [W:0]   distance;
   logic signed [W-1:0] error_next [2];
   logic signed [W-1:0] error [2];
-  logic signed [7:0]   turns;
+  logic [7:0]          turns;
   logic                apart;
-  logic                x_weaker;
   logic                compare_clk;
 
+  assign distance = (W+1)'(unwrapped[0]) - (W+1)'(unwrapped[1]) + (W+1)'(32768);
+
   always_comb begin
-    distance = (W+1)'(unwrapped[0]) - (W+1)'(unwrapped[1]);
     for (int l = 0; l < 2; l++) begin
       error_next[l] = unwrapped[l] - lane_e[l];
     end
@@ -90,31 +103,19 @@ module pjc_est_phase_lanes
     .gated_clk (compare_clk)
   );
 
+  // distance holds D + 2^15, and the lanes are apart when that lies outside 0 to 2^16.
   always_ff @(posedge compare_clk) begin
-    for (int l = 0; l < 2; l++) begin
-      error[l] <= error_next[l];
-    end
-    turns <= 8'((distance + (W+1)'(32768)) >>> 16);
-    apart <= (distance > (W+1)'(32768)) || (distance < -(W+1)'(32768));
-    x_weaker <= power[0] < power[1];
+    error <= error_next;
+    turns <= distance[23:16];
+    apart <= distance[W] || (|distance[W-1:17]) || (distance[16] && |distance[15:0]);
   end
 
   // LOOP FILTER
-  logic signed [W-1:0] turn_offset;
-  logic signed [W-1:0] integral_next [2];
+  // The turn offset of the weaker lane is added to U and E at the commit.
   logic signed [W-1:0] integral [2];
-  logic signed [W-1:0] proportional [2];
-  logic signed [W-1:0] adjusted_u [2];
-  logic signed [W-1:0] adjusted_e [2];
+  logic signed [W-1:0] partial [2];
+  logic [7:0]          offset [2];
   logic                filter_clk;
-
-  assign turn_offset = {turns, 16'd0};
-
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      integral_next[l] = lane_i[l] + (error[l] >>> ki_shift);
-    end
-  end
 
   pjc_clock_gate u_filter_gate (
     .clk       (clk),
@@ -125,15 +126,11 @@ module pjc_est_phase_lanes
 
   always_ff @(posedge filter_clk) begin
     for (int l = 0; l < 2; l++) begin
-      integral[l] <= integral_next[l];
+      integral[l] <= lane_i[l] + (error[l] >>> ki_shift);
+      partial[l] <= lane_e[l] + (error[l] >>> kp_shift);
     end
-    for (int l = 0; l < 2; l++) begin
-      proportional[l] <= error[l] >>> kp_shift;
-    end
-    adjusted_u[0] <= (apart && x_weaker) ? unwrapped[0] - turn_offset : unwrapped[0];
-    adjusted_e[0] <= (apart && x_weaker) ? lane_e[0] - turn_offset : lane_e[0];
-    adjusted_u[1] <= (apart && !x_weaker) ? unwrapped[1] + turn_offset : unwrapped[1];
-    adjusted_e[1] <= (apart && !x_weaker) ? lane_e[1] + turn_offset : lane_e[1];
+    offset[0] <= (apart && x_weaker) ? -turns : 8'd0;
+    offset[1] <= (apart && !x_weaker) ? turns : 8'd0;
   end
 
   // LANE COMMIT
@@ -155,8 +152,8 @@ module pjc_est_phase_lanes
       end
     end else begin
       for (int l = 0; l < 2; l++) begin
-        lane_u[l] <= adjusted_u[l];
-        lane_e[l] <= adjusted_e[l] + proportional[l] + integral[l];
+        lane_u[l] <= {unwrapped[l][W-1:16] + offset[l], unwrapped[l][15:0]};
+        lane_e[l] <= partial[l] + integral[l] + {offset[l], 16'd0};
         lane_i[l] <= integral[l];
       end
     end

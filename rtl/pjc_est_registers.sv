@@ -13,6 +13,7 @@ module pjc_est_registers
   output logic [15:0]                        reg_rdata,
   input  logic                               takeover,      // beat 0 with commit at the ports
   input  logic                               block_done,
+  input  logic                               factor_load,   // second copy of SLOPE_FACTOR
   input  logic                               block_commit,
   input  logic                               tap_saturated,
   input  logic                               block_step_own,
@@ -132,8 +133,11 @@ module pjc_est_registers
 
   // BLOCK COPIES
   // The next block can take over new settings at edge 19 of this one, so the
-  // later stages read copies taken with the last beat.
-  logic copy_clk;
+  // later stages read copies taken with the last beat. The slope product
+  // runs after the next block's copies, so SLOPE_FACTOR is copied once more.
+  logic signed [15:0] factor_copy;
+  logic               copy_clk;
+  logic               factor_clk;
 
   pjc_clock_gate u_copy_gate (
     .clk       (clk),
@@ -146,7 +150,18 @@ module pjc_est_registers
     mu_shift <= active[WINDOW][3:0];
     kp_shift <= active[WINDOW+1][3:0];
     ki_shift <= active[WINDOW+2][3:0];
-    slope_factor <= active[WINDOW+3];
+    factor_copy <= active[WINDOW+3];
+  end
+
+  pjc_clock_gate u_factor_gate (
+    .clk       (clk),
+    .enable    (factor_load),
+    .scan_en   (scan_en),
+    .gated_clk (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    slope_factor <= factor_copy;
   end
 
   // STATUS

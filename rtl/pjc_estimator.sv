@@ -75,7 +75,7 @@ module pjc_estimator
 
   // BLOCKS
   logic         block_done;
-  logic [36:20] stage;          // bit e is high in cycle e of a complete block
+  logic [39:20] stage;          // bit e is high in cycle e of a complete block
   logic         block_step_own;
   logic         block_step_prev;
   logic [15:0]  step_count;
@@ -88,7 +88,8 @@ module pjc_estimator
     .beat_valid      (beat_valid),
     .beat_sob        (beat_sob),
     .step            (step_aligned),
-    .block_commit    (stage[33]),
+    .flag_load       (stage[34]),
+    .block_commit    (stage[35]),
     .block_done      (block_done),
     .block_step_own  (block_step_own),
     .block_step_prev (block_step_prev),
@@ -98,11 +99,32 @@ module pjc_estimator
   );
 
   // SCHEDULE
+  // The shared multipliers take registered selects, each high in the cycles
+  // named beside it.
+  logic pair_high;          // 22, 32
+  logic pair_load;          // 22, 23, 32, 33
+  logic update_select;      // 32, 33
+  logic square_high;        // 26, 29
+  logic square_load;        // 26, 27, 29, 30
+  logic gain_select;        // 29, 30
+
   always_ff @(posedge clk) begin
     if (!srst_n_q) begin
       stage <= '0;
+      pair_high <= 1'b0;
+      pair_load <= 1'b0;
+      update_select <= 1'b0;
+      square_high <= 1'b0;
+      square_load <= 1'b0;
+      gain_select <= 1'b0;
     end else begin
-      stage <= {stage[35:20], block_done};
+      stage <= {stage[38:20], block_done};
+      pair_high <= stage[21] | stage[31];
+      pair_load <= stage[21] | stage[22] | stage[31] | stage[32];
+      update_select <= stage[31] | stage[32];
+      square_high <= stage[25] | stage[28];
+      square_load <= stage[25] | stage[26] | stage[28] | stage[29];
+      gain_select <= stage[28] | stage[29];
     end
   end
 
@@ -112,8 +134,8 @@ module pjc_estimator
   logic lane_commit;
   logic tap_commit;
 
-  assign lane_commit = stage[32];
-  assign tap_commit = stage[33];
+  assign lane_commit = stage[36];
+  assign tap_commit = stage[35];
 
   // REGISTERS
   logic signed [COEF_WIDTH-1:0]     coef [WINDOW];
@@ -137,7 +159,8 @@ module pjc_estimator
     .reg_rdata       (reg_rdata),
     .takeover        (pw_valid & pw_sob & pw_commit),
     .block_done      (block_done),
-    .block_commit    (stage[33]),
+    .factor_load     (stage[35]),
+    .block_commit    (tap_commit),
     .tap_saturated   (tap_saturated),
     .block_step_own  (block_step_own),
     .block_step_prev (block_step_prev),
@@ -147,7 +170,7 @@ module pjc_estimator
     .estimate        (estimate),
     .slope_word      (slope[SLOPE_WIDTH-1:2]),
     .tap             (tap),
-    .history_write   (stage[24]),
+    .history_write   (stage[26]),
     .mixed           (mixed),
     .coef            (coef),
     .mu_shift        (mu_shift),
@@ -166,32 +189,39 @@ module pjc_estimator
     .beat_mask  (beat_mask),
     .beat_data  (beat_data),
     .coef       (coef),
-    .tone_load  (stage[20]),
+    .tone_load  (stage[21]),
     .tone       (tone)
   );
 
   // DEMIXER
-  logic [31:0] power [2];
+  logic signed [16:0] turned_re [2];
+  logic signed [16:0] turned_im [2];
+  logic [1:0]         half_turn;
+  logic               x_weaker;
 
   pjc_est_demixer u_demixer (
     .clk           (clk),
     .srst_n        (srst_n_q),
     .scan_en       (scan_en),
     .tone          (tone),
-    .mix_high      (stage[22]),
-    .mix_load      (stage[23]),
-    .power_high    (stage[25]),
-    .error_load    (stage[26]),
-    .gain_first    (stage[27]),
-    .gain_high     (stage[28]),
-    .gain_load     (stage[29]),
-    .update_first  (stage[30]),
-    .update_high   (stage[31]),
-    .delta_load    (stage[32]),
+    .pair_high     (pair_high),
+    .pair_load     (pair_load),
+    .update_select (update_select),
+    .mix_sum_load  (stage[24]),
+    .mix_load      (stage[25]),
+    .square_high   (square_high),
+    .square_load   (square_load),
+    .gain_select   (gain_select),
+    .error_load    (stage[28]),
+    .gain_load     (stage[31]),
+    .step_load     (stage[34]),
     .tap_commit    (tap_commit),
     .mu_shift      (mu_shift),
     .mixed         (mixed),
-    .power         (power),
+    .turned_re     (turned_re),
+    .turned_im     (turned_im),
+    .half_turn     (half_turn),
+    .x_weaker      (x_weaker),
     .tap           (tap),
     .tap_saturated (tap_saturated)
   );
@@ -203,14 +233,17 @@ module pjc_estimator
     .clk          (clk),
     .srst_n       (srst_n_q),
     .scan_en      (scan_en),
-    .mixed        (mixed),
-    .power        (power),
-    .cordic_step  (stage[28:24]),
-    .unwrap_load  (stage[29]),
-    .compare_load (stage[30]),
-    .filter_load  (stage[31]),
+    .turned_re    (turned_re),
+    .turned_im    (turned_im),
+    .half_turn    (half_turn),
+    .x_weaker     (x_weaker),
+    .cordic_start (stage[25]),
+    .cordic_step  (stage[32:26]),
+    .unwrap_load  (stage[33]),
+    .compare_load (stage[34]),
+    .filter_load  (stage[35]),
     .lane_commit  (lane_commit),
-    .combine_load (stage[33]),
+    .combine_load (stage[37]),
     .kp_shift     (kp_shift),
     .ki_shift     (ki_shift),
     .combined     (combined)
@@ -223,9 +256,8 @@ module pjc_estimator
     .scan_en        (scan_en),
     .combined       (combined),
     .slope_factor   (slope_factor),
-    .estimate_load  (stage[34]),
-    .product_high   (stage[35]),
-    .slope_load     (stage[36]),
+    .estimate_load  (stage[38]),
+    .slope_load     (stage[39]),
     .estimate       (estimate),
     .estimate_valid (estimate_valid),
     .slope          (slope)

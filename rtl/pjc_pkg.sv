@@ -4,7 +4,7 @@ package pjc_pkg;
   // SIZING
   localparam int PHASE_WIDTH = 12;                 // ramp phase and rotator angle, 10 to 14
   localparam int CORDIC_STAGES = (PHASE_WIDTH + 1) / 2;
-  localparam int LATENCY = 44 + CORDIC_STAGES;     // input pins to output pins, cycles
+  localparam int LATENCY = 47 + CORDIC_STAGES;     // input pins to output pins, cycles
 
   // STREAMS
   localparam int LANES = 16;
@@ -23,7 +23,7 @@ package pjc_pkg;
   localparam int ESTIMATE_WIDTH = 16;
 
   // DELAY LINE
-  localparam int DELAY_WORDS = 35;                 // read address trails the write address
+  localparam int DELAY_WORDS = 38;                 // read address trails the write address
 
   // SCAN
   localparam int SLICE_CHAINS = 4;

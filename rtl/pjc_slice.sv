@@ -21,8 +21,6 @@ module pjc_slice
 );
 
   localparam int RAMP_WIDTH = 22;
-  localparam int RAMP_SHIFT = RAMP_WIDTH - PHASE_WIDTH;
-  localparam logic [RAMP_WIDTH-1:0] RAMP_BIAS = RAMP_WIDTH'((1 << (RAMP_SHIFT - 1)) + (1 << 19));
   localparam int PIPE_STAGES = CORDIC_STAGES + 3;
 
   logic                          srst_n_q;
@@ -38,9 +36,8 @@ module pjc_slice
   logic signed [SLOPE_WIDTH-1:0] slope_now;
   logic [3:0]                    beat_last;
   logic [3:0]                    beat_index;
-  logic signed [5:0]             bin_group;
-  logic signed [23:0]            bin_product;
-  logic [RAMP_WIDTH-1:0]         ramp_base;
+  logic [RAMP_WIDTH-1:0]         ramp_next;      // slope times 4 {index, slice_id} of the next beat
+  logic [RAMP_WIDTH-1:0]         ramp_step;
   logic [PIPE_STAGES-1:0]        valid_pipe;
   logic [PIPE_STAGES-1:0]        sob_pipe;
   logic                          result_valid;
@@ -100,16 +97,23 @@ module pjc_slice
     end
   end
 
-  // RAMP BASE
-  // Bin k of lane j is 16 c + 4 s + j, and {c, s} read as a signed number is
-  // k / 4 with beats 8 to 15 already negative. The lanes add j times the slope.
-  // The rounding half step and an eighth of a turn are subtracted here, so the
-  // lanes can take the angle from inverted bits without another adder.
-  assign bin_group = {beat_index, slice_id_q};
-  assign bin_product = 24'(slope_now) * 24'(bin_group);
+  // RAMP OF THE NEXT BEAT
+  // Beat c of lane j is bin 16 c + 4 s + j, and {c, s} read as a signed number
+  // is k / 4 with beats 8 to 15 already negative. The product for the next beat
+  // is kept as a running sum, so the lanes only add j times the slope. It steps
+  // by 16 slopes per beat, less 256 from beat 7 to beat 8 where the index turns
+  // negative. Like the held slope it is reset, so beats without a block since
+  // reset see a slope of 0.
+  assign ramp_step = (RAMP_WIDTH'(slope_hold) <<< 4) - (beat_last == 4'd6 ? RAMP_WIDTH'(slope_hold) <<< 8 : '0);
 
   always_ff @(posedge clk) begin
-    ramp_base <= RAMP_WIDTH'(bin_product <<< 2) - RAMP_BIAS;
+    if (!srst_n_q) begin
+      ramp_next <= '0;
+    end else if (read_sob) begin
+      ramp_next <= RAMP_WIDTH'(slope_q) * RAMP_WIDTH'({2'b01, slice_id_q, 2'b00});
+    end else if (read_valid) begin
+      ramp_next <= ramp_next + ramp_step;
+    end
   end
 
   // VALID AND SOB PIPELINE
@@ -135,8 +139,11 @@ module pjc_slice
       .LANE(lane)
     ) u_lane (
       .clk(clk),
-      .ramp_base(ramp_base),
+      .slice_id(slice_id_q),
+      .start(read_sob),
+      .slope_start(slope_q),
       .slope(slope_hold),
+      .ramp_next(ramp_next),
       .sample(read_data[LANE_BITS*lane +: LANE_BITS]),
       .valid(result_valid),
       .result(out_data[LANE_BITS*lane +: LANE_BITS])

@@ -5,8 +5,11 @@ module pjc_slice_lane
   parameter int LANE = 0
 ) (
   input  logic                           clk,
-  input  logic [21:0]                    ramp_base,
-  input  logic signed [SLOPE_WIDTH-1:0]  slope,
+  input  logic [1:0]                     slice_id,
+  input  logic                           start,        // beat 0 of a block
+  input  logic signed [SLOPE_WIDTH-1:0]  slope_start,  // slope port at the block start
+  input  logic signed [SLOPE_WIDTH-1:0]  slope,        // held slope of the running block
+  input  logic [21:0]                    ramp_next,
   input  logic [LANE_BITS-1:0]           sample,
   input  logic                           valid,
   output logic [LANE_BITS-1:0]           result
@@ -14,7 +17,7 @@ module pjc_slice_lane
 
   localparam int RAMP_WIDTH = 22;
   localparam int RAMP_SHIFT = RAMP_WIDTH - PHASE_WIDTH;
-  localparam int ANGLE_WIDTH = PHASE_WIDTH + 1;
+  localparam logic [RAMP_WIDTH-1:0] RAMP_BIAS = RAMP_WIDTH'((1 << (RAMP_SHIFT - 1)) + (1 << 19));
 
   // ROTATION ANGLES PER PHASE WIDTH
   localparam logic [14*16-1:0] ATAN_10 = {16'd0, 16'd0, 16'd0, 16'd0, 16'd1, 16'd3, 16'd5, 16'd10, 16'd20, 16'd41, 16'd81, 16'd160, 16'd302, 16'd512};
@@ -28,45 +31,72 @@ module pjc_slice_lane
                                       : PHASE_WIDTH == 13 ? ATAN_13
                                       : ATAN_14;
 
-  logic [LANE_BITS-1:0]          sample_q;
-  logic [RAMP_WIDTH-1:0]         ramp;
-  logic [PHASE_WIDTH-1:0]        phase;
-  logic [1:0]                    quadrant;
-  logic signed [ANGLE_WIDTH-1:0] angle [CORDIC_STAGES];
-  logic [PHASE_WIDTH-1:0]        turn;
+  logic [LANE_BITS-1:0]   sample_q;
+  logic [RAMP_WIDTH-1:0]  ramp;
+  logic [PHASE_WIDTH-1:0] ramp_q;
+  logic [PHASE_WIDTH-1:0] phase;
+  logic [1:0]             quadrant;
+  logic [PHASE_WIDTH-1:0] direction;   // one edge ahead of the rotator stage that uses it
+
+  // RAMP PHASE
+  // The rounding half step and an eighth of a turn are subtracted here, so the
+  // inverted upper bits are the angle plus an eighth of a turn. Each side of the
+  // select is one sum, to keep the select out of the carry chain.
+  assign ramp = start ? RAMP_WIDTH'(slope_start) * RAMP_WIDTH'({slice_id, 2'(LANE)}) - RAMP_BIAS
+                      : ramp_next + RAMP_WIDTH'(slope) * RAMP_WIDTH'(LANE) - RAMP_BIAS;
 
   always_ff @(posedge clk) begin
     sample_q <= sample;
+    ramp_q <= PHASE_WIDTH'(ramp >> RAMP_SHIFT);
   end
 
-  // RAMP PHASE
-  // The inverted upper bits are the angle plus an eighth of a turn. Their top two
-  // bits are the quarter turn, and the rest less an eighth is the residual.
-  assign ramp = ramp_base + RAMP_WIDTH'(slope * LANE);
-  assign phase = ~PHASE_WIDTH'(ramp >> RAMP_SHIFT);
+  assign phase = ~ramp_q;
   assign quadrant = phase[PHASE_WIDTH-1:PHASE_WIDTH-2];
 
-  always_ff @(posedge clk) begin
-    angle[0] <= {~phase[PHASE_WIDTH-3], ~phase[PHASE_WIDTH-3], phase[PHASE_WIDTH-4:0], 2'b00};
-  end
-
   // ANGLE PATH
-  for (genvar stage = 0; stage < CORDIC_STAGES; stage++) begin : g_angle
+  // The angle runs one edge ahead of the rotators, so every rotator stage takes
+  // its two directions from flops. The angle shrinks with every step, and each
+  // block works at the width its range needs.
+  // The residual is below an eighth of a turn and the first step is exactly an
+  // eighth, so the second direction is the inverse of the first, and the angle
+  // after two steps is the residual with its top bit inverted.
+  assign direction[0] = phase[PHASE_WIDTH-3];
+  assign direction[1] = !phase[PHASE_WIDTH-3];
+
+  for (genvar stage = 1; stage < CORDIC_STAGES; stage++) begin : g_angle
     localparam int FIRST = 2 * stage;
     localparam int SECOND = 2 * stage + 1;
+    localparam int WIDTH = PHASE_WIDTH + 3 - 2 * stage;
+    localparam logic signed [WIDTH-2:0] STEP_MID = (WIDTH-1)'(ATAN[16*(FIRST-1) +: 16]);
 
-    assign turn[FIRST] = !angle[stage][ANGLE_WIDTH-1];
+    logic signed [WIDTH-1:0] angle;       // after step FIRST - 1
+    logic signed [WIDTH-2:0] angle_mid;   // after step FIRST
+
+    if (stage == 1) begin : g_residual
+      always_ff @(posedge clk) begin
+        angle <= {phase[PHASE_WIDTH-3], phase[PHASE_WIDTH-3:0], 2'b00};
+      end
+    end else begin : g_carry
+      always_ff @(posedge clk) begin
+        angle <= g_angle[stage-1].g_second.g_next.angle_out;
+      end
+    end
+
+    assign angle_mid = (WIDTH-1)'(angle) + (angle[WIDTH-1] ? STEP_MID : -STEP_MID);
+    assign direction[FIRST] = !angle_mid[WIDTH-2];
 
     if (SECOND < PHASE_WIDTH) begin : g_second
-      logic signed [ANGLE_WIDTH-1:0] angle_mid;
+      if (stage + 1 < CORDIC_STAGES) begin : g_next
+        localparam logic signed [WIDTH-3:0] STEP_OUT = (WIDTH-2)'(ATAN[16*FIRST +: 16]);
 
-      assign angle_mid = angle[stage] + (turn[FIRST] ? -ANGLE_WIDTH'(ATAN[16*FIRST +: 16]) : ANGLE_WIDTH'(ATAN[16*FIRST +: 16]));
-      assign turn[SECOND] = !angle_mid[ANGLE_WIDTH-1];
+        logic signed [WIDTH-3:0] angle_out;
 
-      if (stage + 1 < CORDIC_STAGES) begin : g_register
-        always_ff @(posedge clk) begin
-          angle[stage+1] <= angle_mid + (turn[SECOND] ? -ANGLE_WIDTH'(ATAN[16*SECOND +: 16]) : ANGLE_WIDTH'(ATAN[16*SECOND +: 16]));
-        end
+        assign angle_out = (WIDTH-2)'(angle_mid) + (direction[FIRST] ? -STEP_OUT : STEP_OUT);
+        assign direction[SECOND] = !angle_out[WIDTH-3];
+      end else begin : g_last
+        localparam logic signed [WIDTH-2:0] STEP_OUT = (WIDTH-1)'(ATAN[16*FIRST +: 16]);
+
+        assign direction[SECOND] = angle_mid >= (direction[FIRST] ? STEP_OUT : -STEP_OUT);
       end
     end
   end
@@ -76,7 +106,7 @@ module pjc_slice_lane
     .clk(clk),
     .quadrant(quadrant),
     .sample(sample_q[2*SAMPLE_WIDTH-1:0]),
-    .turn(turn),
+    .direction(direction),
     .valid(valid),
     .result(result[2*SAMPLE_WIDTH-1:0])
   );
@@ -85,7 +115,7 @@ module pjc_slice_lane
     .clk(clk),
     .quadrant(quadrant),
     .sample(sample_q[4*SAMPLE_WIDTH-1:2*SAMPLE_WIDTH]),
-    .turn(turn),
+    .direction(direction),
     .valid(valid),
     .result(result[4*SAMPLE_WIDTH-1:2*SAMPLE_WIDTH])
   );

@@ -701,7 +701,7 @@ def case_config(run):
     run.program(settings)
     run.settle()
     pointer = 0
-    for offset, word_delta, part in ((20, 0, 0), (21, 0, 1), (22, 0, 2), (21, 1, 3), (21, 63, 0), (19, 0, 3)):
+    for offset, word_delta, part in ((22, 0, 0), (23, 0, 1), (24, 0, 2), (23, 1, 3), (23, 63, 0), (21, 0, 3)):
         base = run.tail() + 6
         run.idle(6)
         run.write(HIST_ADDR, (pointer + word_delta) % 64, at=base - 2, exact=True)
@@ -715,23 +715,23 @@ def case_config(run):
 
     # HIST_ADDR moved in the cycle before a HIST_DATA read, and in the same edge as the word's write
     base = run.block(spectrum())
-    run.write(HIST_ADDR, pointer, at=base + 20, exact=True)
-    run.read(HIST_DATA, at=base + 21, exact=True)
-    run.write(HIST_ADDR, pointer - 1, at=base + 22, exact=True)
-    run.read(HIST_DATA + 1, at=base + 23, exact=True)
+    run.write(HIST_ADDR, pointer, at=base + 22, exact=True)
+    run.read(HIST_DATA, at=base + 23, exact=True)
+    run.write(HIST_ADDR, pointer - 1, at=base + 24, exact=True)
+    run.read(HIST_DATA + 1, at=base + 25, exact=True)
     run.drain()
 
     # status, counters, estimate and slope read around their update edges
     reads = {}
-    for offset, address in ((30, BLOCK_COUNT), (31, BLOCK_COUNT), (30, TAP), (31, TAP + 1), (30, STATUS),
-                            (31, STATUS), (31, ESTIMATE), (32, ESTIMATE), (33, SLOPE), (34, SLOPE),
-                            (21, HIST_PTR), (22, HIST_PTR), (32, TAP + 6), (29, BLOCK_COUNT)):
+    for offset, address in ((32, BLOCK_COUNT), (33, BLOCK_COUNT), (32, TAP), (33, TAP + 1), (32, STATUS),
+                            (33, STATUS), (35, ESTIMATE), (36, ESTIMATE), (36, SLOPE), (37, SLOPE),
+                            (23, HIST_PTR), (24, HIST_PTR), (34, TAP + 6), (31, BLOCK_COUNT)):
         base = run.block(spectrum())
         run.idle(20)
         reads[(offset, address)] = run.read(address, at=base + offset, exact=True)
     run.drain()
-    require(reads[(31, BLOCK_COUNT)].value == reads[(30, BLOCK_COUNT)].value + 2,
-            "config: BLOCK_COUNT does not change between reads at 30 and 31")
+    require(reads[(33, BLOCK_COUNT)].value == reads[(32, BLOCK_COUNT)].value + 2,
+            "config: BLOCK_COUNT does not change between reads at 32 and 33")
 
     # step counter read around its update
     for delta in (0, 1, 2, 3):
@@ -927,8 +927,8 @@ def case_saturation(run):
     for n in range(12):
         tone = 6.0 * complex(math.cos(0.9 * n), math.sin(0.9 * n))
         base = run.block(channel.block(tone, 2.0 - 4.0j, 0.1 * n))
-        during.append(run.read(STATUS, at=base + 34, exact=True))
-        run.read(TAP + n % 8, at=base + 40, exact=True)
+        during.append(run.read(STATUS, at=base + 36, exact=True))
+        run.read(TAP + n % 8, at=base + 42, exact=True)
     run.idle(10)
     for n in range(6):
         run.block(channel.block(-10.0 + 10.0j, 10.0 - 10.0j, 0.0))
@@ -946,7 +946,7 @@ def case_saturation(run):
     after = []
     for n in range(4):
         base = run.block(channel.block(0.5, 0.5, 0.0))
-        after.append(run.read(STATUS, at=base + 34, exact=True))
+        after.append(run.read(STATUS, at=base + 36, exact=True))
     run.drain()
     final = run.read_now(STATUS)
 
@@ -964,7 +964,7 @@ def case_saturation(run):
         tone = 0.8 * complex(math.cos(2 * math.pi * turns), math.sin(2 * math.pi * turns))
         base = run.block(channel.block(tone, tone, 0.0))
         if n % 4 == 3:
-            slopes.append(run.read(SLOPE, at=base + 40, exact=True))
+            slopes.append(run.read(SLOPE, at=base + 43, exact=True))
     run.drain()
     estimates = [value for _, value in run.estimates[estimates_before:]]
     slope_values = {signed(read.value, 16) for read in slopes}
@@ -999,7 +999,7 @@ def case_steps(run):
         base = run.block(spectrum())
         run.strobe(base + beat)
         count += 1
-        status.append(run.read(STATUS, at=base + 36, exact=True))
+        status.append(run.read(STATUS, at=base + 38, exact=True))
         run.read(STEP_COUNT, at=base + 40, exact=True)
     run.block(spectrum())
     run.block(spectrum())
@@ -1028,8 +1028,8 @@ def case_steps(run):
     run.block(spectrum())
     count += 5
     for block_start in sorted(run.block_starts)[-8:]:
-        if block_start + 36 >= run.cycle:
-            run.read(STATUS, at=block_start + 36, exact=True)
+        if block_start + 38 >= run.cycle:
+            run.read(STATUS, at=block_start + 38, exact=True)
     run.drain()
     require(run.read_now(STEP_COUNT) == count, "steps: STEP_COUNT after gaps and cuts")
 
@@ -1042,8 +1042,8 @@ def case_steps(run):
     run.strobe(*range(base + 40, base + 60))
     count += 24
     for block_start in (base, base + 16, base + 32, base + 48):
-        run.read(STATUS, at=block_start + 36, exact=True)
-        run.read(STEP_COUNT, at=block_start + 38, exact=True)
+        run.read(STATUS, at=block_start + 38, exact=True)
+        run.read(STEP_COUNT, at=block_start + 40, exact=True)
     run.block(spectrum())
     run.drain()
     require(run.read_now(STEP_COUNT) == count, "steps: STEP_COUNT after consecutive strobes")
@@ -1053,7 +1053,7 @@ def case_steps(run):
     run.strobe(base + 15)
     run.idle(4)
     run.block(spectrum())
-    run.read(STATUS, at=base + 20 + 36, exact=True)
+    run.read(STATUS, at=base + 20 + 38, exact=True)
     run.drain()
     first = run.cycle + 2
     run.reset(first, 2)
