@@ -1,6 +1,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 import time
 
@@ -17,6 +18,12 @@ PILOT = 0.5
 
 
 # SETTINGS
+
+def phase_width():
+    package = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "pjc_pkg.sv")
+    with open(package) as handle:
+        return int(re.search(r"PHASE_WIDTH\s*=\s*(\d+)", handle.read()).group(1))
+
 
 def user_settings(pilot):
     return {
@@ -72,7 +79,7 @@ IDLE = {"rst_n": 1, "in_valid": 0, "in_sob": 0, "in_data": 0, "cfg_in_valid": 0,
 class Loop:
 
     def __init__(self, settings):
-        self.model = PjcTop(phase_width=12)
+        self.model = PjcTop(phase_width=phase_width())
         for rst_n in (0, 0, 0, 1, 1):
             self.cycle(rst_n=rst_n)
         self.write(0x02, settings["window_start"] & 0xFF)

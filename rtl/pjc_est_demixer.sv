@@ -6,14 +6,14 @@ module pjc_est_demixer
   input  logic                         srst_n,
   input  logic                         scan_en,
   input  logic signed [TONE_WIDTH-1:0] tone [4],      // x re, x im, y re, y im
-  input  logic                         pair_high,     // first cycle of the demix or the update products
-  input  logic                         pair_load,
-  input  logic                         update_select,
+  input  logic                         pair_enable,   // cycle before and cycles of the pair products
+  input  logic                         pair_start,    // cycle before the demix or the update products
+  input  logic                         update_start,  // cycle before each update product cycle
   input  logic                         mix_sum_load,
   input  logic                         mix_load,
-  input  logic                         square_high,   // first cycle of |x'|^2 or of the gradient products
-  input  logic                         square_load,
-  input  logic                         gain_select,
+  input  logic                         square_enable,
+  input  logic                         square_start,  // cycle before |x'|^2 or the gradient products
+  input  logic                         gain_start,    // cycle before each gradient product cycle
   input  logic                         error_load,
   input  logic                         gain_load,
   input  logic                         step_load,
@@ -30,74 +30,77 @@ module pjc_est_demixer
 
   // PAIR PRODUCTS
   // Unit 2 t sums the real-real and imaginary-imaginary products of tap t,
-  // unit 2 t + 1 the two cross products. The a operand is the tap for the
-  // butterfly and the row gradient for the update, the b operand is always
-  // the tone of the tap's column.
+  // unit 2 t + 1 the two cross products. The Booth-coded operand is the tap
+  // for the butterfly and the row gradient for the update, so each of its
+  // digits drives one array. The other operand is always the tone of the
+  // tap's column. Each unit has its own clock gate and its own copies of the
+  // selects, which the synthesis cannot merge, to keep their fanout low. The
+  // gate also opens in the cycle before the products, which loads the sums
+  // with values that the first product cycle ignores.
   logic signed [TONE_WIDTH-1:0] gain [4];
   logic [33:0]                  pair_sum [8];
   logic [33:0]                  pair_carry [8];
-  logic [33:0]                  pair_sum_next [8];
-  logic [33:0]                  pair_carry_next [8];
   logic [33:0]                  update_offset;
-  logic                         pair_clk;
 
   assign update_offset = 34'd1 << (5'd2 + 5'(mu_shift));
 
-  for (genvar t = 0; t < 4; t++) begin : g_tap
-    localparam int ROW = t / 2;
-    localparam int COLUMN = t % 2;
+  for (genvar u = 0; u < 8; u++) begin : g_pair
+    localparam int TAP = u / 2;
+    localparam int ROW = TAP / 2;
+    localparam int COLUMN = TAP % 2;
+    localparam bit CROSS = (u % 2) == 1;
 
-    logic signed [TONE_WIDTH-1:0] factor_re;
-    logic signed [TONE_WIDTH-1:0] factor_im;
-    logic [33:0]                  mix_offset;
+    logic        unit_clk;
+    logic        high;
+    logic        late;         // ~high, for the feedback rows
+    logic        update;
+    logic        butterfly;    // ~update, for the second operand
+    logic [33:0] sum_next;
+    logic [33:0] carry_next;
+    logic [33:0] unit_sum;
+    logic [33:0] unit_carry;
+    logic [33:0] mix_offset;
 
-    assign factor_re = update_select ? gain[2*ROW] : tap[2*t];
-    assign factor_im = update_select ? gain[2*ROW+1] : tap[2*t+1];
+    pjc_clock_gate u_unit_gate (
+      .clk       (clk),
+      .enable    (pair_enable),
+      .scan_en   (scan_en),
+      .gated_clk (unit_clk)
+    );
+
+    always_ff @(posedge unit_clk) begin
+      high <= pair_start;
+      late <= ~pair_start;
+      update <= update_start;
+      butterfly <= ~update_start;
+    end
+
     assign mix_offset = (COLUMN == 0) ? 34'd16 : 34'd0;
 
-    pjc_est_multiplier u_direct (
-      .high           (pair_high),
-      .first_a        (factor_re),
-      .first_b        (tone[2*COLUMN]),
-      .first_negate   (1'b0),
-      .second_a       (factor_im),
-      .second_b       (tone[2*COLUMN+1]),
-      .second_negate  (~update_select),
+    pjc_est_multiplier u_products (
+      .high           (high),
+      .low            (late),
+      .first_a        (update ? gain[2*ROW] : tap[2*TAP]),
+      .first_b        (tone[2*COLUMN + (CROSS ? 1 : 0)]),
+      .first_negate   (CROSS & update),
+      .second_a       (butterfly ? tap[2*TAP+1] : gain[2*ROW+1]),
+      .second_b       (tone[2*COLUMN + (CROSS ? 0 : 1)]),
+      .second_negate  (!CROSS & butterfly),
       .second_enable  (1'b1),
-      .offset         (update_select ? update_offset : mix_offset),
-      .previous_sum   (pair_sum[2*t]),
-      .previous_carry (pair_carry[2*t]),
-      .sum            (pair_sum_next[2*t]),
-      .carry          (pair_carry_next[2*t])
+      .offset         (update ? update_offset : mix_offset),
+      .previous_sum   (pair_sum[u]),
+      .previous_carry (pair_carry[u]),
+      .sum            (sum_next),
+      .carry          (carry_next)
     );
 
-    pjc_est_multiplier u_cross (
-      .high           (pair_high),
-      .first_a        (factor_re),
-      .first_b        (tone[2*COLUMN+1]),
-      .first_negate   (update_select),
-      .second_a       (factor_im),
-      .second_b       (tone[2*COLUMN]),
-      .second_negate  (1'b0),
-      .second_enable  (1'b1),
-      .offset         (update_select ? update_offset : mix_offset),
-      .previous_sum   (pair_sum[2*t+1]),
-      .previous_carry (pair_carry[2*t+1]),
-      .sum            (pair_sum_next[2*t+1]),
-      .carry          (pair_carry_next[2*t+1])
-    );
-  end
+    always_ff @(posedge unit_clk) begin
+      unit_sum <= sum_next;
+      unit_carry <= carry_next;
+    end
 
-  pjc_clock_gate u_pair_gate (
-    .clk       (clk),
-    .enable    (pair_load),
-    .scan_en   (scan_en),
-    .gated_clk (pair_clk)
-  );
-
-  always_ff @(posedge pair_clk) begin
-    pair_sum <= pair_sum_next;
-    pair_carry <= pair_carry_next;
+    assign pair_sum[u] = unit_sum;
+    assign pair_carry[u] = unit_carry;
   end
 
   // BUTTERFLY SUMS
@@ -117,7 +120,9 @@ module pjc_est_demixer
       logic [33:0] partial_carry;
       logic [33:0] final_sum;
       logic [33:0] final_carry;
-      logic [13:0] low;
+      // verilator lint_off UNUSEDSIGNAL
+      logic [13:0] low;            // only the carry out of the low bits is kept
+      // verilator lint_on UNUSEDSIGNAL
 
       {partial_sum, partial_carry} = compress(pair_sum[4*(c/2)+c%2], pair_carry[4*(c/2)+c%2],
                                               pair_sum[4*(c/2)+2+c%2]);
@@ -137,8 +142,12 @@ module pjc_est_demixer
   );
 
   always_ff @(posedge mix_sum_clk) begin
-    mix_sum <= mix_sum_next;
-    mix_carry <= mix_carry_next;
+    for (int i = 0; i < 4; i++) begin
+      mix_sum[i] <= mix_sum_next[i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      mix_carry[i] <= mix_carry_next[i];
+    end
     mix_round <= mix_round_next;
   end
 
@@ -153,8 +162,10 @@ module pjc_est_demixer
     for (int c = 0; c < 4; c++) begin
       logic [20:0] value;
       logic [20:0] negated_sum;
-      logic [20:0] negated_carry;
-      logic [20:0] opposite;
+      // verilator lint_off UNUSEDSIGNAL
+      logic [20:0] negated_carry;  // bit 0 is replaced by the rounding bit
+      logic [20:0] opposite;       // a negated tone fits in 17 bits
+      // verilator lint_on UNUSEDSIGNAL
 
       value = mix_sum[c] + mix_carry[c] + 21'(mix_round[c]);
       mix_next[c] = saturate(value);
@@ -181,7 +192,9 @@ module pjc_est_demixer
   );
 
   always_ff @(posedge mix_clk) begin
-    mixed <= mix_next;
+    for (int i = 0; i < 4; i++) begin
+      mixed[i] <= mix_next[i];
+    end
   end
 
   // MODULUS AND GRADIENT PRODUCTS
@@ -190,40 +203,58 @@ module pjc_est_demixer
   logic signed [TONE_WIDTH-1:0] error [2];
   logic [33:0]                  square_sum [4];
   logic [33:0]                  square_carry [4];
-  logic [33:0]                  square_sum_next [4];
-  logic [33:0]                  square_carry_next [4];
-  logic                         square_clk;
 
   for (genvar c = 0; c < 4; c++) begin : g_component
     localparam bit PARTNER = (c % 2) == 0;   // also takes the other part of the row for |x'|^2
 
+    logic        unit_clk;
+    logic        high;
+    logic        late;
+    logic        gradient;
+    logic        modulus;      // ~gradient, for the negation and the partner
+    logic [33:0] sum_next;
+    logic [33:0] carry_next;
+    logic [33:0] unit_sum;
+    logic [33:0] unit_carry;
+
+    pjc_clock_gate u_unit_gate (
+      .clk       (clk),
+      .enable    (square_enable),
+      .scan_en   (scan_en),
+      .gated_clk (unit_clk)
+    );
+
+    always_ff @(posedge unit_clk) begin
+      high <= square_start;
+      late <= ~square_start;
+      gradient <= gain_start;
+      modulus <= ~gain_start;
+    end
+
     pjc_est_multiplier u_square (
-      .high           (square_high),
-      .first_a        (gain_select ? error[c/2] : mixed[c]),
+      .high           (high),
+      .low            (late),
+      .first_a        (gradient ? error[c/2] : mixed[c]),
       .first_b        (mixed[c]),
-      .first_negate   (~gain_select),
+      .first_negate   (modulus),
       .second_a       (PARTNER ? mixed[c|1] : 16'sd0),
       .second_b       (PARTNER ? mixed[c|1] : 16'sd0),
       .second_negate  (1'b1),
-      .second_enable  (PARTNER & ~gain_select),
-      .offset         ((PARTNER & ~gain_select) ? 34'h10008 : 34'd8),
+      .second_enable  (PARTNER & modulus),
+      .offset         ((PARTNER & modulus) ? 34'h10008 : 34'd8),
       .previous_sum   (square_sum[c]),
       .previous_carry (square_carry[c]),
-      .sum            (square_sum_next[c]),
-      .carry          (square_carry_next[c])
+      .sum            (sum_next),
+      .carry          (carry_next)
     );
-  end
 
-  pjc_clock_gate u_square_gate (
-    .clk       (clk),
-    .enable    (square_load),
-    .scan_en   (scan_en),
-    .gated_clk (square_clk)
-  );
+    always_ff @(posedge unit_clk) begin
+      unit_sum <= sum_next;
+      unit_carry <= carry_next;
+    end
 
-  always_ff @(posedge square_clk) begin
-    square_sum <= square_sum_next;
-    square_carry <= square_carry_next;
+    assign square_sum[c] = unit_sum;
+    assign square_carry[c] = unit_carry;
   end
 
   // ROW ERROR
@@ -239,10 +270,14 @@ module pjc_est_demixer
     logic [33:0] partial_carry;
     logic [33:0] final_sum;
     logic [33:0] final_carry;
-    logic [33:0] difference;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [33:0] difference;     // only the sign is needed
+    // verilator lint_on UNUSEDSIGNAL
 
     for (int r = 0; r < 2; r++) begin
-      logic [33:0] value;
+      // verilator lint_off UNUSEDSIGNAL
+      logic [33:0] value;        // bits below 2^12 only carry
+      // verilator lint_on UNUSEDSIGNAL
 
       value = square_sum[2*r] + square_carry[2*r];
       error_next[r] = (value[33] && !(&value[32:27])) ? 16'sh8000 : value[27:12];
@@ -262,7 +297,9 @@ module pjc_est_demixer
   );
 
   always_ff @(posedge error_clk) begin
-    error <= error_next;
+    for (int i = 0; i < 2; i++) begin
+      error[i] <= error_next[i];
+    end
     x_weaker <= x_weaker_next;
   end
 
@@ -272,7 +309,9 @@ module pjc_est_demixer
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [33:0] value;
+      // verilator lint_off UNUSEDSIGNAL
+      logic [33:0] value;        // bits below 2^12 only carry, bit 33 repeats bit 32
+      // verilator lint_on UNUSEDSIGNAL
 
       value = square_sum[c] + square_carry[c];
       gain_next[c] = saturate(value[32:12]);
@@ -287,7 +326,9 @@ module pjc_est_demixer
   );
 
   always_ff @(posedge gain_clk) begin
-    gain <= gain_next;
+    for (int i = 0; i < 4; i++) begin
+      gain[i] <= gain_next[i];
+    end
   end
 
   // TAP STEP
@@ -300,7 +341,9 @@ module pjc_est_demixer
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      logic [33:0] value;
+      // verilator lint_off UNUSEDSIGNAL
+      logic [33:0] value;        // bits below 2^11 only carry
+      // verilator lint_on UNUSEDSIGNAL
 
       value = pair_sum[i] + pair_carry[i];
       step_next[i] = $signed(value[33:11]) >>> mu_shift;
@@ -315,7 +358,9 @@ module pjc_est_demixer
   );
 
   always_ff @(posedge step_clk) begin
-    step <= step_next;
+    for (int i = 0; i < 8; i++) begin
+      step[i] <= step_next[i];
+    end
   end
 
   // TAP COMMIT
@@ -348,7 +393,9 @@ module pjc_est_demixer
         tap[i] <= (i == 0 || i == 6) ? 16'sd8192 : 16'sd0;
       end
     end else begin
-      tap <= tap_next;
+      for (int i = 0; i < 8; i++) begin
+        tap[i] <= tap_next[i];
+      end
     end
   end
 

@@ -1,6 +1,7 @@
 // Two-cycle carry-save sum of two 16x16 signed products, radix-4 Booth on the second operand.
 module pjc_est_multiplier (
   input  logic               high,            // first cycle, high byte of b
+  input  logic               low,             // second cycle, the complement of high
   input  logic signed [15:0] first_a,
   input  logic signed [15:0] first_b,
   input  logic               first_negate,
@@ -71,9 +72,9 @@ module pjc_est_multiplier (
   logic [33:0] level3 [4];
   logic [33:0] level4 [3];
 
-  assign early_sum = (high ? ROW_CONSTANTS : previous_sum << 8)
+  assign early_sum = ({34{high}} & ROW_CONSTANTS) | ({34{low}} & (previous_sum << 8))
                    | {26'd0, top_negate[0] & top_negate[1], top_negate[0] ^ top_negate[1], 6'd0};
-  assign early_carry = high ? offset : previous_carry << 8;
+  assign early_carry = ({34{high}} & offset) | ({34{low}} & (previous_carry << 8));
 
   always_comb begin
     {level1[0], level1[1]} = compress(row[0], row[1], row[2]);

@@ -1,9 +1,9 @@
 // Vectoring CORDIC for the raw phase of one demixed tone, two iterations per cycle.
 module pjc_est_phase_cordic (
   input  logic               clk,
+  input  logic               srst_n,
   input  logic               scan_en,
   input  logic               start,       // loads the start vector
-  input  logic [6:0]         step,        // one-hot, cycle of iterations 2k and 2k + 1
   input  logic signed [16:0] start_re,    // tone after the half-turn step
   input  logic signed [16:0] start_im,
   input  logic               half_turn,
@@ -18,6 +18,11 @@ module pjc_est_phase_cordic (
     16'd163, 16'd326, 16'd651, 16'd1297, 16'd2555, 16'd4836, 16'd8192
   };
 
+  // STEP
+  // Each lane counts its own steps behind its own clock gate, so the
+  // selects are not shared with the other lane.
+  logic [6:0] step;      // one-hot, cycle of iterations 2k and 2k + 1
+
   // STATE
   // Next to u and v the registers hold the shifted copies that the next
   // cycle's iterations read, so no shifter sits in front of the adders.
@@ -31,79 +36,68 @@ module pjc_est_phase_cordic (
   logic signed [WIDTH-1:0] twice_v;
   logic [15:0]             z;
 
-  // ITERATIONS
-  // Branch b assumes the sign of v that the register shows as ~b, so that
-  // no operand waits for the inversion by that sign. In each branch
-  // u1 = u + add_u + carry_u and v1 = v + add_v + carry_v. The second
-  // iteration shifts u1 and v1 by i + 1. Shifting each addend instead leaves
-  // the carry into bit i + 1, taken from the low bits alone, and both of its
-  // directions are formed from the register values. The sign of v1 then
-  // picks one, so no adder waits for another.
+  // FIRST ITERATION
+  // u1 = u + add_u + carry_u and v1 = v + add_v + carry_v, with the signs
+  // folded into inverted operands and carries.
   logic                    up;
-  logic [1:0]              branch_second_up;
-  logic signed [WIDTH-1:0] branch_u [2][2];   // [branch][second iteration up]
-  logic signed [WIDTH-1:0] branch_v [2][2];
+  logic signed [WIDTH-1:0] add_u;
+  logic signed [WIDTH-1:0] add_v;
+  logic                    carry_u;
+  logic                    carry_v;
+  logic [WIDTH:0]          first_v;
+  logic                    second_up;
 
   assign up = ~v[WIDTH-1];
+  assign add_u = up ? shifted_v : ~shifted_v;
+  assign add_v = up ? ~shifted_u : shifted_u;
+  assign carry_u = ~up;
+  assign carry_v = up;
+  assign first_v = {v, 1'b1} + {add_v, carry_v};
+  assign second_up = ~first_v[WIDTH];
 
-  for (genvar b = 0; b < 2; b++) begin : g_branch
-    localparam bit UP = b == 1;
+  // LOW CARRIES
+  // The second iteration shifts u1 and v1 by i + 1. Shifting each addend
+  // instead leaves the carry into bit i + 1, taken from the low bits alone.
+  logic [14:0] low_u;
+  logic [14:0] low_v;
+  logic        low_carry_u;
+  logic        low_carry_v;
 
-    logic signed [WIDTH-1:0] add_u;
-    logic signed [WIDTH-1:0] add_v;
-    logic signed [WIDTH-1:0] cross_u;
-    logic signed [WIDTH-1:0] cross_v;
-    logic signed [WIDTH-1:0] half_u;
-    logic signed [WIDTH-1:0] half_v;
-    logic                    carry_u;
-    logic                    carry_v;
-    logic [WIDTH-1:0]        first_v;       // carries into each bit of v1
-    logic [WIDTH-1:0]        low_u;
-    logic [WIDTH-1:0]        low_v;
-    logic                    low_carry_u;
-    logic                    low_carry_v;
+  assign low_u = {1'b0, u[13:0]} + {1'b0, add_u[13:0]} + 15'(carry_u);
+  assign low_v = {1'b0, v[13:0]} + {1'b0, add_v[13:0]} + 15'(carry_v);
 
-    assign add_u = UP ? shifted_v : ~shifted_v;
-    assign add_v = UP ? ~shifted_u : shifted_u;
-    assign cross_u = UP ? twice_v : ~twice_v;     // add_u >>> (i + 1)
-    assign cross_v = UP ? ~twice_u : twice_u;     // add_v >>> (i + 1)
-    assign half_u = shifted_u >>> 1;
-    assign half_v = shifted_v >>> 1;
-    assign carry_u = !UP;
-    assign carry_v = UP;
-
-    assign first_v = carries(v, add_v, carry_v);
-    assign branch_second_up[b] = ~(v[WIDTH-1] ^ add_v[WIDTH-1] ^ first_v[WIDTH-1]);
-
-    assign low_u = carries(u, add_u, carry_u);
-    assign low_v = carries(v, add_v, carry_v);
-
-    always_comb begin
-      low_carry_u = 1'b0;
-      low_carry_v = 1'b0;
-      for (int k = 0; k < 7; k++) begin
-        low_carry_u |= step[k] & low_u[2*k+1];
-        low_carry_v |= step[k] & low_v[2*k+1];
+  always_comb begin
+    low_carry_u = 1'b0;
+    low_carry_v = 1'b0;
+    for (int k = 0; k < 7; k++) begin
+      if (step[k]) begin
+        low_carry_u = low_u[2*k+1] ^ u[2*k+1] ^ add_u[2*k+1];
+        low_carry_v = low_v[2*k+1] ^ v[2*k+1] ^ add_v[2*k+1];
       end
     end
-
-    assign branch_u[b][1] = combine(u, add_u, half_v, cross_v, carry_u, 1'b0, low_carry_v);
-    assign branch_u[b][0] = combine(u, add_u, ~half_v, ~cross_v, carry_u, 1'b1, ~low_carry_v);
-    assign branch_v[b][1] = combine(v, add_v, ~half_u, ~cross_u, carry_v, 1'b1, ~low_carry_u);
-    assign branch_v[b][0] = combine(v, add_v, half_u, cross_u, carry_v, 1'b0, low_carry_u);
   end
 
-  logic                    second_up;
+  // SECOND ITERATION
+  // Both directions are formed from the register values and the sign of v1
+  // picks one, so no adder waits for another.
+  logic signed [WIDTH-1:0] half_u;
+  logic signed [WIDTH-1:0] half_v;
+  logic signed [WIDTH-1:0] cross_u;
+  logic signed [WIDTH-1:0] cross_v;
   logic signed [WIDTH-1:0] u_up;
   logic signed [WIDTH-1:0] u_down;
   logic signed [WIDTH-1:0] v_up;
   logic signed [WIDTH-1:0] v_down;
 
-  assign second_up = branch_second_up[up];
-  assign u_up = branch_u[up][1];
-  assign u_down = branch_u[up][0];
-  assign v_up = branch_v[up][1];
-  assign v_down = branch_v[up][0];
+  assign half_u = shifted_u >>> 1;
+  assign half_v = shifted_v >>> 1;
+  assign cross_u = up ? twice_v : ~twice_v;    // add_u >>> (i + 1)
+  assign cross_v = up ? ~twice_u : twice_u;    // add_v >>> (i + 1)
+
+  assign u_up = combine(u, add_u, half_v, cross_v, carry_u, 1'b0, low_carry_v);
+  assign u_down = combine(u, add_u, ~half_v, ~cross_v, carry_u, 1'b1, ~low_carry_v);
+  assign v_up = combine(v, add_v, ~half_u, ~cross_u, carry_v, 1'b1, ~low_carry_u);
+  assign v_down = combine(v, add_v, half_u, cross_u, carry_v, 1'b0, low_carry_u);
 
   // ANGLE
   // Each direction pair of a cycle adds one precomputed angle sum.
@@ -133,7 +127,7 @@ module pjc_est_phase_cordic (
 
   pjc_clock_gate u_state_gate (
     .clk       (clk),
-    .enable    (start | (|step)),
+    .enable    (start | (|step) | ~srst_n),
     .scan_en   (scan_en),
     .gated_clk (state_clk)
   );
@@ -168,6 +162,14 @@ module pjc_est_phase_cordic (
   end
 
   always_ff @(posedge state_clk) begin
+    if (!srst_n) begin
+      step <= '0;
+    end else begin
+      step <= {step[5:0], start};
+    end
+  end
+
+  always_ff @(posedge state_clk) begin
     if (start) begin
       u <= start_u;
       v <= start_v;
@@ -189,50 +191,29 @@ module pjc_est_phase_cordic (
 
   assign phase = z;
 
-  // Carries into each bit of x + y + carry, Kogge-Stone.
-  function automatic logic [WIDTH-1:0] carries(logic [WIDTH-1:0] x, logic [WIDTH-1:0] y, logic carry);
-    logic [WIDTH-1:0] generate_bits;
-    logic [WIDTH-1:0] propagate_bits;
-
-    generate_bits = x & y;
-    propagate_bits = x ^ y;
-    for (int distance = 1; distance < WIDTH; distance *= 2) begin
-      for (int k = WIDTH - 1; k >= distance; k--) begin
-        generate_bits[k] = generate_bits[k] | (propagate_bits[k] & generate_bits[k-distance]);
-        propagate_bits[k] = propagate_bits[k] & propagate_bits[k-distance];
-      end
-    end
-    return {generate_bits[WIDTH-2:0] | (propagate_bits[WIDTH-2:0] & {(WIDTH-1){carry}}), carry};
-  endfunction
-
-  // Four rows and three single bits to one sum. The rows meet in a 4:2
-  // compressor, and the last bit, which arrives late, is added as a
-  // conditional increment two gates before the output.
+  // Four rows and three single bits, the last one late, to one sum.
   function automatic logic signed [WIDTH-1:0] combine(
     logic [WIDTH-1:0] a, logic [WIDTH-1:0] b, logic [WIDTH-1:0] c, logic [WIDTH-1:0] d,
     logic first_bit, logic second_bit, logic late_bit);
-    logic [WIDTH-1:0] odd;
-    logic [WIDTH-1:0] across;
-    logic [WIDTH-1:0] sum;
-    logic [WIDTH-1:0] kept;
-    logic [WIDTH-1:0] carry;
-    logic [WIDTH-1:0] propagate;
-    logic [WIDTH-1:0] increment;
+    logic [WIDTH-1:0] sum1;
+    logic [WIDTH-1:0] carry1;
+    logic [WIDTH-1:0] sum2;
+    logic [WIDTH-1:0] carry2;
+    logic [WIDTH-2:0] majority1;
+    logic [WIDTH-2:0] majority2;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [WIDTH:0]   total;     // bit 0 only carries the late bit
+    // verilator lint_on UNUSEDSIGNAL
 
-    odd = a ^ b ^ c ^ d;
-    across = {((a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0])),
-              first_bit};
-    sum = odd ^ across;
-    kept = (odd & across) | (~odd & d);
-    carry = {kept[WIDTH-2:0], second_bit};
-    propagate = sum ^ carry;
-    increment = {propagate[WIDTH-2:0], 1'b1};
-    for (int distance = 1; distance < WIDTH; distance *= 2) begin
-      for (int k = WIDTH - 1; k >= distance; k--) begin
-        increment[k] = increment[k] & increment[k-distance];
-      end
-    end
-    return (sum + carry) ^ (increment & {WIDTH{late_bit}});
+    sum1 = a ^ b ^ c;
+    majority1 = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
+    carry1 = {majority1, first_bit};
+    sum2 = sum1 ^ carry1 ^ d;
+    majority2 = (sum1[WIDTH-2:0] & carry1[WIDTH-2:0]) | (sum1[WIDTH-2:0] & d[WIDTH-2:0])
+              | (carry1[WIDTH-2:0] & d[WIDTH-2:0]);
+    carry2 = {majority2, second_bit};
+    total = {sum2, 1'b1} + {carry2, late_bit};
+    return total[WIDTH:1];
   endfunction
 
 endmodule

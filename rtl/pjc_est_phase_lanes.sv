@@ -10,7 +10,6 @@ module pjc_est_phase_lanes
   input  logic [1:0]                         half_turn,
   input  logic                               x_weaker,
   input  logic                               cordic_start,
-  input  logic [6:0]                         cordic_step,
   input  logic                               unwrap_load,
   input  logic                               compare_load,
   input  logic                               filter_load,
@@ -34,9 +33,9 @@ module pjc_est_phase_lanes
   for (genvar l = 0; l < 2; l++) begin : g_lane
     pjc_est_phase_cordic u_cordic (
       .clk       (clk),
+      .srst_n    (srst_n),
       .scan_en   (scan_en),
       .start     (cordic_start),
-      .step      (cordic_step),
       .start_re  (turned_re[l]),
       .start_im  (turned_im[l]),
       .half_turn (half_turn[l]),
@@ -53,7 +52,9 @@ module pjc_est_phase_lanes
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      logic [16:0] difference;
+      // verilator lint_off UNUSEDSIGNAL
+      logic [16:0] difference;     // only the two top bits decide the turn
+      // verilator lint_on UNUSEDSIGNAL
       logic [7:0]  turn;
 
       difference = {1'b0, phase[l]} - {1'b0, lane_u[l][15:0]};
@@ -75,15 +76,20 @@ module pjc_est_phase_lanes
   );
 
   always_ff @(posedge unwrap_clk) begin
-    unwrapped <= unwrap_next;
+    for (int i = 0; i < 2; i++) begin
+      unwrapped[i] <= unwrap_next[i];
+    end
   end
 
   // LANE COMPARISON AND ERROR
   // Taking whole turns out of U and E together leaves U - E as it was, so
-  // the loop error is formed in parallel with the comparison.
+  // the loop error is formed in parallel with the comparison. It is shifted
+  // for both gains before the register, which keeps the shifters out of the
+  // filter adders.
   logic signed [W:0]   distance;
-  logic signed [W-1:0] error_next [2];
   logic signed [W-1:0] error [2];
+  logic signed [W-1:0] error_ki [2];
+  logic signed [W-1:0] error_kp [2];
   logic [7:0]          turns;
   logic                apart;
   logic                compare_clk;
@@ -92,7 +98,7 @@ module pjc_est_phase_lanes
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      error_next[l] = unwrapped[l] - lane_e[l];
+      error[l] = unwrapped[l] - lane_e[l];
     end
   end
 
@@ -105,7 +111,10 @@ module pjc_est_phase_lanes
 
   // distance holds D + 2^15, and the lanes are apart when that lies outside 0 to 2^16.
   always_ff @(posedge compare_clk) begin
-    error <= error_next;
+    for (int l = 0; l < 2; l++) begin
+      error_ki[l] <= error[l] >>> ki_shift;
+      error_kp[l] <= error[l] >>> kp_shift;
+    end
     turns <= distance[23:16];
     apart <= distance[W] || (|distance[W-1:17]) || (distance[16] && |distance[15:0]);
   end
@@ -126,8 +135,8 @@ module pjc_est_phase_lanes
 
   always_ff @(posedge filter_clk) begin
     for (int l = 0; l < 2; l++) begin
-      integral[l] <= lane_i[l] + (error[l] >>> ki_shift);
-      partial[l] <= lane_e[l] + (error[l] >>> kp_shift);
+      integral[l] <= lane_i[l] + error_ki[l];
+      partial[l] <= lane_e[l] + error_kp[l];
     end
     offset[0] <= (apart && x_weaker) ? -turns : 8'd0;
     offset[1] <= (apart && !x_weaker) ? turns : 8'd0;

@@ -113,7 +113,9 @@ module pjc_est_slope
   end
 
   // SLOPE REGISTER
-  logic [PRODUCT_WIDTH-1:0]      total;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [PRODUCT_WIDTH-1:0]      total;          // bits 8:0 only carry
+  // verilator lint_on UNUSEDSIGNAL
   logic [30:0]                   scaled;
   logic signed [SLOPE_WIDTH-1:0] slope_next;
   logic                          slope_clk;

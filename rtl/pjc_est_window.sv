@@ -53,8 +53,8 @@ module pjc_est_window
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        logic [SUM_WIDTH-1:0] rows [GROUP_ROWS];
-        logic [3:0]           top;
+        logic [GROUP_ROWS-1:0][SUM_WIDTH-1:0] rows;
+        logic [3:0]                           top;
 
         for (int p = 0; p < WINDOW / GROUPS; p++) begin
           logic signed [SAMPLE_WIDTH-1:0] sample;
@@ -63,15 +63,17 @@ module pjc_est_window
           i = (WINDOW / GROUPS) * g + p;
           sample = $signed(beat_data[LANE_BITS*i + SAMPLE_WIDTH*c +: SAMPLE_WIDTH]);
           for (int j = 0; j < 4; j++) begin
-            logic [11:0] magnitude;
-            logic [11:0] term;
+            logic [11:0]          magnitude;
+            logic [11:0]          term;
+            logic [SUM_WIDTH-1:0] row;
 
             magnitude = ({12{one[i][j]}} & 12'(sample)) | ({12{two[i][j]}} & (12'(sample) << 1));
             term = magnitude ^ {12{negative[i][j]}};
-            rows[4*p+j] = SUM_WIDTH'({~term[11], term[10:0]}) << (2*j);
+            row = SUM_WIDTH'({~term[11], term[10:0]}) << (2*j);
             if (j > 0) begin
-              rows[4*p+j][2*j-2] = negative[i][j-1];
+              row[2*j-2] = negative[i][j-1];
             end
+            rows[4*p+j] = row;
           end
           top[p] = negative[i][3];
         end
@@ -83,8 +85,16 @@ module pjc_est_window
   end
 
   always_ff @(posedge clk) begin
-    group_sum <= group_sum_next;
-    group_carry <= group_carry_next;
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 2; k++) begin
+        group_sum[i][k] <= group_sum_next[i][k];
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 2; k++) begin
+        group_carry[i][k] <= group_carry_next[i][k];
+      end
+    end
     group_first <= beat_first;
   end
 
@@ -98,9 +108,9 @@ module pjc_est_window
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [SUM_WIDTH-1:0] rows [GROUP_ROWS];
+      logic [GROUP_ROWS-1:0][SUM_WIDTH-1:0] rows;
 
-      rows = '{default: '0};
+      rows = '0;
       rows[0] = group_first ? SUM_WIDTH'(4) : sum[c];
       rows[1] = group_first ? '0 : carry[c];
       for (int g = 0; g < GROUPS; g++) begin
@@ -112,8 +122,12 @@ module pjc_est_window
   end
 
   always_ff @(posedge clk) begin
-    sum <= sum_next;
-    carry <= carry_next;
+    for (int i = 0; i < 4; i++) begin
+      sum[i] <= sum_next[i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      carry[i] <= carry_next[i];
+    end
   end
 
   // TONE REGISTER
@@ -141,14 +155,16 @@ module pjc_est_window
   );
 
   always_ff @(posedge tone_clk) begin
-    tone <= tone_next;
+    for (int i = 0; i < 4; i++) begin
+      tone[i] <= tone_next[i];
+    end
   end
 
   // Carry-save reduction of up to GROUP_ROWS rows to two.
-  function automatic logic [2*SUM_WIDTH-1:0] reduce(logic [SUM_WIDTH-1:0] rows [GROUP_ROWS]);
-    logic [SUM_WIDTH-1:0] work [GROUP_ROWS];
-    int                   count;
-    int                   next;
+  function automatic logic [2*SUM_WIDTH-1:0] reduce(logic [GROUP_ROWS-1:0][SUM_WIDTH-1:0] rows);
+    logic [GROUP_ROWS-1:0][SUM_WIDTH-1:0] work;
+    int                                   count;
+    int                                   next;
 
     work = rows;
     count = GROUP_ROWS;

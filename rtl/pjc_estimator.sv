@@ -99,32 +99,11 @@ module pjc_estimator
   );
 
   // SCHEDULE
-  // The shared multipliers take registered selects, each high in the cycles
-  // named beside it.
-  logic pair_high;          // 22, 32
-  logic pair_load;          // 22, 23, 32, 33
-  logic update_select;      // 32, 33
-  logic square_high;        // 26, 29
-  logic square_load;        // 26, 27, 29, 30
-  logic gain_select;        // 29, 30
-
   always_ff @(posedge clk) begin
     if (!srst_n_q) begin
       stage <= '0;
-      pair_high <= 1'b0;
-      pair_load <= 1'b0;
-      update_select <= 1'b0;
-      square_high <= 1'b0;
-      square_load <= 1'b0;
-      gain_select <= 1'b0;
     end else begin
       stage <= {stage[38:20], block_done};
-      pair_high <= stage[21] | stage[31];
-      pair_load <= stage[21] | stage[22] | stage[31] | stage[32];
-      update_select <= stage[31] | stage[32];
-      square_high <= stage[25] | stage[28];
-      square_load <= stage[25] | stage[26] | stage[28] | stage[29];
-      gain_select <= stage[28] | stage[29];
     end
   end
 
@@ -204,14 +183,14 @@ module pjc_estimator
     .srst_n        (srst_n_q),
     .scan_en       (scan_en),
     .tone          (tone),
-    .pair_high     (pair_high),
-    .pair_load     (pair_load),
-    .update_select (update_select),
+    .pair_enable   (|stage[23:21] | (|stage[33:31])),
+    .pair_start    (stage[21] | stage[31]),
+    .update_start  (stage[31] | stage[32]),
     .mix_sum_load  (stage[24]),
     .mix_load      (stage[25]),
-    .square_high   (square_high),
-    .square_load   (square_load),
-    .gain_select   (gain_select),
+    .square_enable (|stage[30:25]),
+    .square_start  (stage[25] | stage[28]),
+    .gain_start    (stage[28] | stage[29]),
     .error_load    (stage[28]),
     .gain_load     (stage[31]),
     .step_load     (stage[34]),
@@ -238,7 +217,6 @@ module pjc_estimator
     .half_turn    (half_turn),
     .x_weaker     (x_weaker),
     .cordic_start (stage[25]),
-    .cordic_step  (stage[32:26]),
     .unwrap_load  (stage[33]),
     .compare_load (stage[34]),
     .filter_load  (stage[35]),

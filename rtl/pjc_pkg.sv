@@ -2,7 +2,7 @@
 package pjc_pkg;
 
   // SIZING
-  localparam int PHASE_WIDTH = 12;                 // ramp phase and rotator angle, 10 to 14
+  localparam int PHASE_WIDTH = 10;                 // ramp phase and rotator angle, 10 to 14
   localparam int CORDIC_STAGES = (PHASE_WIDTH + 1) / 2;
   localparam int LATENCY = 47 + CORDIC_STAGES;     // input pins to output pins, cycles
 

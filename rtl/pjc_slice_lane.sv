@@ -5,11 +5,12 @@ module pjc_slice_lane
   parameter int LANE = 0
 ) (
   input  logic                           clk,
-  input  logic [1:0]                     slice_id,
   input  logic                           start,        // beat 0 of a block
   input  logic signed [SLOPE_WIDTH-1:0]  slope_start,  // slope port at the block start
-  input  logic signed [SLOPE_WIDTH-1:0]  slope,        // held slope of the running block
-  input  logic [21:0]                    ramp_next,
+  input  logic signed [SLOPE_WIDTH-1:0]  slope_four,   // the same where slice_id bit 0 is set
+  input  logic signed [SLOPE_WIDTH-1:0]  slope_eight,  // the same where slice_id bit 1 is set
+  input  logic signed [SLOPE_WIDTH+1:0]  slope_offset, // LANE times the held slope
+  input  logic [21:0]                    ramp_next,    // slope times 4 {index, slice_id} of the next beat
   input  logic [LANE_BITS-1:0]           sample,
   input  logic                           valid,
   output logic [LANE_BITS-1:0]           result
@@ -17,7 +18,7 @@ module pjc_slice_lane
 
   localparam int RAMP_WIDTH = 22;
   localparam int RAMP_SHIFT = RAMP_WIDTH - PHASE_WIDTH;
-  localparam logic [RAMP_WIDTH-1:0] RAMP_BIAS = RAMP_WIDTH'((1 << (RAMP_SHIFT - 1)) + (1 << 19));
+  localparam logic [PHASE_WIDTH-1:0] EIGHTH = PHASE_WIDTH'(1 << (PHASE_WIDTH - 3));
 
   // ROTATION ANGLES PER PHASE WIDTH
   localparam logic [14*16-1:0] ATAN_10 = {16'd0, 16'd0, 16'd0, 16'd0, 16'd1, 16'd3, 16'd5, 16'd10, 16'd20, 16'd41, 16'd81, 16'd160, 16'd302, 16'd512};
@@ -33,30 +34,34 @@ module pjc_slice_lane
 
   logic [LANE_BITS-1:0]   sample_q;
   logic [RAMP_WIDTH-1:0]  ramp;
-  logic [PHASE_WIDTH-1:0] ramp_q;
+  logic [PHASE_WIDTH:0]   ramp_q;      // with the bit below the phase, for rounding
   logic [PHASE_WIDTH-1:0] phase;
   logic [1:0]             quadrant;
   logic [PHASE_WIDTH-1:0] direction;   // one edge ahead of the rotator stage that uses it
 
-  // RAMP PHASE
-  // The rounding half step and an eighth of a turn are subtracted here, so the
-  // inverted upper bits are the angle plus an eighth of a turn. Each side of the
-  // select is one sum, to keep the select out of the carry chain.
-  assign ramp = start ? RAMP_WIDTH'(slope_start) * RAMP_WIDTH'({slice_id, 2'(LANE)}) - RAMP_BIAS
-                      : ramp_next + RAMP_WIDTH'(slope) * RAMP_WIDTH'(LANE) - RAMP_BIAS;
+  // RAMP PRODUCTS
+  // Beat 0 of a block takes its product from the sampled slope, and every
+  // later beat adds the lane offset to the running sum.
+  assign ramp = start ? (RAMP_WIDTH'(slope_eight) <<< 3) + (RAMP_WIDTH'(slope_four) <<< 2) + RAMP_WIDTH'(slope_start) * RAMP_WIDTH'(LANE)
+                      : ramp_next + RAMP_WIDTH'(slope_offset);
 
   always_ff @(posedge clk) begin
     sample_q <= sample;
-    ramp_q <= PHASE_WIDTH'(ramp >> RAMP_SHIFT);
+    ramp_q <= (PHASE_WIDTH+1)'(ramp >> (RAMP_SHIFT - 1));
   end
 
-  assign phase = ~ramp_q;
+  // ROUNDING AND QUARTER TURN
+  // The phase is the angle plus an eighth of a turn, 2^(W-3) - r, where the
+  // rounded ramp r is ramp_q / 2 plus its low bit.
+  assign phase = ~ramp_q[PHASE_WIDTH:1] + EIGHTH + PHASE_WIDTH'(!ramp_q[0]);
   assign quadrant = phase[PHASE_WIDTH-1:PHASE_WIDTH-2];
 
   // ANGLE PATH
   // The angle runs one edge ahead of the rotators, so every rotator stage takes
-  // its two directions from flops. The angle shrinks with every step, and each
-  // block works at the width its range needs.
+  // its two directions from flops. Each block works at the width the range of
+  // the angle needs, two bits less per stage.
+
+  // FIRST TWO DIRECTIONS
   // The residual is below an eighth of a turn and the first step is exactly an
   // eighth, so the second direction is the inverse of the first, and the angle
   // after two steps is the residual with its top bit inverted.
@@ -76,7 +81,7 @@ module pjc_slice_lane
       always_ff @(posedge clk) begin
         angle <= {phase[PHASE_WIDTH-3], phase[PHASE_WIDTH-3:0], 2'b00};
       end
-    end else begin : g_carry
+    end else begin : g_previous
       always_ff @(posedge clk) begin
         angle <= g_angle[stage-1].g_second.g_next.angle_out;
       end
@@ -94,6 +99,7 @@ module pjc_slice_lane
         assign angle_out = (WIDTH-2)'(angle_mid) + (direction[FIRST] ? -STEP_OUT : STEP_OUT);
         assign direction[SECOND] = !angle_out[WIDTH-3];
       end else begin : g_last
+        // last sign as a compare
         localparam logic signed [WIDTH-2:0] STEP_OUT = (WIDTH-1)'(ATAN[16*FIRST +: 16]);
 
         assign direction[SECOND] = angle_mid >= (direction[FIRST] ? STEP_OUT : -STEP_OUT);

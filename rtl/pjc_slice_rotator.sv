@@ -5,20 +5,20 @@ module pjc_slice_rotator
   input  logic                      clk,
   input  logic [1:0]                quadrant,
   input  logic [2*SAMPLE_WIDTH-1:0] sample,   // Q, I
-  input  logic [PHASE_WIDTH-1:0]    direction,   // 1 rotates by a positive step
+  input  logic [PHASE_WIDTH-1:0]    direction,  // one edge early, 1 rotates by a positive step
   input  logic                      valid,
   output logic [2*SAMPLE_WIDTH-1:0] result    // Q, I
 );
 
   localparam int WIDTH = 15;                       // 8 x 512 x sqrt(2) x 1.647 < 2^14
-  localparam int CARRY_SAVE_SHIFT = WIDTH / 2;
   localparam int GAIN_WIDTH = 24;
   localparam int ROUNDED_WIDTH = GAIN_WIDTH - 12;
   localparam logic signed [GAIN_WIDTH-1:0] GAIN_ROUND = GAIN_WIDTH'(2048);
   localparam logic signed [ROUNDED_WIDTH-1:0] SAMPLE_MAX = ROUNDED_WIDTH'((1 << (SAMPLE_WIDTH - 1)) - 1);
   localparam logic signed [ROUNDED_WIDTH-1:0] SAMPLE_MIN = -SAMPLE_MAX - ROUNDED_WIDTH'(1);
 
-  logic [PHASE_WIDTH-1:0]          turn;
+  logic [PHASE_WIDTH-1:0]          turn_x;   // directions for the terms added to x
+  logic [PHASE_WIDTH-1:0]          turn_y;   // and to y
   logic signed [SAMPLE_WIDTH-1:0]  in_i;
   logic signed [SAMPLE_WIDTH-1:0]  in_q;
   logic signed [SAMPLE_WIDTH:0]    turned_i;
@@ -63,11 +63,16 @@ module pjc_slice_rotator
   end
 
   // DIRECTIONS
-  // Each rotator keeps its own copy of the directions to halve their fanout. The
-  // keep attribute stops synthesis from merging the copies of the two rotators.
+  // Each datapath registers its own copy of the directions to cut their fanout.
+  // The keep attribute stops synthesis from merging the copies.
   (* keep *)
   always_ff @(posedge clk) begin
-    turn <= direction;
+    turn_x <= direction;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    turn_y <= direction;
   end
 
   // CORDIC STAGES
@@ -86,30 +91,33 @@ module pjc_slice_rotator
 
     assign x_shift = x[stage] >>> FIRST;
     assign y_shift = y[stage] >>> FIRST;
-    assign x_step = x_shift ^ {WIDTH{!turn[FIRST]}};
-    assign y_step = y_shift ^ {WIDTH{turn[FIRST]}};
+    assign x_step = x_shift ^ {WIDTH{!turn_y[FIRST]}};
+    assign y_step = y_shift ^ {WIDTH{turn_x[FIRST]}};
 
     if (SECOND >= PHASE_WIDTH) begin : g_single
-      assign x_next = x[stage] + y_step + WIDTH'(turn[FIRST]);
-      assign y_next = y[stage] + x_step + WIDTH'(!turn[FIRST]);
-    end else if (SECOND < CARRY_SAVE_SHIFT) begin : g_chained
+      assign x_next = x[stage] + y_step + WIDTH'(turn_x[FIRST]);
+      assign y_next = y[stage] + x_step + WIDTH'(!turn_y[FIRST]);
+    end else if (stage == 0) begin : g_chained
+      // The first stage keeps its two adders in a row. It meets timing that
+      // way and saves the area of the carry-save form.
       logic signed [WIDTH-1:0] x_mid;
       logic signed [WIDTH-1:0] y_mid;
       logic signed [WIDTH-1:0] x_mid_shift;
       logic signed [WIDTH-1:0] y_mid_shift;
 
-      assign x_mid = x[stage] + y_step + WIDTH'(turn[FIRST]);
-      assign y_mid = y[stage] + x_step + WIDTH'(!turn[FIRST]);
+      assign x_mid = x[stage] + y_step + WIDTH'(turn_x[FIRST]);
+      assign y_mid = y[stage] + x_step + WIDTH'(!turn_y[FIRST]);
       assign x_mid_shift = x_mid >>> SECOND;
       assign y_mid_shift = y_mid >>> SECOND;
-      assign x_next = x_mid + (y_mid_shift ^ {WIDTH{turn[SECOND]}}) + WIDTH'(turn[SECOND]);
-      assign y_next = y_mid + (x_mid_shift ^ {WIDTH{!turn[SECOND]}}) + WIDTH'(!turn[SECOND]);
+      assign x_next = x_mid + (y_mid_shift ^ {WIDTH{turn_x[SECOND]}}) + WIDTH'(turn_x[SECOND]);
+      assign y_next = y_mid + (x_mid_shift ^ {WIDTH{!turn_y[SECOND]}}) + WIDTH'(!turn_y[SECOND]);
     end else begin : g_carry_save
-      // With a long second shift most bits of the second operand are the sign
-      // of the first sum, so the two adders would run one after the other. The
-      // shifted first sum is taken apart instead: y_mid >>> SECOND equals
-      // (y >>> SECOND) + (x_step >>> SECOND) plus the carry out of the low
-      // SECOND bits, and both steps become one carry-save sum.
+      // Two adders in a row miss the period from the second stage on, and the
+      // longer the second shift, the more of its operand waits for the sign of
+      // the first sum. The shifted first sum is split instead. y_mid >>> SECOND
+      // is (y >>> SECOND) + (x_step >>> SECOND) plus the carry out of the low
+      // SECOND bits, so both steps make one carry-save sum. Subtracting it adds
+      // both terms inverted, two and the inverted carry.
       logic signed [WIDTH-1:0] x_far;
       logic signed [WIDTH-1:0] y_far;
       logic signed [WIDTH-1:0] x_step_far;
@@ -121,15 +129,13 @@ module pjc_slice_rotator
       assign y_far = y[stage] >>> SECOND;
       assign x_step_far = x_step >>> SECOND;
       assign y_step_far = y_step >>> SECOND;
-      assign x_carry = 1'(((SECOND+1)'(x[stage][SECOND-1:0]) + (SECOND+1)'(y_step[SECOND-1:0]) + (SECOND+1)'(turn[FIRST])) >> SECOND);
-      assign y_carry = 1'(((SECOND+1)'(y[stage][SECOND-1:0]) + (SECOND+1)'(x_step[SECOND-1:0]) + (SECOND+1)'(!turn[FIRST])) >> SECOND);
+      assign x_carry = 1'(((SECOND+1)'(x[stage][SECOND-1:0]) + (SECOND+1)'(y_step[SECOND-1:0]) + (SECOND+1)'(turn_x[FIRST])) >> SECOND);
+      assign y_carry = 1'(((SECOND+1)'(y[stage][SECOND-1:0]) + (SECOND+1)'(x_step[SECOND-1:0]) + (SECOND+1)'(!turn_y[FIRST])) >> SECOND);
 
-      // A subtraction of a sum of two terms and a carry is the sum of both
-      // inverted terms, two and the inverted carry.
-      assign x_next = x[stage] + y_step + (y_far ^ {WIDTH{turn[SECOND]}}) + (x_step_far ^ {WIDTH{turn[SECOND]}})
-                      + WIDTH'(turn[FIRST]) + WIDTH'(turn[SECOND]) + WIDTH'(y_carry ^ turn[SECOND]);
-      assign y_next = y[stage] + x_step + (x_far ^ {WIDTH{!turn[SECOND]}}) + (y_step_far ^ {WIDTH{!turn[SECOND]}})
-                      + WIDTH'(!turn[FIRST]) + WIDTH'(!turn[SECOND]) + WIDTH'(x_carry ^ !turn[SECOND]);
+      assign x_next = x[stage] + y_step + (y_far ^ {WIDTH{turn_x[SECOND]}}) + (x_step_far ^ {WIDTH{turn_x[SECOND]}})
+                      + WIDTH'(turn_x[FIRST]) + WIDTH'(turn_x[SECOND]) + WIDTH'(y_carry ^ turn_x[SECOND]);
+      assign y_next = y[stage] + x_step + (x_far ^ {WIDTH{!turn_y[SECOND]}}) + (y_step_far ^ {WIDTH{!turn_y[SECOND]}})
+                      + WIDTH'(!turn_y[FIRST]) + WIDTH'(!turn_y[SECOND]) + WIDTH'(x_carry ^ !turn_y[SECOND]);
     end
 
     always_ff @(posedge clk) begin
