@@ -178,7 +178,7 @@ Spectrum streams
 ----------------
 
 A beat at the input pins in cycle ``t`` appears at the output pins in cycle
-``t + L``, with ``L = 47 + ceil(PHASE_WIDTH/2)`` (53 as built). Blocks may
+``t + L``, with ``L = 47 + ceil(PHASE_WIDTH/2)`` (52 as built, with ``PHASE_WIDTH = 10``). Blocks may
 follow each other back to back or with idle cycles. There is no
 backpressure. The rules for complete and cut-short blocks are in the
 specification.

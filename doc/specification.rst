@@ -400,8 +400,8 @@ the schedule is fixed. No stage of the estimator holds more than about two
    * - 46 + C
      - top output register (east strip)
 
-So ``L = 47 + C`` cycles, 53 with ``PHASE_WIDTH = 12`` and at most 54 with
-14, against the limit of 56. ``tr_estimate_valid`` is high in cycle 40 of
+So ``L = 47 + C`` cycles, 52 with ``PHASE_WIDTH = 10`` as built and at most
+54 with 14, against the limit of 56. ``tr_estimate_valid`` is high in cycle 40 of
 every complete block.
 
 The loop-filter error is formed in the same edge as the lane comparison,

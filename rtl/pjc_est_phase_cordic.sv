@@ -38,8 +38,10 @@ module pjc_est_phase_cordic (
 
   // FIRST ITERATION
   // u1 = u + add_u + carry_u and v1 = v + add_v + carry_v, with the signs
-  // folded into inverted operands and carries.
-  logic                    up;
+  // folded into inverted operands and carries. The sign of v is held twice,
+  // as up and as the top bit of v, so that each drives half the inversions.
+  logic                    up;        // v >= 0
+  logic                    down;
   logic signed [WIDTH-1:0] add_u;
   logic signed [WIDTH-1:0] add_v;
   logic                    carry_u;
@@ -47,10 +49,10 @@ module pjc_est_phase_cordic (
   logic [WIDTH:0]          first_v;
   logic                    second_up;
 
-  assign up = ~v[WIDTH-1];
+  assign down = v[WIDTH-1];
   assign add_u = up ? shifted_v : ~shifted_v;
-  assign add_v = up ? ~shifted_u : shifted_u;
-  assign carry_u = ~up;
+  assign add_v = down ? shifted_u : ~shifted_u;
+  assign carry_u = down;
   assign carry_v = up;
   assign first_v = {v, 1'b1} + {add_v, carry_v};
   assign second_up = ~first_v[WIDTH];
@@ -92,7 +94,7 @@ module pjc_est_phase_cordic (
   assign half_u = shifted_u >>> 1;
   assign half_v = shifted_v >>> 1;
   assign cross_u = up ? twice_v : ~twice_v;    // add_u >>> (i + 1)
-  assign cross_v = up ? ~twice_u : twice_u;    // add_v >>> (i + 1)
+  assign cross_v = down ? twice_u : ~twice_u;  // add_v >>> (i + 1)
 
   assign u_up = combine(u, add_u, half_v, cross_v, carry_u, 1'b0, low_carry_v);
   assign u_down = combine(u, add_u, ~half_v, ~cross_v, carry_u, 1'b1, ~low_carry_v);
@@ -120,7 +122,7 @@ module pjc_est_phase_cordic (
   assign z_up = z + angle_up;
   assign z_down = z + angle_down;
 
-  // STATE
+  // STATE UPDATE
   // The start vector is one more input of the state multiplexer, so the
   // first iteration reads the registers like every other.
   logic state_clk;
@@ -171,6 +173,7 @@ module pjc_est_phase_cordic (
 
   always_ff @(posedge state_clk) begin
     if (start) begin
+      up <= ~start_v[WIDTH-1];
       u <= start_u;
       v <= start_v;
       shifted_u <= start_u;
@@ -179,6 +182,7 @@ module pjc_est_phase_cordic (
       twice_v <= start_v >>> 1;
       z <= {half_turn, 15'd0};
     end else begin
+      up <= ~next_v[WIDTH-1];
       u <= next_u;
       v <= next_v;
       shifted_u <= next_shifted_u;

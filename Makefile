@@ -1,0 +1,168 @@
+LEVEL       ?= pjc_slice
+NUM_THREADS ?= 4
+FLOW_HOME   ?= /opt/orfs/flow
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD        := build/$(LEVEL)
+STAMPS       := $(BUILD)/stamps
+LIB_DIR      := build/lib
+
+export LEVEL NUM_THREADS FLOW_HOME PLATFORM_DIR BUILD LIB_DIR
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -exit
+RUN      := scripts/run_stage.sh
+
+# LIBERTY
+# The kit ships most of its Liberty gzipped, and Yosys reads plain text only.
+LIB_SOURCES := $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_*.lib*))
+LIBS        := $(addprefix $(LIB_DIR)/,$(notdir $(LIB_SOURCES:.gz=)))
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(LIB_DIR)
+	zcat $< > $@.tmp && mv $@.tmp $@
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(LIB_DIR)
+	cp $< $@
+
+libs: $(LIBS)
+
+# CONSTRAINTS
+# The flow times with the level's own func SDC once it exists.
+SDC_FILE := $(firstword $(wildcard sdc/$(LEVEL).func.sdc) $(BUILD)/scratch.sdc)
+export SDC_FILE
+
+$(BUILD)/scratch.sdc:
+	@mkdir -p $(BUILD)
+	printf 'create_clock -name clk -period 888.9 [get_ports clk]\nset_clock_uncertainty 27 [get_clocks clk]\n' > $@
+
+# INPUTS PER STAGE
+# A partition reads the shared RTL and its own files, so another partition's
+# edits neither break nor redo its synthesis. The top reads every file.
+RTL_OTHERS_pjc_slice     := rtl/pjc_est% rtl/pjc_top%
+RTL_OTHERS_pjc_estimator := rtl/pjc_slice% rtl/pjc_top%
+RTL_FILES := rtl/pjc_pkg.sv $(filter-out rtl/pjc_pkg.sv $(RTL_OTHERS_$(LEVEL)),$(sort $(wildcard rtl/*.sv)))
+export RTL_FILES
+
+LEVEL_SCRIPTS := $(sort $(wildcard flow/$(LEVEL)/*.tcl))
+
+SYNTH_INPUTS     := $(RTL_FILES) flow/synth.tcl
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl $(LEVEL_SCRIPTS) $(SDC_FILE)
+PDN_INPUTS       := $(BUILD)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl $(SDC_FILE)
+SCAN_INPUTS      := $(BUILD)/3_pdn.odb flow/setup.tcl flow/scan.tcl $(SDC_FILE)
+GPLACE_INPUTS    := $(BUILD)/4_scan.odb flow/setup.tcl flow/gplace.tcl $(SDC_FILE)
+SPARES_INPUTS    := $(BUILD)/5_gplace.odb flow/setup.tcl flow/spares.tcl $(SDC_FILE)
+PLACE_INPUTS     := $(BUILD)/6_spares.odb flow/setup.tcl flow/place.tcl $(SDC_FILE) scripts/picture.py
+
+# Each stamp holds a hash of its stage's inputs and is rewritten only when
+# that hash changes, so a stage reruns on new content and never on a new date.
+$(STAMPS)/%: FORCE
+	@mkdir -p $(STAMPS)
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(STAMPS)/synth:     $(SYNTH_INPUTS) $(LIBS)
+$(STAMPS)/floorplan: $(FLOORPLAN_INPUTS) $(LIBS)
+$(STAMPS)/pdn:       $(PDN_INPUTS)
+$(STAMPS)/scan:      $(SCAN_INPUTS)
+$(STAMPS)/gplace:    $(GPLACE_INPUTS)
+$(STAMPS)/spares:    $(SPARES_INPUTS)
+$(STAMPS)/place:     $(PLACE_INPUTS)
+
+# STAGES
+# The top has recipes of its own in flow/top.mk.
+ifneq ($(LEVEL),pjc_top)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	$(RUN) synth yosys -c flow/synth.tcl
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(RUN) floorplan $(OPENROAD) flow/floorplan.tcl
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn
+	$(RUN) pdn $(OPENROAD) flow/pdn.tcl
+
+$(BUILD)/4_scan.odb: $(STAMPS)/scan
+	$(RUN) scan $(OPENROAD) flow/scan.tcl
+
+$(BUILD)/5_gplace.odb: $(STAMPS)/gplace
+	$(RUN) gplace $(OPENROAD) flow/gplace.tcl
+
+$(BUILD)/6_spares.odb: $(STAMPS)/spares
+	$(RUN) spares $(OPENROAD) flow/spares.tcl
+
+$(BUILD)/7_place.odb: $(STAMPS)/place
+	$(RUN) place $(OPENROAD) flow/place.tcl
+
+endif
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+scan:      $(BUILD)/4_scan.odb
+gplace:    $(BUILD)/5_gplace.odb
+spares:    $(BUILD)/6_spares.odb
+place:     $(BUILD)/7_place.odb
+
+# CHECKS
+# Each mode's SDC is read on its own, exactly as written.
+CHECK_DB   ?= $(BUILD)/7_place.odb
+CHECK_SDCS := $(wildcard sdc/$(LEVEL).func.sdc sdc/$(LEVEL).shift.sdc)
+export CHECK_DB
+
+check-unconstrained: $(CHECK_DB)
+	@test -n "$(CHECK_SDCS)" || { echo "check: no SDC for $(LEVEL) under sdc/"; exit 1; }
+	@status=0; \
+	for sdc in $(CHECK_SDCS); do \
+	  mode=$$(basename $$sdc .sdc); mode=$${mode##*.}; \
+	  CHECK_SDC=$$sdc $(RUN) check_$$mode $(OPENROAD) flow/check.tcl || status=1; \
+	done; \
+	exit $$status
+
+# CONTINUOUS INTEGRATION
+# Sign-off's function checks at every level, the model's own tests, the
+# four-state simulation, and the slice's flow through global placement with
+# the constraint and floorplan checks. The groups run side by side.
+LEVELS := pjc_slice pjc_estimator pjc_top
+CI     := build/ci
+
+ci:
+	$(MAKE) -j 4 ci-model ci-fourstate $(addprefix ci-bench-,$(LEVELS)) ci-slice-flow
+	$(MAKE) -j 3 $(addprefix ci-mutants-,$(LEVELS)) ci-early-pjc_estimator ci-early-pjc_top
+
+ci-model:
+	python3 model/test_model.py
+	python3 model/check_loop.py
+
+ci-fourstate:
+	scripts/fourstate.sh
+
+ci-bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(CI)/$* -j 4
+
+ci-mutants-%:
+	signoff run signoff/$*.toml --only mutants --out $(CI)/$*.mutants -j 4
+
+ci-slice-flow:
+	$(MAKE) LEVEL=pjc_slice gplace
+	$(MAKE) LEVEL=pjc_slice check-unconstrained CHECK_DB=build/pjc_slice/5_gplace.odb
+	CHECK_DB=build/pjc_slice/5_gplace.odb LEVEL=pjc_slice $(OPENROAD) scripts/check_floorplan.tcl
+	signoff run signoff/pjc_slice.toml --early build/pjc_slice/5_gplace.odb --out $(CI)/pjc_slice.early -j 4
+
+ci-early-%:
+	$(MAKE) LEVEL=$* synth
+	signoff run signoff/$*.toml --early build/$*/1_synth.v --out $(CI)/$*.early -j 4
+
+.PHONY: ci ci-model ci-fourstate ci-slice-flow
+
+clean:
+	rm -rf $(BUILD)
+
+# The top's own stages and the partitions' views.
+-include flow/top.mk
+
+FORCE:
+
+.PHONY: libs synth floorplan pdn scan gplace spares place check-unconstrained clean FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:

@@ -1,0 +1,143 @@
+source flow/pjc_top/setup.tcl
+
+read_physical
+read_partition_physical
+read_libraries
+read_partition_libraries
+read_verilog $build/1_synth.v
+link_design $level
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# GRID
+# Partitions stand on 0.432 um in x and 2.16 um in y, where the site, the
+# rows and the M3, M4 and M5 tracks of both levels line up, so every
+# partition pin lies on a track of the top.
+set margin 1.08
+set step_x 0.432
+set step_y 2.16
+set halo 1.08
+
+# STRIPS AND CHANNELS
+# The west strip is set by routing rather than cells: all 640 staged bits
+# run north in it to the pilot selector beside the estimator.
+set west_strip 16.0                    ;# input registers and pilot selector
+set east_strip 6.48                    ;# output registers
+set north_strip 8.0                    ;# configuration decoder and timing-recovery registers
+set channel 6.0                        ;# least gap, rounded up to the y step
+
+# PARTITIONS
+set slices {}
+set estimators {}
+foreach inst [partition_insts] {
+  switch [[$inst getMaster] getName] {
+    pjc_slice     { lappend slices $inst }
+    pjc_estimator { lappend estimators $inst }
+    default       { error "unexpected block [$inst getName]" }
+  }
+}
+if {[llength $slices] != 4 || [llength $estimators] != 1} {
+  error "pjc_top expects 4 slices and 1 estimator, found [llength $slices] and [llength $estimators]"
+}
+set estimator [lindex $estimators 0]
+
+set slice_master [[lindex $slices 0] getMaster]
+set estimator_master [$estimator getMaster]
+set partition_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set estimator_height [expr {[$estimator_master getHeight] / double($dbu)}]
+if {[$estimator_master getWidth] != [$slice_master getWidth]} {
+  error "the estimator is [expr {[$estimator_master getWidth] / double($dbu)}] um wide, the slices $partition_width um"
+}
+
+# STACK
+# Slice 0 is at the south, the estimator on top. Each partition starts on
+# the y step at least one channel above the previous one.
+set x [snap_up [expr {$margin + $west_strip}] $step_x]
+set y [snap_up [expr {$margin + $channel}] $step_y]
+set locations {}
+foreach inst $slices {
+  lappend locations $inst $y
+  set y [snap_up [expr {$y + $slice_height + $channel}] $step_y]
+}
+lappend locations $estimator $y
+
+set channel_limit 12.0
+set top_edge $margin
+foreach {inst bottom} $locations {
+  if {$bottom - $top_edge > $channel_limit} {
+    error [format "the channel below %s is %.2f um, more than %.0f um" [$inst getName] [expr {$bottom - $top_edge}] $channel_limit]
+  }
+  set top_edge [expr {$bottom + [[$inst getMaster] getHeight] / double($dbu)}]
+}
+
+set die_width [snap_up [expr {$x + $partition_width + $east_strip + $margin}] $step_x]
+set die_height [snap_up [expr {$y + $estimator_height + $north_strip + $margin}] 0.27]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+foreach {inst bottom} $locations {
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($bottom * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "partition %-12s %-14s at %.3f %.3f R0" [$inst getName] [[$inst getMaster] getName] $x $bottom]
+}
+
+# Top cells stay in the strips and channels, and a halo keeps them off the
+# partition pins.
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst [partition_insts] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
+}
+
+# PINS
+source flow/pjc_top/pins.tcl
+
+# TAPS
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+# TIE CELLS
+foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+
+# REPORTS
+set core [$block getCoreArea]
+set file [open $reports/floorplan.txt w]
+puts $file [format "die_um %.3f %.3f" $die_width $die_height]
+puts $file [format "core_um %.3f %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+foreach inst [partition_insts] {
+  set box [$inst getBBox]
+  puts $file [format "partition %s %s %.3f %.3f %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [$inst getOrient]]
+}
+dict for {name box} [top_regions] {
+  lassign $box x1 y1 x2 y2
+  puts $file [format "region %s %.3f %.3f %.3f %.3f" $name \
+    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+}
+close $file
+puts [exec cat $reports/floorplan.txt]
+
+read_constraints
+write_stage_reports floorplan
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,96 @@
+source flow/setup.tcl
+
+set partitions {pjc_slice pjc_estimator}
+
+# PARTITION VIEWS
+# The top sees each partition as its abstract and its slow timing model.
+proc read_partition_physical {} {
+  foreach partition $::partitions {
+    read_lef build/$partition/views/$partition.lef
+  }
+}
+
+proc read_partition_libraries {} {
+  foreach partition $::partitions {
+    read_liberty build/$partition/views/$partition.ss.lib
+  }
+}
+
+proc partition_insts {} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend insts $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
+}
+
+# REGIONS
+# The strips and channels are found from the placed partitions: the west
+# and east strips over the full height, the north strip above the top
+# partition, and a channel below each partition.
+proc top_regions {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [partition_insts] {
+    set box [$inst getBBox]
+    lappend boxes [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  set left [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+  set right [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+
+  set regions [list \
+    west [list [$core xMin] [$core yMin] $left [$core yMax]] \
+    east [list $right [$core yMin] [$core xMax] [$core yMax]]]
+  set bottom [$core yMin]
+  foreach box $boxes {
+    lassign $box y1 y2 x1 x2 name
+    lappend regions "channel_$name" [list $left $bottom $right $y1]
+    set bottom $y2
+  }
+  lappend regions north [list $left $bottom $right [$core yMax]]
+  return $regions
+}
+
+# Utilization of each region: cell area over the row area left free by the
+# halos, with every cell counted in the region that holds its centre.
+proc report_regions {file_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set regions [top_regions]
+  set file [open $file_name w]
+  puts $file [format "%-22s %9s %9s %9s %7s" region width_um height_um cells_um2 util]
+  dict for {name box} $regions {
+    lassign $box x1 y1 x2 y2
+    set rows 0.0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set dx [expr {min($x2, [$row_box xMax]) - max($x1, [$row_box xMin])}]
+      set dy [expr {min($y2, [$row_box yMax]) - max($y1, [$row_box yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set rows [expr {$rows + double($dx) * $dy}]
+      }
+    }
+    set cells 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![string match CORE* [$master getType]] || ![$inst isPlaced]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+      }
+    }
+    puts $file [format "%-22s %9.2f %9.2f %9.1f %6.1f%%" $name \
+      [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}] \
+      [expr {$cells / $dbu / $dbu}] [expr {$rows > 0 ? 100.0 * $cells / $rows : 0.0}]]
+  }
+  close $file
+  puts [exec cat $file_name]
+}
