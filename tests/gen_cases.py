@@ -11,7 +11,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from pjc_model import PjcTop  # noqa: E402
+from pjc_model import PjcTop, cordic_phase  # noqa: E402
 
 # REGISTER MAP
 ID = 0x00
@@ -128,6 +128,17 @@ def pack_block(x, y):
             word |= lanes[16 * c + lane] << (40 * lane)
         beats.append(word)
     return beats
+
+
+def with_bins(words, bins):
+    words = list(words)
+    for k, fields in bins.items():
+        lane = 0
+        for position, field in enumerate(fields):
+            lane |= (field & 0x3FF) << (10 * position)
+        offset = 40 * (k % 16)
+        words[k // 16] = (words[k // 16] & ~(((1 << 40) - 1) << offset)) | (lane << offset)
+    return words
 
 
 def rotation(angle_turns, phase_turns=0.0):
@@ -370,6 +381,29 @@ def start(run, reset_cycles=4):
     run.run(reset_cycles + 2)
 
 
+# SLOPE ROUNDING TIE
+# From the reset loop state, with KP_SHIFT 0 and KI_SHIFT 15, the first estimate is E = p + (p >> 15) for
+# the raw phase p. Coefficient 64 alone and identity taps make x' and y' exactly 8 times the pilot bin.
+def tie_pilot():
+    for real in range(200, 300):
+        for imag in (-100, -150, -200):
+            phase = cordic_phase(8 * real, 8 * imag)
+            estimate = phase + (phase >> 15)
+            if estimate % 256 == 128:
+                return (real, imag), estimate
+    raise CaseError("no pilot bin puts the first estimate on an odd multiple of 128")
+
+
+# With E an odd multiple of 128, a tie needs a factor of 2 mod 4, so the lowest Booth digit of the factor
+# decides the rounding. S is kept a multiple of 4 so that a rounding error also shows in SLOPE.
+def tie_factor(estimate, near):
+    for distance in range(16):
+        for factor in (near - distance, near + distance):
+            if (estimate * factor + 256) % 2048 == 0:
+                return factor
+    raise CaseError(f"no slope factor near {near} ties with estimate {estimate}")
+
+
 def block_count_check(run, expected_blocks, expected_cuts):
     blocks = run.read_now(BLOCK_COUNT)
     cuts = run.read_now(CUT_COUNT)
@@ -448,7 +482,8 @@ def case_gaps(run):
     block_count_check(run, complete, cuts)
 
     # cut by an idle cycle, then stray beats that belong to no block
-    for length, strays in ((10, 3), (15, 1), (1, 0), (4, 12)):
+    # The cut after seven beats lets the strays run on from beat 6 into the negative bins.
+    for length, strays in ((10, 3), (15, 1), (1, 0), (4, 12), (7, 4)):
         words = spectrum()
         run.block(words, length)
         run.idle(1, junk=True)
@@ -601,7 +636,60 @@ def case_reset(run):
     run.read(CUT_COUNT)
     run.drain()
     block_count_check(run, 2, 1)
-    return "resets in mid-traffic and mid-configuration, quiet periods and the first access after reset"
+
+    # first block after a reset, slope product on a rounding tie
+    run.reset(run.cycle + 2, 3)
+    run.run(8)
+    pilot, estimate = tie_pilot()
+    factor = tie_factor(estimate, slope_factor(40))
+    run.program(window_settings(37, [0, 0, 0, 64, 0, 0, 0, 0], factor, mu=15, kp=0, ki=15))
+    run.settle()
+    run.block(with_bins(spectrum(), {40: pilot + pilot}))
+    run.drain()
+    exact = [run.read(ESTIMATE), run.read(SLOPE)]
+    run.settle()
+    slope = (estimate * factor + 256) >> 9
+    require([read.value for read in exact] == [(estimate >> 4) & 0xFFFF, (slope >> 2) & 0xFFFF],
+            f"reset: first estimate and slope {exact}, expected {estimate} and {slope}")
+
+    # tone rounding at every residue of the window sums, against the low bits of the middle bin
+    # MU_SHIFT 15 leaves the taps at identity for these tones, so every history word is the tone itself.
+    coefs = [3, 6, 20, 65, 20, 6, 0, 0]
+    run.program(window_settings(37, coefs, factor, mu=15))
+    run.settle()
+    tones = []
+    for n in range(32):
+        residue, low = divmod(n, 4)
+        fields = []
+        tone = []
+        for _ in range(4):
+            values = [int(value) for value in run.rng.integers(-200, 200, size=8)]
+            values[3] += low - values[3] % 4
+            rest = sum(coef * value for coef, value in zip(coefs[1:], values[1:]))
+            # Bin 0 sets the residue, because its coefficient 3 is its own inverse modulo 8.
+            values[0] += (3 * (residue - rest) - values[0]) % 8
+            total = sum(coef * value for coef, value in zip(coefs, values))
+            require(total % 8 == residue, f"reset: window sum {total} off residue {residue}")
+            fields.append(values)
+            tone.append((total + 4) >> 3)
+        bins = {37 + i: [fields[part][i] for part in range(4)] for i in range(8)}
+        run.block(with_bins(spectrum(), bins))
+        tones.append(tone)
+    run.drain()
+
+    # history words of the sweep and the taps, still at identity
+    history = []
+    for word in range(1, 33):
+        run.write(HIST_ADDR, word)
+        history.append([run.read(HIST_DATA + part) for part in range(4)])
+    taps = [run.read(TAP + part) for part in range(8)]
+    run.settle()
+    for word, (parts, tone) in enumerate(zip(history, tones), 1):
+        values = [signed(read.value, 16) for read in parts]
+        require(values == tone, f"reset: history word {word} {values}, expected tones {tone}")
+    require([read.value for read in taps] == identity, f"reset: taps after the sweep {taps}")
+    return ("resets in mid-traffic and mid-configuration, quiet periods, the first access after reset"
+            " and exact tones, estimate and slope from the reset state")
 
 
 def case_config(run):
