@@ -15,7 +15,10 @@ RUN      := scripts/run_stage.sh
 
 # LIBERTY
 # The kit ships most of its Liberty gzipped, and Yosys reads plain text only.
-LIB_SOURCES := $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_*.lib*))
+# Synthesis maps to RVT and LVT. Timing repair may also take SLVT, whose share
+# the floorplan check holds to 35% of the cells.
+LIB_SOURCES := $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_*.lib*) \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*))
 LIBS        := $(addprefix $(LIB_DIR)/,$(notdir $(LIB_SOURCES:.gz=)))
 
 $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz

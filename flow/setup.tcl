@@ -29,6 +29,7 @@ proc read_physical {} {
   read_lef $lef/asap7_tech_1x_201209.lef
   read_lef $lef/asap7sc7p5t_28_R_1x_220121a.lef
   read_lef $lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $lef/asap7sc7p5t_28_SL_1x_220121a.lef
   read_lef $lef/fakeregfile_128x64.lef
   read_lef $lef/fakeregfile_64x64.lef
 }

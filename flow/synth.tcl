@@ -51,9 +51,12 @@ setattr -set keep 1 t:\$adff
 # GENERIC SYNTHESIS
 # Carry chains get Kogge-Stone prefix trees, since ripple carries cost the
 # CORDIC stages about 70 ps at the slow corner.
+# The hierarchy stays until ABC has mapped each module on its own, because a
+# flat run relaxes its delay target for the whole block as soon as one path
+# (the estimator's phase CORDIC) cannot meet it.
 set prefix_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $level -flatten -extra-map $prefix_map -run :fine
-synth -top $level -flatten -noabc -extra-map $prefix_map -run fine:check
+synth -top $level -extra-map $prefix_map -run :fine
+synth -top $level -noabc -extra-map $prefix_map -run fine:check
 opt -purge
 yosys rename -wire
 
@@ -88,6 +91,8 @@ foreach cell $gate_dont_use {
   lappend abc_dont_use -dont_use $cell
 }
 abc -D 600 -constr $constraints {*}$liberty_args {*}$abc_dont_use
+flatten
+opt_clean -purge
 
 splitnets
 opt_clean -purge

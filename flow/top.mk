@@ -14,7 +14,8 @@ VIEW_CORNER_ff := FF
 # The kit's FF corner holds a second SIMPLE RVT library of a later release.
 # The views keep the release that the other corners use.
 corner_libs = $(addprefix $(LIB_DIR)/,$(notdir $(patsubst %.gz,%,$(filter-out %_FAKE.lib %_250407.lib.gz, \
-  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_$(1)_nldm_*.lib*)))))
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_$(1)_nldm_*.lib*) \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_$(1)_nldm_*.lib*)))))
 CORNER_LIBS := $(foreach corner,SS TT FF,$(call corner_libs,$(corner)))
 
 build/%/views/stamps/views: FORCE
