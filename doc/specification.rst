@@ -470,6 +470,63 @@ Floorplan
   own shapes and the rails, so a metal-only change never touches it.
   Partitions route on M1 to M6 and the top on M1 to M7.
 
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+Both partitions are 150.12 um wide, so they stack with their west and east
+edges in line. The core is inset by 1.08 um (four rows), and its height
+follows from the starting utilization, counted as standard-cell area over
+the core less the SRAMs themselves:
+
+``core height = (cell area / utilization + SRAM area) / 147.96 um``, rounded
+up to whole rows of 0.27 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells after synthesis
+     - Cell area (um2)
+     - SRAM area (um2)
+     - Utilization
+     - Die (um)
+   * - ``pjc_slice``
+     - 26,025
+     - 3,101.4
+     - 842.7
+     - 52%
+     - 150.12 x 48.33
+   * - ``pjc_estimator``
+     - 47,710
+     - 5,258.6
+     - 234.1
+     - 56%
+     - 150.12 x 67.23
+
+The figures are from ``make place`` at commit ``012d6dc`` with
+``PHASE_WIDTH = 10``. The estimator is above its minimum height of 32 um
+(its 28 um SRAM with halos). The outlines are fixed at RTL freeze.
+
+Each SRAM keeps a 2 um halo and the slice leaves a 10 um channel in front of
+each SRAM's pin edge for the hold buffers its pins need. The top is 174.96 by 309.69 um. Its channels between partitions are 7.83 um
+wide and the south channel 7.56 um, under the 12 um limit, and its west,
+east and north strips are 16.2, 6.5 and 8.1 um wide.
+
+Port budgets at the top are the specification's (``in_`` 400 ps, ``out_``
+356 ps, ``cfg_`` 444 ps, ``tr_`` 578 ps outside the block). The
+timing-recovery ports leave 311 ps inside, which is one port buffer and one
+flop. Every partition port leaves 60% of the period (533.3 ps) outside and
+40% (355.6 ps) inside, and every partition output comes from a register.
+
+The static drop of 3% per rail is shared as 2% inside each partition and 1%
+in the top, with each SRAM taken at 2 mW.
+
+Spares take 2.5% of the cell area of each level. A cluster holds one each
+of the seven spare types and a tie cell (0.83 um2), so the slice takes 103
+clusters and the estimator 182. They stand on a grid of about 8 by 7 um,
+much finer than the 35 um pitch at which every cell would still lie within
+25 um of each type.
+
 Clocking and reset
 ------------------
 

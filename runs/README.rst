@@ -1,0 +1,100 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is setup at
+SS with ideal clocks unless the row says otherwise. Hold, overflow and DRC
+are given from the stage that measures them on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01
+     - ``b064c79``
+     - ``pjc_slice`` (width 12)
+     - placement
+     - -158.3
+     - -37.9
+     - not run
+     - not run
+     - not run
+     - 3,129
+   * - 02
+     - ``b064c79``
+     - ``pjc_estimator``
+     - placement
+     - -1,194.5
+     - -1,009.1
+     - not run
+     - not run
+     - not run
+     - 5,757
+   * - 03
+     - ``b13e85b``
+     - ``pjc_slice`` (width 10)
+     - placement
+     - 0.0 (+2.4)
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 3,022
+   * - 04
+     - ``b13e85b``
+     - ``pjc_top``
+     - placement
+     - 0.0 (+0.6)
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 1,639
+   * - 05
+     - ``012d6dc``
+     - ``pjc_estimator``
+     - placement
+     - -12.7
+     - -0.6
+     - not run
+     - not run
+     - not run
+     - 6,050
+   * - 05
+     - ``012d6dc``
+     - ``pjc_slice`` (width 10)
+     - placement
+     - -2.6
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 3,391
+   * - 05
+     - ``012d6dc``
+     - ``pjc_top``
+     - placement
+     - 0.0 (+1.2)
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 1,640
+
+Records:
+
+- ``01_slice_first_place.rst``: the rotator's angle path and its fix.
+- ``02_estimator_first_place.rst``: the estimator's first schedule and the
+  move by three cycles.
+- ``03_slice_width10.rst``: the carry-save rotator, the choice of
+  PHASE_WIDTH and the utilization definition.
+- ``04_top_first_place.rst``: the top on partition views.
+- ``05_estimator_retimed.rst``: per-module mapping and SLVT in repair.
