@@ -123,7 +123,7 @@ check-unconstrained: $(CHECK_DB)
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks at every level, the model's own tests, the
+# Sign-off's function checks and coverage at every level, the model's own tests, the
 # four-state simulation, and the slice's flow through global placement with
 # the constraint and floorplan checks. The groups run side by side.
 LEVELS := pjc_slice pjc_estimator pjc_top
@@ -141,7 +141,7 @@ ci-fourstate:
 	scripts/fourstate.sh
 
 ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(CI)/$* -j 4
+	signoff run signoff/$*.toml --only lock,design,bench,coverage --out $(CI)/$* -j 4
 
 ci-mutants-%:
 	signoff run signoff/$*.toml --only mutants --out $(CI)/$*.mutants -j 4
