@@ -158,10 +158,32 @@ ci-early-%:
 
 .PHONY: ci ci-model ci-fourstate ci-slice-flow
 
+# SIGN-OFF
+# Every partition from RTL to GDS and its whole sign-off run, with the own
+# scan shift simulation. The top has no back end yet, so it is placed and
+# held to its constraints by an early run only.
+PARTITION_LEVELS := pjc_slice pjc_estimator
+SIGNOFF_OUT      := build/signoff
+
+signoff: $(addprefix signoff-,$(PARTITION_LEVELS)) signoff-top-early
+	scripts/fourstate.sh
+
+signoff-%:
+	$(MAKE) LEVEL=$* gds
+	scripts/scan_shift.sh $*
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(NUM_THREADS)
+
+signoff-top-early:
+	$(MAKE) LEVEL=pjc_top place
+	signoff run signoff/pjc_top.toml --early build/pjc_top/7_place.odb --out $(SIGNOFF_OUT)/pjc_top.early -j $(NUM_THREADS)
+
+.PHONY: signoff signoff-top-early
+
 clean:
 	rm -rf $(BUILD)
 
-# The top's own stages and the partitions' views.
+# The partitions' back end, then the top's own stages and the partitions' views.
+-include flow/backend.mk
 -include flow/top.mk
 
 FORCE:

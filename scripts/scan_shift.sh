@@ -63,14 +63,14 @@ def read_report(part, count):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
-        if len(fields) != 3 or not fields[0].isdigit() or int(fields[0]) >= count or fields[2] not in ("0", "1"):
-            sys.exit(f"{part} chains.txt line {number} is not CHAIN FLOP INVERTS with CHAIN below {count}")
-        name = fields[1].replace("\\", "")
+        if len(fields) != 4 or not fields[0].isdigit() or int(fields[0]) >= count or fields[3] not in ("0", "1"):
+            sys.exit(f"{part} chains.txt line {number} is not CHAIN POSITION FLOP INVERTS with CHAIN below {count}")
+        name = fields[2].replace("\\", "")
         if name not in flops or name in seen:
             sys.exit(f"{part} chains.txt line {number}: {name} is no scan flop of the netlist, or is listed twice")
         seen.add(name)
         report[int(fields[0])][0] += 1
-        report[int(fields[0])][1] ^= int(fields[2])
+        report[int(fields[0])][1] ^= int(fields[3])
     print(f"{part}: {len(seen)} flops in the report, {len(flops - seen)} scan flops on no chain")
     return report
 

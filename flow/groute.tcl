@@ -1,0 +1,111 @@
+source flow/setup.tcl
+
+# CORNERS
+# The kit's FF RVT library is a later release whose XOR and XNOR cells carry
+# one extra arc that the SS library lacks. The other arcs pair up as usual.
+suppress_message STA 1111
+define_corners ss ff
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner ff $lib
+}
+read_db $build/8_cts.odb
+set ::clock_tree_built 1
+read_constraints
+
+set block [ord::get_db_block]
+set setup_margin 10
+set hold_margin 15
+
+# Worst slack and total negative slack, setup then hold, at each corner.
+proc write_corner_slack {path} {
+  set file [open $path w]
+  foreach corner {ss ff} {
+    puts $file [format "%s setup %.1f %.1f hold %.1f %.1f" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  close $file
+  puts [exec cat $path]
+}
+
+# Overflow is read from the router's own summary, whose last column totals
+# each layer.
+proc route_globally {args} {
+  utl::teeStringBegin
+  global_route -allow_congestion -verbose {*}$args
+  set log [utl::teeStringEnd]
+  set overflow 0
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s+.*\s(\d+)\s*$} $line -> total]} {
+      set overflow $total
+    }
+  }
+  return $overflow
+}
+
+# LAYERS
+# M2 loses half its tracks to pin access, so the router is kept off it where
+# it has a choice. M1 carries no signals.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$top_layer 0.25
+
+# GLOBAL ROUTE
+pin_access
+set overflow [route_globally -congestion_report_file $reports/groute_congestion.rpt]
+puts "overflow after global route: $overflow"
+estimate_parasitics -global_routing
+
+write_corner_slack $reports/groute_before_repair.txt
+
+# REPAIR
+# Each repair is legalized and its nets routed again incrementally.
+repair_design
+global_route -start_incremental
+detailed_placement
+route_globally -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+set overflow [route_globally -end_incremental \
+  -congestion_report_file $reports/groute_congestion_repaired.rpt]
+check_placement -verbose -report_file_name $reports/groute_check.txt
+global_connect
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules and the library no diode, so
+# there is nothing to repair. A kit with both gets the usual repair here.
+set diodes {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      lappend diodes [$master getName]
+    }
+  }
+}
+if {[llength $diodes]} {
+  repair_antennas [lindex $diodes 0] -iterations 5 -ratio_margin 20
+  check_placement -verbose
+}
+check_antennas -report_file $reports/groute_antennas.txt
+
+# REPORTS
+# The overflow is kept in the database, where detailed routing reads it.
+estimate_parasitics -global_routing
+odb::dbIntProperty_create $block global_route_overflow $overflow
+set file [open $reports/groute_overflow.txt w]
+puts $file "overflow $overflow"
+close $file
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/groute_hold_paths.txt
+write_stage_reports groute
+write_corner_slack $reports/groute_corners.txt
+
+write_db $build/9_groute.odb
