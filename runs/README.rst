@@ -88,6 +88,26 @@ are given from the stage that measures them on.
      - not run
      - not run
      - 1,640
+   * - 06
+     - ``651dcbf``
+     - ``pjc_slice`` (width 10)
+     - GDS, whole sign-off run
+     - -11.4
+     - -0.012
+     - +23.6 SS, +10.6 FF
+     - 0
+     - 0
+     - 3,606
+   * - 07
+     - trial, not committed
+     - ``pjc_top``
+     - clock tree, global route stopped
+     - -468.0 (global route)
+     - -107.3
+     - -364.7 SS, -358.5 FF
+     - 0
+     - not run
+     - 
 
 Records:
 
@@ -98,3 +118,5 @@ Records:
   PHASE_WIDTH and the utilization definition.
 - ``04_top_first_place.rst``: the top on partition views.
 - ``05_estimator_retimed.rst``: per-module mapping and SLVT in repair.
+- ``06_slice_backend.rst``: the slice to GDS and its first whole sign-off run.
+- ``07_top_backend_attempt.rst``: the top's clock tree and why it did not route.

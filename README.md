@@ -18,17 +18,19 @@ staging in the east strip.*
 
 ## Targets and results
 
-Figures come from commit `012d6dc` unless a row says otherwise. Timing is
-after detailed placement with ideal clocks at the SS corner, 5% derates and
-27 ps of uncertainty. Nothing is routed yet, so no row is signed off.
+Figures come from commit `012d6dc` (placement) and `651dcbf` (the slice's
+back end and sign-off run) unless a row says otherwise. Placement timing is
+with ideal clocks at the SS corner, 5% derates and 27 ps of uncertainty.
+Only the slice is routed, and no level is signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | one block per 16 cycles | 16 cycles | testbench `workload`, `FIGURE block_cycles` |
 | Input-to-output latency | at most 56 cycles | 52 cycles | testbench `workload`, `FIGURE latency_cycles` |
-| Setup at 888.9 ps, `pjc_slice` | WNS no worse than -44 ps | -2.6 ps, TNS 0.0 ns | `make place LEVEL=pjc_slice` |
-| Setup at 888.9 ps, `pjc_estimator` | WNS no worse than -44 ps | -12.7 ps, TNS -0.6 ns | `make place LEVEL=pjc_estimator` |
-| Setup at 888.9 ps, `pjc_top` | WNS no worse than -44 ps | +1.2 ps, TNS 0 | `make place LEVEL=pjc_top` |
+| Setup at 888.9 ps, `pjc_slice` routed | slack at least 0 at SS | -11.4 ps (2 of 5,594 endpoints) | `signoff run signoff/pjc_slice.toml`, run 06 |
+| Hold, `pjc_slice` routed | slack at least 0 at SS and FF | +7.8 ps (worst over corners and modes) | same run |
+| DRC, LVS, static IR drop, `pjc_slice` | no error; drop at most 2% in the partition | pass, pass, pass | same run |
+| Setup after placement, `pjc_slice` / `pjc_estimator` / `pjc_top` | WNS no worse than -44 ps | -2.6 / -12.7 / +1.2 ps | `make place`, run 05 |
 | Cells, `pjc_slice` | about 24,000 | 26,025 (PHASE_WIDTH 10) | synthesis report |
 | Cells, `pjc_estimator` | about 20,000 | 47,710 | synthesis report |
 | Cells, `pjc_top` own | about 10,000 | 9,415 | synthesis report |
@@ -36,9 +38,15 @@ after detailed placement with ideal clocks at the SS corner, 5% derates and
 | Channels between partitions | at most 12 um | 7.83 um | top floorplan |
 | SLVT share | at most 35% of cells | estimator 1.3% | placed cell report |
 | Spare cells | 2.5% of cell area, every cell within 25 um | slice 2.52%, estimator 2.50%, top 2.53%, no cell beyond 25 um | spares stage |
-| Mutants | signoff bars | slice 30/30 and 20/20, estimator 29/30 and 17/20, top 29/30 and 20/20 | `signoff run --only mutants` at commit `c029abb` |
-| Coverage | 90% of lines and branches | 100% and 100% (top) | `signoff run --only coverage` at commit `c029abb` |
-| Hold at FF, routing, DRC, LVS, static IR drop | | not measured yet | |
+| Scan chains | at most about 1,000 flops | slice 4 chains of 686 and 687, shifted bit for bit | `scripts/scan_shift.sh pjc_slice`, run 06 |
+| Power, `pjc_slice` | | 42.5 mW (workload activity) | run 06 |
+| Mutants | signoff bars | slice 30/30 and 20/20, estimator 29/30 and 17/20, top 29/30 and 20/20 | `signoff run --only mutants` at `c029abb` |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff run --only coverage` at `c029abb` |
+| Routing, DRC, LVS, IR, hold of the estimator and the top | | not measured yet | |
+
+<img src="doc/images/pjc_slice_final.png" width="420" alt="pjc_slice after routing and fill: three SRAMs in a row on the west half, rotator lanes to the east">
+
+*`pjc_slice` after routing and fill (run 06), with the spare clusters marked.*
 
 ## What is closed and what is open
 
@@ -49,24 +57,29 @@ Closed:
   check (a timing step and sinusoidal jitter with a polarization rotation,
   and the lane-slip case).
 - The self-checking testbench of eleven runs. Every run passes at every
-  level.
-- Constraints for `func` and `shift` at every level, sign-off configurations,
-  and the flow through detailed placement at every level, within 5% of the
-  period at SS.
+  level, with full coverage.
+- Constraints for `func` and `shift` at every level, sign-off
+  configurations, and the flow through detailed placement at every level,
+  within 5% of the period at SS.
+- The slice from RTL to GDS, with 25 of 26 sign-off checks passing.
 
-Open:
+Open (each is listed in `signoff/pending`):
 
-- The estimator is at 47,710 cells, more than twice its estimate of 20,000
-  and above the 40,000 that its limits file calls a ceiling. Sign-off's size
-  check (1.5 times that setting) passes. The slice stays 8% above its
-  estimate with PHASE_WIDTH at the lowest accepted width.
-- Clock trees, routing, GDS, hold at FF, IR drop, DRC and LVS, the scan
-  shift simulation on stitched chains and flat timing are not run at every
-  level yet.
+- The routed slice misses setup by 11.4 ps on two rotator endpoints that
+  start at SDFHx1 scan flops, which the flow does not resize after the
+  clock tree. No ECO stage is written yet.
+- The estimator's back end: its clock tree ends at -49.8 ps SS setup and
+  global-route repair did not finish. It is at 47,710 cells, more than
+  twice its estimate of 20,000 and above the 40,000 that its limits file
+  calls a ceiling. Sign-off's size check (1.5 times that setting) passes.
+  The slice stays 8% above its estimate at the lowest accepted width.
+- The top's back end: its clock tree balances the partition pins at
+  placement (R11) but falls apart at global route, so the top needs a clock
+  trunk of its own (run 07). Flat timing across the hierarchy is not run.
 - The B-step (freeze on a phase-step strobe and the sticky saturation bit)
   is specified and modelled, but not built.
-
-`signoff/pending` lists what the sign-off command reports as failing.
+- RTL freeze is not declared, because the estimator and the top have no
+  routed result yet.
 
 ## Use
 
@@ -85,9 +98,12 @@ flow through global placement with the constraint and floorplan checks, and
 | `make place LEVEL=pjc_slice` | synthesis to detailed placement, `build/pjc_slice/7_place.odb` |
 | `make place LEVEL=pjc_estimator` | the same for the estimator |
 | `make place LEVEL=pjc_top` | partition views, then the top through placement |
+| `make signoff` | both partitions to GDS with their whole sign-off runs and scan shift simulations, the top placed with an early run |
+| `make gds LEVEL=pjc_slice` | the slice from RTL to GDS |
 | `tests/run_bench.sh` | the eleven testbench runs in Verilator |
 | `python3 tests/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
 | `scripts/fourstate.sh` | four-state simulation in Icarus |
+| `scripts/scan_shift.sh LEVEL` | scan shift simulation through every chain of a stitched level |
 
 Stages rerun when the content of their inputs changes. `make
 NUM_THREADS=4` pins the thread count.
