@@ -399,7 +399,7 @@ module pjc_est_demixer
     end
   end
 
-  // HELPERS
+  // CARRY-SAVE COMPRESSORS
   function automatic logic [67:0] compress(logic [33:0] x, logic [33:0] y, logic [33:0] z);
     return {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
   endfunction
