@@ -258,6 +258,54 @@ The combined estimate is ``Ec = (Ex + Ey) >> 1`` (25-bit sum), and
 to ``1/k_p`` for the signed index ``k_p`` of the pilot bin, so that the
 pilot is rotated back by its own phase.
 
+Loop performance
+~~~~~~~~~~~~~~~~
+
+The algorithm check (``python3 model/check_loop.py``) runs the bit-exact
+model on spectra with a pilot at bin 24 of amplitude 0.5 in both
+polarizations, data of RMS 0.06 in every bin, noise of 0.01, a fixed
+unitary polarization rotation and 10-bit quantization. A timing offset of
+``tau`` samples multiplies bin ``k`` by ``exp(-j 2 pi k tau / 256)``. The
+settings are those a user would choose for that pilot: ``WINDOW_START`` 21,
+coefficients 0, 0, 16, 127, 16, 0, 0, 0, ``MU_SHIFT`` 8, ``KP_SHIFT`` 1,
+``KI_SHIFT`` 4 and ``SLOPE_FACTOR`` 1365 (``2^15 / 24``).
+
+.. list-table:: Residual timing error, RMS in samples (commit ``b13e85b``, PHASE_WIDTH 10)
+   :header-rows: 1
+
+   * - Case
+     - Blocks
+     - From the slope
+     - From the output pilot
+   * - step of 0.75 sample
+     - uncorrected
+     - 0.750
+     - 0.750
+   * - step of 0.75 sample
+     - 60 to 199 after the step
+     - 0.027
+     - 0.028
+   * - sinusoidal jitter, 0.5 sample, period 160 blocks
+     - uncorrected
+     - 0.354
+     - 0.354
+   * - sinusoidal jitter, 0.5 sample, period 160 blocks
+     - 160 to 479
+     - 0.031
+     - 0.031
+   * - lane slip, pilot at bin 64
+     - last 30
+     - 0.009
+     - 0.008
+
+The step settles within 15 blocks, and the jitter is suppressed by 21.1 dB
+with a loop bandwidth of 0.15 cycles per block. The polarization rotation
+leaves a fixed offset in the estimate (0.752 sample against 0.755
+predicted), which is taken out before the residuals. In the lane-slip case
+the faded x tone walks a full turn while y holds, the estimate peaks at
+0.28 turn and comes back to 0.005 turn. Without the lane
+comparison it stays at 0.5 turn, which is a slope error of 2 samples.
+
 Slice arithmetic
 ----------------
 
