@@ -176,6 +176,10 @@ estimate_parasitics -placement
 write_corner_slack $reports/cts_before_repair.txt
 
 # REPAIR
+# The scan flops may be upsized and swapped in Vt like any other cell,
+# because a weak QN starts the worst slice paths. Every size has the same
+# pins, and the falling-edge SDFL stays barred.
+unset_dont_use [get_lib_cells */SDFHx*]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

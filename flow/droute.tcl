@@ -19,9 +19,9 @@ set block [ord::get_db_block]
 
 # ENTRY CHECK
 # Detailed routing takes most of the run, so it starts only from a global
-# route without overflow and with timing close enough for routing to win
-# back. Setup usually improves by 20 ps or more once the wires are
-# extracted, and hold gains nothing.
+# route without overflow and with timing close enough to meet after routing.
+# On the slice, setup moved by -2 to +28 ps from the global route estimate
+# to extraction.
 set setup_floor -30.0
 set hold_floor -5.0
 

@@ -97,7 +97,7 @@ set heads {}
 set tails {}
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_R"} {
+  if {[$inst findITerm SI] eq "NULL"} {
     continue
   }
   incr scan_flops

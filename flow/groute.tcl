@@ -63,16 +63,50 @@ estimate_parasitics -global_routing
 write_corner_slack $reports/groute_before_repair.txt
 
 # REPAIR
-# Each repair is legalized and its nets routed again incrementally.
-repair_design
+# Each repair is legalized and its nets routed again incrementally. The scan
+# flops may be resized, as after the clock tree.
+unset_dont_use [get_lib_cells */SDFHx*]
 global_route -start_incremental
+repair_design
 detailed_placement
 route_globally -end_incremental
 
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-global_route -start_incremental
+
+# HOLD TOUCH-UP
+# Hold repair leaves the odd input register short (RSZ-0064) with plenty of
+# setup to spare. Such a pin gets a delay cell of its own in front of it. The
+# pins are collected first, because a new search or an edit frees the paths.
+set short {}
+foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 100 -endpoint_path_count 1] {
+  lappend short [list [get_property $path endpoint] [get_property $path slack]]
+}
+set delay_cell [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+set index 0
+foreach entry $short {
+  lassign $entry pin slack
+  if {[get_property $pin slack_max] < 50} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $delay_cell hold_delay_$index]
+  set delayed [odb::dbNet_create $block hold_delay_net_$index]
+  $iterm disconnect
+  $iterm connect $delayed
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "delay cell before %s, hold slack %.1f" $name $slack]
+  incr index
+}
+global_connect
+
 detailed_placement
 set overflow [route_globally -end_incremental \
   -congestion_report_file $reports/groute_congestion_repaired.rpt]
