@@ -108,6 +108,16 @@ are given from the stage that measures them on.
      - 0
      - not run
      - 
+   * - 08
+     - ``4bbe128``
+     - ``pjc_slice`` (width 10)
+     - GDS, SIGNOFF PASS
+     - +15.6
+     - 0.0
+     - +11.4
+     - 0
+     - 0
+     - 3,578
 
 Records:
 
@@ -120,3 +130,4 @@ Records:
 - ``05_estimator_retimed.rst``: per-module mapping and SLVT in repair.
 - ``06_slice_backend.rst``: the slice to GDS and its first whole sign-off run.
 - ``07_top_backend_attempt.rst``: the top's clock tree and why it did not route.
+- ``08_slice_signoff_pass.rst``: scan flops resized in repair, the slice signs off.

@@ -18,18 +18,19 @@ staging in the east strip.*
 
 ## Targets and results
 
-Figures come from commit `012d6dc` (placement) and `651dcbf` (the slice's
+Figures come from commit `012d6dc` (placement) and `4bbe128` (the slice's
 back end and sign-off run) unless a row says otherwise. Placement timing is
 with ideal clocks at the SS corner, 5% derates and 27 ps of uncertainty.
-Only the slice is routed, and no level is signed off.
+Only the slice is routed. It gives SIGNOFF PASS, and the estimator and the top
+are not signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | one block per 16 cycles | 16 cycles | testbench `workload`, `FIGURE block_cycles` |
 | Input-to-output latency | at most 56 cycles | 52 cycles | testbench `workload`, `FIGURE latency_cycles` |
-| Setup at 888.9 ps, `pjc_slice` routed | slack at least 0 at SS | -11.4 ps (2 of 5,594 endpoints) | `signoff run signoff/pjc_slice.toml`, run 06 |
-| Hold, `pjc_slice` routed | slack at least 0 at SS and FF | +7.8 ps (worst over corners and modes) | same run |
-| DRC, LVS, static IR drop, `pjc_slice` | no error; drop at most 2% in the partition | pass, pass, pass | same run |
+| Setup at 888.9 ps, `pjc_slice` routed | slack at least 0 at SS | +15.6 ps | `signoff run signoff/pjc_slice.toml`, run 08 |
+| Hold, `pjc_slice` routed | slack at least 0 at SS and FF | +11.4 ps (worst over corners and modes) | same run |
+| DRC, LVS, static IR drop, `pjc_slice` | no error; drop at most 2% in the partition | pass, pass, 0.93% | same run |
 | Setup after placement, `pjc_slice` / `pjc_estimator` / `pjc_top` | WNS no worse than -44 ps | -2.6 / -12.7 / +1.2 ps | `make place`, run 05 |
 | Cells, `pjc_slice` | about 24,000 | 26,025 (PHASE_WIDTH 10) | synthesis report |
 | Cells, `pjc_estimator` | about 20,000 | 47,710 | synthesis report |
@@ -39,7 +40,7 @@ Only the slice is routed, and no level is signed off.
 | SLVT share | at most 35% of cells | estimator 1.3% | placed cell report |
 | Spare cells | 2.5% of cell area, every cell within 25 um | slice 2.52%, estimator 2.50%, top 2.53%, no cell beyond 25 um | spares stage |
 | Scan chains | at most about 1,000 flops | slice 4 chains of 686 and 687, shifted bit for bit | `scripts/scan_shift.sh pjc_slice`, run 06 |
-| Power, `pjc_slice` | | 42.5 mW (workload activity) | run 06 |
+| Power, `pjc_slice` | | 42.5 mW (workload activity) | run 08 |
 | Mutants | signoff bars | slice 30/30 and 20/20, estimator 29/30 and 17/20, top 29/30 and 20/20 | `signoff run --only mutants` at `c029abb` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff run --only coverage` at `c029abb` |
 | Routing, DRC, LVS, IR, hold of the estimator and the top | | not measured yet | |
@@ -61,15 +62,15 @@ Closed:
 - Constraints for `func` and `shift` at every level, sign-off
   configurations, and the flow through detailed placement at every level,
   within 5% of the period at SS.
-- The slice from RTL to GDS, with 25 of 26 sign-off checks passing.
+- The slice from RTL to GDS: `signoff run signoff/pjc_slice.toml` gives
+  SIGNOFF PASS (run 08, figures recorded in `runs/signoff.csv`).
 
 Open (each is listed in `signoff/pending`):
 
-- The routed slice misses setup by 11.4 ps on two rotator endpoints that
-  start at SDFHx1 scan flops, which the flow does not resize after the
-  clock tree. No ECO stage is written yet.
-- The estimator's back end: its clock tree ends at -49.8 ps SS setup and
-  global-route repair did not finish. It is at 47,710 cells, more than
+- The estimator's back end: global route ends at -41.5 ps SS setup with no
+  overflow, below the -30 ps floor for detailed routing. The worst paths run
+  from input ports into clock-gate enables that the tree clocks about 180 ps
+  early. It is at 47,710 cells, more than
   twice its estimate of 20,000 and above the 40,000 that its limits file
   calls a ceiling. Sign-off's size check (1.5 times that setting) passes.
   The slice stays 8% above its estimate at the lowest accepted width.
