@@ -179,6 +179,30 @@ signoff-top-early:
 
 .PHONY: signoff signoff-top-early
 
+# FLAT TIMING
+# The whole top with every partition's netlist and parasitics, one session
+# for each mode and corner.
+flat-timing: $(LIBS) $(FAST_CELL_LIBS)
+	scripts/flat_timing.sh
+
+.PHONY: flat-timing
+
+# TARGET CHECKS
+# The targets that sign-off does not measure, on a level's final database.
+# The IR check adds up the drops of every level's sign-off run.
+TARGETS_DB ?= $(BUILD)/11_final.odb
+
+check-targets: $(LIBS) $(FAST_CELL_LIBS)
+	@status=0; \
+	CHECK_DB=$(TARGETS_DB) $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	for corner in ss ff; do \
+	  CHECK_DB=$(TARGETS_DB) CORNER=$$corner $(OPENROAD) scripts/check_clock.tcl || status=1; \
+	done; \
+	python3 scripts/check_ir.py --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+.PHONY: check-targets
+
 clean:
 	rm -rf $(BUILD)
 

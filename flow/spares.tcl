@@ -14,7 +14,9 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 set reach 25.0
 
 # COUNT
-# Spares take 2.5% of the standard-cell area, taps left out.
+# Spares must hold 2.5% of the standard-cell area at the end of the flow.
+# The clock tree and repair add 2 to 5% to a partition's cells, so the
+# spares are sized at 3% of the placed area, taps left out.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -27,7 +29,7 @@ foreach type $spare_types {
   set master [$db findMaster ${type}_ASAP7_75t_R]
   set cluster_area [expr {$cluster_area + [$master getArea] / double($dbu * $dbu)}]
 }
-set clusters [expr {int(ceil(0.025 * $cell_area / $cluster_area))}]
+set clusters [expr {int(ceil(0.03 * $cell_area / $cluster_area))}]
 
 # GRID
 # Clusters stand on a grid of nearly square cells over the core. The grid is

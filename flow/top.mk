@@ -1,11 +1,11 @@
 # PARTITION VIEWS
-# The top sees each hardened partition as an abstract LEF and one timing
-# model per corner, all written from the partition's placed database.
+# The top sees each hardened partition as an abstract LEF, one timing model
+# per corner and its GDS, all written from the partition's final database.
 PARTITIONS   := pjc_slice pjc_estimator
 VIEW_CORNERS := ss tt ff
 
-VIEW_SOURCE_pjc_slice     ?= build/pjc_slice/7_place.odb
-VIEW_SOURCE_pjc_estimator ?= build/pjc_estimator/7_place.odb
+VIEW_SOURCE_pjc_slice     ?= build/pjc_slice/11_final.odb
+VIEW_SOURCE_pjc_estimator ?= build/pjc_estimator/11_final.odb
 
 VIEW_CORNER_ss := SS
 VIEW_CORNER_tt := TT
@@ -34,18 +34,22 @@ build/$(1)/views/$(1).%.lib: build/$(1)/views/stamps/views
 	LEVEL=$(1) BUILD=build/$(1)/views VIEW=$$* VIEW_SOURCE=$$(VIEW_SOURCE_$(1)) \
 	  VIEW_LIBS="$$(call corner_libs,$$(VIEW_CORNER_$$*))" \
 	  $$(RUN) views_$$* $$(OPENROAD) flow/views.tcl
+
+build/$(1)/views/$(1).gds: build/$(1)/views/stamps/views
+	cp build/$(1)/$(1).gds $$@
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
 
 VIEWS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef \
+  build/$(partition)/views/$(partition).gds \
   $(foreach corner,$(VIEW_CORNERS),build/$(partition)/views/$(partition).$(corner).lib))
 
 views: $(VIEWS)
 
-# A partition that has no placed database yet is placed by its own level
+# A partition that has no final database yet goes through its own back end
 # first. An existing one is taken as it stands.
-build/%/7_place.odb:
-	$(MAKE) place LEVEL=$*
+build/%/11_final.odb:
+	$(MAKE) final LEVEL=$*
 
 .PHONY: views
 
@@ -95,5 +99,39 @@ $(BUILD)/6_spares.odb: $(STAMPS)/spares
 $(BUILD)/7_place.odb: $(STAMPS)/place
 	$(foreach partition,$(PARTITIONS),ln -sf ../$(partition)/views/$(partition).lef $(BUILD)/$(partition).lef;)
 	STAGE=place $(RUN) place $(OPENROAD) flow/pjc_top/shared.tcl
+
+
+# TOP BACK END
+# The partitions' models join the kit's Liberty at each corner.
+SLOW_LIBS += $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).ss.lib)
+FAST_LIBS += $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).ff.lib)
+TOP_CORNER_INPUTS := $(TOP_INPUTS) $(FAST_CELL_LIBS) \
+  $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).ff.lib)
+TOP_GDS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).gds)
+export TOP_GDS
+
+$(STAMPS)/stitch: $(BUILD)/7_place.odb $(TOP_INPUTS) flow/stitch.tcl flow/pjc_top/stitch.tcl
+$(STAMPS)/cts:    $(BUILD)/7_stitch.odb $(TOP_CORNER_INPUTS) flow/pjc_top/cts.tcl
+$(STAMPS)/groute: $(BUILD)/8_cts.odb $(TOP_CORNER_INPUTS) flow/groute.tcl
+$(STAMPS)/route:  $(BUILD)/9_groute.odb $(TOP_CORNER_INPUTS) flow/droute.tcl
+$(STAMPS)/final:  $(BUILD)/10_route.odb $(TOP_CORNER_INPUTS) $(TOP_GDS) flow/pjc_top/final.tcl \
+  scripts/picture.py
+
+$(BUILD)/7_stitch.odb: $(STAMPS)/stitch
+	$(RUN) stitch $(OPENROAD) flow/pjc_top/stitch.tcl
+
+$(BUILD)/8_cts.odb: $(STAMPS)/cts
+	$(RUN) cts $(OPENROAD) flow/pjc_top/cts.tcl
+
+# Global and detailed routing run the partitions' own scripts, which read
+# every Liberty file from SLOW_LIBS and FAST_LIBS.
+$(BUILD)/9_groute.odb: $(STAMPS)/groute
+	$(RUN) groute $(OPENROAD) flow/groute.tcl
+
+$(BUILD)/10_route.odb: $(STAMPS)/route
+	$(RUN) route $(OPENROAD) flow/droute.tcl
+
+$(BUILD)/11_final.odb $(BUILD)/$(LEVEL).gds &: $(STAMPS)/final
+	$(RUN) final $(OPENROAD) flow/pjc_top/final.tcl
 
 endif

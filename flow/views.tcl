@@ -18,6 +18,18 @@ read_db $source
 
 set block [ord::get_db_block]
 
+# A partition with its tree is modelled with a propagated clock, so the
+# model carries the real clock insertion. A routed one brings its own
+# extracted wires.
+set routed [file exists [file rootname $source].spef]
+set tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+
 # ABSTRACT
 # The partition routes on every layer up to M6 once it is finished, so those
 # layers are obstructed over the whole die even where the placed database
@@ -39,7 +51,7 @@ if {$view eq "lef"} {
 set missing {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_WELLTAP"} {
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
   if {[get_lib_cells -quiet */[$master getName]] eq ""} {
@@ -62,15 +74,23 @@ set changed [regsub -all -line {^(\s*set_driving_cell\s.*)\[all_inputs\]\s*$} $s
 if {$changed != $drivers} {
   error "$sdc_file: [expr {$drivers - $changed}] set_driving_cell commands not on \[all_inputs\], so the clock port may keep its driver"
 }
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+if {$routed} {
+  read_spef [file rootname $source].spef
+}
 set view_sdc $build/$level.$view.sdc
 set file [open $view_sdc w]
 puts -nonewline $file $sdc
 close $file
 read_sdc $view_sdc
 
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {!$routed} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # MODEL
 set model $build/$level.$view.lib
@@ -94,6 +114,9 @@ if {![get_property [get_clocks clk] is_propagated]} {
   close $file
 }
 report_checks -path_delay max -format end -group_path_count 5 > $reports/${level}_$view.txt
+set file [open $reports/${level}_$view.txt a]
+puts $file [format "mean_clock_arrival %.1f" [mean_clock_arrival clk]]
+close $file
 report_wns -digits 1 >> $reports/${level}_$view.txt
 report_tns -digits 1 >> $reports/${level}_$view.txt
 puts "timing model $build/$level.$view.lib"

@@ -106,20 +106,14 @@ module pjc_est_registers
   end
 
   // ACTIVE SETTINGS
-  logic active_clk;
-
-  pjc_clock_gate u_active_gate (
-    .clk       (clk),
-    .enable    (takeover | ~srst_n),
-    .scan_en   (scan_en),
-    .gated_clk (active_clk)
-  );
-
-  always_ff @(posedge active_clk) begin
+  // The takeover comes from the pilot-window ports in the cycle it acts, so
+  // it selects at each register's input rather than enabling a clock gate,
+  // whose check would fall well ahead of the registers' mean clock arrival.
+  always_ff @(posedge clk) begin
     for (int s = 0; s < SETTINGS; s++) begin
       if (!srst_n) begin
         active[s] <= RESET_VALUE[16*s +: 16];
-      end else begin
+      end else if (takeover) begin
         active[s] <= shadow[s];
       end
     end

@@ -37,14 +37,18 @@ module pjc_estimator
 
   // INPUT REGISTERS
   // The step strobe takes one more register so that it lines up with the
-  // beat that was at the top's pins in the same cycle.
+  // beat that was at the top's pins in the same cycle. Every input reaches a
+  // plain flop through at most one gate, as the port budget allows. The beat
+  // data is taken every cycle: the window reads a position only under its
+  // mask bit, which is zero for a position not loaded with this beat, so a
+  // clock gate on these registers would save power but leave the input a
+  // clock-gate check against a gate clocked well ahead of the registers.
   logic                        beat_valid;
   logic                        beat_sob;
   logic [WINDOW-1:0]           beat_mask;
   logic [WINDOW*LANE_BITS-1:0] beat_data;
   logic                        step_q;
   logic                        step_aligned;
-  logic                        beat_clk;
 
   always_ff @(posedge clk) begin
     if (!srst_n_q) begin
@@ -62,14 +66,7 @@ module pjc_estimator
     end
   end
 
-  pjc_clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (pw_valid & |pw_mask),
-    .scan_en   (scan_en),
-    .gated_clk (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  always_ff @(posedge clk) begin
     beat_data <= pw_data;
   end
 

@@ -29,7 +29,9 @@ set reach 25.0
 set channel_pitch 40.0
 
 # COUNT
-# Spares take at least 2.5% of the standard-cell area, taps left out.
+# Spares must hold 2.5% of the standard-cell area at the end of the flow.
+# The clock tree and repair add up to 16% to the top's cells, so the spares
+# are sized at 3% of the placed area, taps left out.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -44,7 +46,7 @@ foreach type $spare_types {
   set cluster_area [expr {$cluster_area + [$master getArea] / double($dbu * $dbu)}]
   incr cluster_width [$master getWidth]
 }
-set needed [expr {int(ceil(0.025 * $cell_area / $cluster_area))}]
+set needed [expr {int(ceil(0.03 * $cell_area / $cluster_area))}]
 
 # LANES
 # The free rows between the partition halos form the channels, the north

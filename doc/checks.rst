@@ -1,0 +1,203 @@
+Target checks
+=============
+
+Sign-off judges timing, layout, power and IR drop against each level's own
+limits. A few targets of the design lie between the levels or are not
+measured there at all: the SLVT share, the spare cells, the channel widths,
+the clock arrival at the ports and at the partition boundaries, and the
+IR drop summed over the hierarchy. We hold them with three scripts of our
+own, run on a level's final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Tool
+     - Targets
+   * - ``scripts/check_targets.tcl``
+     - ``openroad``
+     - SLVT share, spare area, types, reach and connection, final
+       utilization, channel widths
+   * - ``scripts/check_clock.tcl``
+     - ``openroad`` (OpenSTA)
+     - register insertion delay, port register offset, partition boundary
+       offset
+   * - ``scripts/check_ir.py``
+     - ``python3``
+     - static IR drop per rail, partition and top added
+
+Each script prints one line per figure, a ``FAIL`` line per problem and a
+last line ending in ``CHECK PASS`` or ``CHECK FAIL``, and exits with 1 on a
+failure. A missing input, an unknown level or corner, a report without the
+expected line, or a database without a clock tree is a failure too.
+
+Running the checks
+------------------
+
+``make check-targets LEVEL=pjc_slice`` runs all three on
+``build/pjc_slice/11_final.odb``, the clock check once at SS and once at FF,
+and fails when any of them fails. ``TARGETS_DB`` names another database.
+The scripts can also be run alone from the project root:
+
+.. code-block:: text
+
+   CHECK_DB=build/pjc_slice/11_final.odb LEVEL=pjc_slice openroad -no_init -exit scripts/check_targets.tcl
+   CHECK_DB=build/pjc_slice/11_final.odb LEVEL=pjc_slice CORNER=ss openroad -no_init -exit scripts/check_clock.tcl
+   python3 scripts/check_ir.py --out build/signoff
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Used by
+     - Meaning
+   * - ``CHECK_DB``
+     - both Tcl checks
+     - database to check (read only)
+   * - ``LEVEL``
+     - both Tcl checks
+     - ``pjc_slice``, ``pjc_estimator`` or ``pjc_top``
+   * - ``CORNER``
+     - clock
+     - ``ss`` (reads ``SLOW_LIBS``) or ``ff`` (reads ``FAST_LIBS``)
+   * - ``VIEW_ROOT``
+     - clock, top only
+     - folder holding ``PARTITION/views/``, default ``build``
+   * - ``CHECK_REPORT``
+     - clock
+     - optional file for the arrival of every register
+   * - ``SIGNOFF_OUT``
+     - IR
+     - folder holding ``LEVEL/report.json``, default ``build/signoff``
+
+The Makefile exports ``SLOW_LIBS``, ``FAST_LIBS`` and ``PLATFORM_DIR``. Run
+by hand, they must be set in the shell first.
+
+Cell classes
+------------
+
+Every standard cell is counted in exactly one class.
+
+- Physical cells are taps, fillers, decaps, end caps and antenna diodes
+  (LEF classes ``CORE WELLTAP``, ``CORE SPACER``, ``CORE ANTENNACELL`` and
+  ``ENDCAP``, or masters ``TAPCELL``, ``FILLER`` and ``DECAP``). They are left
+  out of every share.
+- Spares are the instances named ``spare_*``, as the spare scripts create
+  them. Each cluster holds the seven spare types and a tie cell.
+- Logic cells are all the others, tree and repair buffers and tie cells
+  included.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured as
+   * - SLVT share
+     - at most 35%
+     - instances whose master contains ``_SL``, over logic and spare
+       instances (the share by area is printed too)
+   * - Spare area
+     - at least 2.5%
+     - area of the seven spare types over the logic cell area
+   * - Spare types
+     - all seven present
+     - ``INVx1``, ``NAND2xp5``, ``NOR2xp33``, ``AOI22xp5``, ``OAI22xp5``,
+       ``XOR2xp5``, ``SDFHx1``
+   * - Spare reach
+     - 25 um
+     - Euclidean distance, centre to centre, from every logic cell to the
+       nearest spare of each type, with the worst per type printed
+   * - Spare flops
+     - on a clock leaf and a scan chain
+     - clock pin on a net that a tree buffer drives, not on the clock port
+       net, SI driven by something other than a tie cell, and QN loaded
+   * - Final utilization
+     - figure only
+     - logic and spare area over the core less macros and partitions
+   * - Channels (top)
+     - at most 12 um
+     - gap below each partition to the next partition under it, or to the
+       core's south edge
+   * - Port register offset
+     - within 27 ps of the mean
+     - clock arrival of each port register against the mean of all
+       registers of the level
+   * - Boundary offset (top)
+     - within 27 ps of the mean
+     - arrival at a partition's clock pin plus that partition's mean
+       insertion delay, against the top's mean
+   * - Static IR drop
+     - at most 3% per rail
+     - worst partition drop plus top drop on the same rail
+
+The spare share counts the gates and flops only. The tie cell of a cluster
+feeds the spares' inputs and is no spare itself, and the share with ties is
+printed beside it for comparison. The spare flops' clock is judged only once
+a buffer or inverter hangs on the clock port net, because before the tree
+every flop sits on the root net.
+
+The west, east and north strips of the top hold its own logic and are
+printed but not judged. Only the channels between partitions and the south
+channel are channels in the sense of the 12 um limit.
+
+Clock arrival
+-------------
+
+The clock check reads the level's database, its ``11_final.spef`` when the
+database has one beside it (same name, ``.spef``), and the func SDC after
+``::clock_tree_built`` is set, so the clock is propagated. Only the chosen
+corner's Liberty is loaded, and for the top the partitions' timing views of
+that corner. Without a SPEF, wires are estimated from placement and the
+figures are estimates.
+
+The arrival of a register is the rising clock at its clock pin, midway
+between the early and the late path, so the 5% derates cancel. SRAMs and
+partitions are left out of the register set. The port registers of an input
+are those whose data pins it reaches through buffers and inverters only. The
+port register of an output is the register that drives it the same way.
+``clk`` and ``scan_en`` are left out, the latter because case analysis holds
+it in func mode. Ports that reach no register directly are listed as a
+note.
+
+At the top, each partition's own mean is read from its timing view report,
+``build/PARTITION/views/reports/PARTITION_CORNER.txt``, on a line of the form
+``mean_clock_arrival 168.7`` (ps, same corner, measured the same way on the
+partition's final database). A report without that line fails the check.
+
+The limit of 27 ps follows from the constraints. Every port budget is stated
+from the mean register arrival, and the setup uncertainty of 27 ps is the
+margin each path keeps for the clock between launch and capture. A port
+register or a whole partition that is clocked within 27 ps of the mean moves
+the split of the period at that port by no more than this margin, so the
+registers on both sides of every boundary are taken as clocked at the
+common mean. The hold uncertainty is only 8 ps. An offset between 8 and
+27 ps is not covered by that margin for hold, and rests on the hold slack
+that each level's own timing and the flat timing across the hierarchy show.
+
+IR drop
+-------
+
+``check_ir.py`` takes the drop of each supply net from the ``ir`` check of
+each level's sign-off report (``build/signoff/LEVEL/report.json``, items
+``drop/VDD`` and ``drop/VSS``) and runs no analysis of its own. The drops of
+the levels add, so for each rail it sums the worse of the two partitions
+and the top, and fails above 3%. The shares of 2% in each partition and 1%
+in the top are printed beside each figure and judged by sign-off itself.
+A level without a report, a report without an ``ir`` result, or a report
+whose database has changed since (its SHA-256 against the current file)
+fails the check.
+
+Known limits
+------------
+
+- The top's clock check times the partitions through their Liberty views,
+  so the arrival at a partition pin is only as good as that view's clock
+  pin model.
+- The scan chain test of a spare flop is local (SI not tied, QN loaded).
+  The full chain order is traced by the final stage of the flow.
+- The IR check trusts that the top's run took each partition's power from
+  its own run, as sign-off does for a hardened block.
