@@ -159,25 +159,32 @@ ci-early-%:
 .PHONY: ci ci-model ci-fourstate ci-slice-flow
 
 # SIGN-OFF
-# Every partition from RTL to GDS and its whole sign-off run, with the own
-# scan shift simulation. The top has no back end yet, so it is placed and
-# held to its constraints by an early run only.
-PARTITION_LEVELS := pjc_slice pjc_estimator
-SIGNOFF_OUT      := build/signoff
+# Every level from RTL to GDS and its whole sign-off run, with the own scan
+# shift simulation, the target checks, the four-state simulation and the
+# flat timing of the whole top. The partitions come first, because the top
+# is built on their views. Every step runs even when an earlier one fails,
+# and the target fails at the end if any did.
+LEVELS_BY_ORDER := pjc_slice pjc_estimator pjc_top
+SIGNOFF_OUT     := build/signoff
 
-signoff: $(addprefix signoff-,$(PARTITION_LEVELS)) signoff-top-early
-	scripts/fourstate.sh
+signoff:
+	@status=0; \
+	for level in $(LEVELS_BY_ORDER); do \
+	  $(MAKE) signoff-$$level || status=1; \
+	done; \
+	for level in $(LEVELS_BY_ORDER); do \
+	  $(MAKE) LEVEL=$$level check-targets || status=1; \
+	done; \
+	scripts/fourstate.sh || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
 
 signoff-%:
 	$(MAKE) LEVEL=$* gds
 	scripts/scan_shift.sh $*
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(NUM_THREADS)
 
-signoff-top-early:
-	$(MAKE) LEVEL=pjc_top place
-	signoff run signoff/pjc_top.toml --early build/pjc_top/7_place.odb --out $(SIGNOFF_OUT)/pjc_top.early -j $(NUM_THREADS)
-
-.PHONY: signoff signoff-top-early
+.PHONY: signoff
 
 # FLAT TIMING
 # The whole top with every partition's netlist and parasitics, one session

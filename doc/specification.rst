@@ -599,4 +599,9 @@ Every flop except the synchronizer's is a scan flop. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind a wrapper, with the test enable driven by
 ``scan_en`` and the reset in the enable, so a reset reaches a gated register
 without a scheduled update. The estimator's per-block registers and the
-configuration registers are gated.
+configuration registers are gated. A register that loads straight from a
+partition input is not gated, because its enable would arrive from the
+port at a clock gate that the tree clocks well ahead of the registers. The
+estimator's beat register therefore loads every cycle (the window reads a
+position only under its mask bit), and its active settings load through an
+enable at each register's input.

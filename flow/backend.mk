@@ -23,13 +23,15 @@ STITCH_INPUTS := $(BUILD)/7_place.odb flow/setup.tcl flow/stitch.tcl $(SDC_FILE)
 CTS_INPUTS    := $(BUILD)/7_stitch.odb flow/setup.tcl flow/cts.tcl $(SDC_FILE) $(FAST_CELL_LIBS)
 GROUTE_INPUTS := $(BUILD)/8_cts.odb flow/setup.tcl flow/groute.tcl $(SDC_FILE) $(FAST_CELL_LIBS)
 ROUTE_INPUTS  := $(BUILD)/9_groute.odb flow/setup.tcl flow/droute.tcl $(SDC_FILE) $(FAST_CELL_LIBS)
-FINAL_INPUTS  := $(BUILD)/10_route.odb flow/setup.tcl flow/final.tcl $(SDC_FILE) $(FAST_CELL_LIBS) \
+ECO_INPUTS    := $(BUILD)/10_route.odb flow/setup.tcl flow/eco.tcl $(SDC_FILE) $(FAST_CELL_LIBS)
+FINAL_INPUTS  := $(BUILD)/10_eco.odb flow/setup.tcl flow/final.tcl $(SDC_FILE) $(FAST_CELL_LIBS) \
   scripts/picture.py
 
 $(STAMPS)/stitch: $(STITCH_INPUTS)
 $(STAMPS)/cts:    $(CTS_INPUTS)
 $(STAMPS)/groute: $(GROUTE_INPUTS)
 $(STAMPS)/route:  $(ROUTE_INPUTS)
+$(STAMPS)/eco:    $(ECO_INPUTS)
 $(STAMPS)/final:  $(FINAL_INPUTS)
 
 # STAGES
@@ -47,6 +49,11 @@ $(BUILD)/9_groute.odb: $(STAMPS)/groute
 $(BUILD)/10_route.odb: $(STAMPS)/route
 	$(RUN) route $(OPENROAD) flow/droute.tcl
 
+# The routed block is repaired on its extracted timing, or passed on
+# unchanged when nothing misses.
+$(BUILD)/10_eco.odb: $(STAMPS)/eco
+	$(RUN) eco $(OPENROAD) flow/eco.tcl
+
 $(BUILD)/11_final.odb $(BUILD)/$(LEVEL).gds &: $(STAMPS)/final
 	$(RUN) final $(OPENROAD) flow/final.tcl
 
@@ -56,7 +63,8 @@ stitch: $(BUILD)/7_stitch.odb
 cts:    $(BUILD)/8_cts.odb
 groute: $(BUILD)/9_groute.odb
 route:  $(BUILD)/10_route.odb
+eco:    $(BUILD)/10_eco.odb
 final:  $(BUILD)/11_final.odb
 gds:    $(BUILD)/$(LEVEL).gds
 
-.PHONY: stitch cts groute route final gds
+.PHONY: stitch cts groute route eco final gds

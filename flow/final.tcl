@@ -11,7 +11,7 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner ff $lib
 }
-read_db $build/10_route.odb
+read_db $build/10_eco.odb
 set ::clock_tree_built 1
 read_constraints
 

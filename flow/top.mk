@@ -112,7 +112,7 @@ export TOP_GDS
 
 $(STAMPS)/stitch: $(BUILD)/7_place.odb $(TOP_INPUTS) flow/stitch.tcl flow/pjc_top/stitch.tcl
 $(STAMPS)/cts:    $(BUILD)/7_stitch.odb $(TOP_CORNER_INPUTS) flow/pjc_top/cts.tcl
-$(STAMPS)/groute: $(BUILD)/8_cts.odb $(TOP_CORNER_INPUTS) flow/groute.tcl
+$(STAMPS)/groute: $(BUILD)/8_cts.odb $(TOP_CORNER_INPUTS) flow/groute.tcl flow/pjc_top/groute.tcl
 $(STAMPS)/route:  $(BUILD)/9_groute.odb $(TOP_CORNER_INPUTS) flow/droute.tcl
 $(STAMPS)/final:  $(BUILD)/10_route.odb $(TOP_CORNER_INPUTS) $(TOP_GDS) flow/pjc_top/final.tcl \
   scripts/picture.py
@@ -124,9 +124,10 @@ $(BUILD)/8_cts.odb: $(STAMPS)/cts
 	$(RUN) cts $(OPENROAD) flow/pjc_top/cts.tcl
 
 # Global and detailed routing run the partitions' own scripts, which read
-# every Liberty file from SLOW_LIBS and FAST_LIBS.
+# every Liberty file from SLOW_LIBS and FAST_LIBS. The top's global route
+# wraps the shared one with a fallback for the incremental route.
 $(BUILD)/9_groute.odb: $(STAMPS)/groute
-	$(RUN) groute $(OPENROAD) flow/groute.tcl
+	$(RUN) groute $(OPENROAD) flow/pjc_top/groute.tcl
 
 $(BUILD)/10_route.odb: $(STAMPS)/route
 	$(RUN) route $(OPENROAD) flow/droute.tcl

@@ -1,4 +1,18 @@
 name,figure,value
+pjc_estimator,bench_block_cycles,16
+pjc_estimator,bench_latency_cycles,52
+pjc_estimator,cell_area_um2,6539.23
+pjc_estimator,core_area_um2,9667.71
+pjc_estimator,die_area_um2,10133.1
+pjc_estimator,excepted_endpoints,0
+pjc_estimator,exceptions,2
+pjc_estimator,hold_slack_ns,0.005089
+pjc_estimator,period_ns,0.8889
+pjc_estimator,power_mw,18.3763
+pjc_estimator,setup_slack_ns,0.00728
+pjc_estimator,synth_cells,47761
+pjc_estimator,timed_endpoints,14870
+pjc_estimator,wire_length_um,208585
 pjc_slice,bench_block_cycles,16
 pjc_slice,bench_latency_cycles,52
 pjc_slice,cell_area_um2,3578.37

@@ -118,6 +118,60 @@ foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
   repair_tie_fanout $library/$cell/$port
 }
 
+# RESET SYNCHRONIZER
+# srst_n gates the configuration outputs at the north pins and resets the
+# input stage and every partition down to slice 0 at the south, and no wire
+# crosses a partition. The synchronizer is fixed in the west strip, a little
+# above half height, so that both ends are reached through the strip. Left
+# to the placer, it stood in a south channel and the north outputs missed
+# by 250 ps. In the north strip, slice 0's srst_n missed by 130 ps.
+set west_box [dict get [top_regions] west]
+set row_height [expr {round(0.27 * $dbu)}]
+set sync_y [expr {round([lindex $west_box 1] + 0.55 * ([lindex $west_box 3] - [lindex $west_box 1]))}]
+set sync_y [expr {$sync_y - ($sync_y - [[$block getCoreArea] yMin]) % $row_height}]
+set sync_x [expr {[lindex $west_box 2] - round(6.0 * $dbu)}]
+set sync_x [expr {$sync_x - $sync_x % round(0.054 * $dbu)}]
+set synchronizer {}
+foreach inst [$block getInsts] {
+  if {[string match u_reset_sync.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend synchronizer $inst
+  }
+}
+if {[llength $synchronizer] != 2} {
+  error "expected the 2 flops of the reset synchronizer, found [llength $synchronizer]"
+}
+set sync_orient {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $sync_y} {
+    set sync_orient [$row getOrient]
+  }
+}
+if {$sync_orient eq {}} {
+  error "no row starts at [expr {$sync_y / double($dbu)}] um for the reset synchronizer"
+}
+# They go in after the taps, which would otherwise cut the row round them,
+# on the first free sites.
+proc occupied {block x y width} {
+  foreach other [$block getInsts] {
+    set box [$other getBBox]
+    if {[$other isPlaced] && $y >= [$box yMin] && $y < [$box yMax] \
+        && $x < [$box xMax] && [$box xMin] < $x + $width} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach inst $synchronizer {
+  set width [[$inst getMaster] getWidth]
+  while {[occupied $block $sync_x $sync_y $width]} {
+    incr sync_x [expr {round(0.054 * $dbu)}]
+  }
+  $inst setOrient $sync_orient
+  $inst setLocation $sync_x $sync_y
+  $inst setPlacementStatus FIRM
+  incr sync_x [expr {$width + round(0.216 * $dbu)}]
+}
+
 # REPORTS
 set core [$block getCoreArea]
 set file [open $reports/floorplan.txt w]
