@@ -113,7 +113,7 @@ export TOP_GDS
 $(STAMPS)/stitch: $(BUILD)/7_place.odb $(TOP_INPUTS) flow/stitch.tcl flow/pjc_top/stitch.tcl
 $(STAMPS)/cts:    $(BUILD)/7_stitch.odb $(TOP_CORNER_INPUTS) flow/pjc_top/cts.tcl
 $(STAMPS)/groute: $(BUILD)/8_cts.odb $(TOP_CORNER_INPUTS) flow/groute.tcl flow/pjc_top/groute.tcl
-$(STAMPS)/route:  $(BUILD)/9_groute.odb $(TOP_CORNER_INPUTS) flow/droute.tcl
+$(STAMPS)/route:  $(BUILD)/9_groute.odb $(TOP_CORNER_INPUTS) flow/droute.tcl flow/pjc_top/droute.tcl
 $(STAMPS)/final:  $(BUILD)/10_route.odb $(TOP_CORNER_INPUTS) $(TOP_GDS) flow/pjc_top/final.tcl \
   scripts/picture.py
 
@@ -124,13 +124,14 @@ $(BUILD)/8_cts.odb: $(STAMPS)/cts
 	$(RUN) cts $(OPENROAD) flow/pjc_top/cts.tcl
 
 # Global and detailed routing run the partitions' own scripts, which read
-# every Liberty file from SLOW_LIBS and FAST_LIBS. The top's global route
-# wraps the shared one with a fallback for the incremental route.
+# every Liberty file from SLOW_LIBS and FAST_LIBS. The top wraps both, with a
+# fallback for the incremental global route and a detailed route that goes
+# on past the timing floor.
 $(BUILD)/9_groute.odb: $(STAMPS)/groute
 	$(RUN) groute $(OPENROAD) flow/pjc_top/groute.tcl
 
 $(BUILD)/10_route.odb: $(STAMPS)/route
-	$(RUN) route $(OPENROAD) flow/droute.tcl
+	$(RUN) route $(OPENROAD) flow/pjc_top/droute.tcl
 
 $(BUILD)/11_final.odb $(BUILD)/$(LEVEL).gds &: $(STAMPS)/final
 	$(RUN) final $(OPENROAD) flow/pjc_top/final.tcl
