@@ -118,6 +118,36 @@ are given from the stage that measures them on.
      - 0
      - 0
      - 3,578
+   * - 09
+     - ``7ab5601``
+     - ``pjc_estimator``
+     - GDS, SIGNOFF PASS
+     - +12.7 (sign-off +7.3)
+     - 0.0
+     - +20.7 SS, +1.8 FF (sign-off +5.1)
+     - 2
+     - 0
+     - 6,539
+   * - 10
+     - ``7ab5601``
+     - ``pjc_slice`` (width 10)
+     - GDS, SIGNOFF PASS
+     - +17.8 (sign-off +26.3)
+     - 0.0
+     - +20.7 SS, +4.5 FF (sign-off +4.5)
+     - 0
+     - 0
+     - 3,597
+   * - 11
+     - ``61f2418``
+     - ``pjc_top``
+     - GDS, whole sign-off run
+     - -130.0
+     - -4.05
+     - +7.0 SS, -14.9 FF
+     - 0
+     - 0
+     - 41,223 (with partitions)
 
 Records:
 
@@ -131,3 +161,9 @@ Records:
 - ``06_slice_backend.rst``: the slice to GDS and its first whole sign-off run.
 - ``07_top_backend_attempt.rst``: the top's clock tree and why it did not route.
 - ``08_slice_signoff_pass.rst``: scan flops resized in repair, the slice signs off.
+- ``09_estimator_backend.rst``: pilot-window inputs on plain flops, the
+  estimator routes and signs off.
+- ``10_slice_spares.rst``: spares sized for growth, the slice signs off
+  again.
+- ``11_top_backend.rst``: the top's own clock trunk, routed to GDS with
+  timing misses.

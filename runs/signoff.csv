@@ -15,15 +15,15 @@ pjc_estimator,timed_endpoints,14870
 pjc_estimator,wire_length_um,208585
 pjc_slice,bench_block_cycles,16
 pjc_slice,bench_latency_cycles,52
-pjc_slice,cell_area_um2,3578.37
+pjc_slice,cell_area_um2,3596.83
 pjc_slice,core_area_um2,6831.31
 pjc_slice,die_area_um2,7255.3
 pjc_slice,excepted_endpoints,0
 pjc_slice,exceptions,2
-pjc_slice,hold_slack_ns,0.011445
+pjc_slice,hold_slack_ns,0.004454
 pjc_slice,period_ns,0.8889
-pjc_slice,power_mw,42.4533
-pjc_slice,setup_slack_ns,0.015634
+pjc_slice,power_mw,42.5073
+pjc_slice,setup_slack_ns,0.026256
 pjc_slice,synth_cells,26022
-pjc_slice,timed_endpoints,11520
-pjc_slice,wire_length_um,95020.5
+pjc_slice,timed_endpoints,11560
+pjc_slice,wire_length_um,95207.8

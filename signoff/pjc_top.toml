@@ -57,3 +57,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains are stitched in the layout"
+
+# CONFIGURATION PACKETS
+# The response word carries 2 in bits 31:28 and 0 in bits 27:24 (interface, Configuration packets), and bit 29 is
+# 1 only with cfg_out_valid, since the word is 0 while nothing is valid.
+[[allow]]
+what = "constant_output"
+names = ["cfg_out_data[24]", "cfg_out_data[25]", "cfg_out_data[26]", "cfg_out_data[27]", "cfg_out_data[28]", "cfg_out_data[30]", "cfg_out_data[31]"]
+reason = "fixed fields of the response word: 0 in bits 27:24 and 28, 30 and 31 of the response code 2"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_in_data[24]", "cfg_in_data[25]", "cfg_in_data[26]", "cfg_in_data[27]"]
+reason = "bits 27:24 of a configuration packet are unused (interface, Configuration packets)"

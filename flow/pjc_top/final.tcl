@@ -78,6 +78,9 @@ proc trace_back {net} {
       break
     }
     set master [[$driver getMaster] getName]
+    if {[[$driver getMaster] isBlock]} {
+      return [list partition $driver $inversions]
+    }
     if {[$driver findITerm SI] ne "NULL"} {
       return [list flop $driver $inversions]
     } elseif {[regexp {^(INV|CKINV)} $master]} {
@@ -90,6 +93,8 @@ proc trace_back {net} {
   return [list open {} $inversions]
 }
 
+# The partitions' chains pass through the top from scan_in to scan_out.
+set through {}
 set next {}
 set heads {}
 set tails {}
@@ -113,6 +118,8 @@ foreach bterm [$block getBTerms] {
   lassign [trace_back [$bterm getNet]] kind source inversions
   if {$kind eq "flop"} {
     dict set tails $source [list {} $inversions]
+  } elseif {$kind eq "partition"} {
+    dict set through [$bterm getName] [$source getName]
   } else {
     lappend failures "[$bterm getName] is fed by $kind $source"
   }
@@ -265,6 +272,7 @@ set file [open $reports/final.txt w]
 puts $file "antenna_violations $antennas"
 puts $file "unrouted_nets [llength $unrouted]"
 puts $file "scan_flops $scan_flops, traced on chains $traced"
+puts $file "chains through partitions [dict size $through]"
 foreach failure $failures {
   puts $file "failed: $failure"
 }
