@@ -199,12 +199,16 @@ Three bad inputs were also run, and each failed with exit status 1:
 Open points
 -----------
 
-- The run has not seen a routed top or estimator, so the merge of the top's
-  and the partitions' parasitics at the partition pins has not been shown
-  on a real boundary net. The annotation check fails the run if it does
-  not hold.
-- No run has passed yet, because no complete set of final inputs exists.
-  The exit status of a passing run has only been read from the script.
+- On the routed top (run 11) every session read all five SPEF files with
+  no unannotated driver, so the parasitics join at the partition pins.
+- In ``func`` the kit's scan flops keep an unconditioned setup and hold
+  check on SI next to the ones conditioned on SE, so scan inputs are timed
+  although ``scan_en`` is held at 0, which sign-off does not do. These paths
+  give the session its worst setup slack (-209 ps in run 11). Disabling the
+  unconditioned arcs (``sta_cond_default_arcs_enabled``) also removed the
+  boundary paths from the report, so it was not kept.
+- No session has passed yet, because the top misses timing. The exit
+  status of a passing run has only been read from the script.
 - Holding SE at 0 in ``shift`` follows the flow's constraint check. We have
   not compared it against a flat session without it.
 - The register files have a typical view only, which both corners read.

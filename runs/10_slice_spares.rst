@@ -34,6 +34,9 @@ placed area at every level. The slice was rebuilt from its spares stage
    * - Power
      - 42.5 mW
      - 42.5 mW
+   * - Static IR drop
+     - 0.93%
+     - 1.40%
 
 .. code-block:: text
 
@@ -44,4 +47,6 @@ The ECO stage found nothing to repair. The own clock check gives the port
 registers 36.0 ps of skew at SS (-11.9 to +24.1 ps from the mean of
 196.9 ps) and 25.8 ps at FF, inside the 27 ps limit of the target checks.
 Hold margin fell from 11.4 to 4.5 ps, at the FF corner on an input
-register, and still passes.
+register, and still passes. The static drop rose from 0.93% to 1.40%
+against the partition's 2%; the run does not show why, and the sum with
+the top's drop is part of the open IR item.

@@ -87,3 +87,75 @@ The misses:
   slices below.
 - FF hold on ``out_data`` outputs (-14.9 ps): the east strip's registers are
   clocked 7.5 ps ahead of the mean at FF.
+
+Sign-off and the project's own checks
+-------------------------------------
+
+``signoff run signoff/pjc_top.toml`` on this database passes placement,
+grid, routing, macros, LVS, DRC (on 112 of the die's 558 windows, with
+42,718 markers in rules that stock blocks break too), equivalence,
+crossings, gate simulation, power (201.6 mW with the partitions), levels,
+bench, mutants and coverage. It fails on:
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.15318 ns, u_slice3/scan_out[3] to scan_out[23]; 19 of 710 endpoints miss
+   fail setup/func/SS: -0.080946 ns, cfg_out_ready to u_config.entry[2][12]$_DFFE_PP_/D; 29 of 6360 endpoints miss
+   fail hold/func/SS: -0.030021 ns, in_data[50] to u_input_stage.beat_data[50]$_DFF_P_/D; 7 of 6360 endpoints miss
+   fail hold/func/FF: -0.02114 ns, in_data[50] to u_input_stage.beat_data[50]$_DFF_P_/D; 214 of 6360 endpoints miss
+   fail drop/VDD: 2.4876 % (at most 1), 17.4 mV at u_slice3 (92.34, 200.697)
+   fail drop/VSS: 2.8969 % (at most 1), 20.3 mV at u_slice3 (92.34, 200.313)
+   fail port_skew/func/SS/clk: 0.044743 ns (at most 0.044445); 2 of 1441 port registers over
+   fail slew/func/TT: 77.985 ps (at most 60), u_output_stage.out_data[425]$_SDFF_PN0_/CLK; 35 of 2660 pins over
+   fail slew/func/SS: 4 pins over; worst _11339_/A2 0.3849 ns (at most 0.32)
+
+The first run also listed seven constant bits of ``cfg_out_data`` and four
+unread bits of ``cfg_in_data``. They are the response word's fixed fields
+and the packet's unused field, and now stand under ``[[allow]]`` with that
+reason.
+
+``scripts/scan_shift.sh pjc_top`` shifts all 24 chains (4 of the top's own,
+20 through the partitions) bit for bit, and ``scripts/fourstate.sh``
+passes. ``make check-targets LEVEL=pjc_top`` fails: the top's spares are
+2.42% of its cell area and 634 cells (the delay chains among them) stand
+more than 25 um from a spare flop; the east strip's output registers are
+clocked up to 44.7 ps ahead of the mean; slice 0's registers are 28.3 ps
+after the top's mean. The IR check sums the slice's 1.40% and the top's
+2.90% to 4.3% against 3%.
+
+``make flat-timing`` (four sessions, 3 to 4 minutes and 2.5 GB each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS
+     - Boundary setup / hold
+     - Inside partitions setup / hold
+   * - func SS
+     - -209.1 ps
+     - -12.8 ps
+     - -209.1 / +42.7 ps
+     - +19.0 / +20.7 ps
+   * - func FF
+     - not timed
+     - -10.3 ps
+     - - / +18.5 ps
+     - - / +4.5 ps
+   * - shift SS
+     - +5,256 ps
+     - -11.8 ps
+     - - / +43.7 ps
+     - - / +20.7 ps
+   * - shift FF
+     - not timed
+     - -12.2 ps
+     - - / +18.5 ps
+     - - / +4.5 ps
+
+Every boundary path between a top register and a partition register meets
+setup (worst +67.2 ps into slice 0) and hold (worst +18.5 ps at FF into
+slice 3). The negative setup figures are scan inputs timed into scan flops
+in ``func``, which sign-off does not time, because ``scan_en`` is held at 0
+there. The flat script does not yet leave those checks out.

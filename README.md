@@ -21,19 +21,21 @@ Figures come from the flow of commit `61f2418` (runs 09 to 11, and the
 scan-chain check of the top's final stage in the commit that added this
 text), each row naming its run. Timing is sign-off's, with extracted
 parasitics, 5% OCV and 27 ps of setup uncertainty. The slice and the
-estimator give SIGNOFF PASS. The top is routed to GDS and fails sign-off on
-timing, IR drop and clock slew (see Open below).
+estimator give SIGNOFF PASS. The top is routed to GDS and its sign-off run
+gives SIGNOFF OPEN: 25 checks pass, and slack, IR drop, clocks and
+electrical fail, each a row of `signoff/pending` (see Open below).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | one block per 16 cycles | 16 cycles | testbench `workload`, `FIGURE block_cycles` |
 | Input-to-output latency | at most 56 cycles | 52 cycles | testbench `workload`, `FIGURE latency_cycles` |
-| `pjc_slice` sign-off | SIGNOFF PASS | PASS: setup +26.3 ps, hold +4.5 ps, IR drop 0.93%, 42.5 mW | `signoff run signoff/pjc_slice.toml`, run 10 |
+| `pjc_slice` sign-off | SIGNOFF PASS | PASS: setup +26.3 ps, hold +4.5 ps, IR drop 1.40%, 42.5 mW | `signoff run signoff/pjc_slice.toml`, run 10 |
 | `pjc_estimator` sign-off | SIGNOFF PASS | PASS: setup +7.3 ps, hold +5.1 ps, IR drop 0.69%, 18.4 mW | `signoff run signoff/pjc_estimator.toml`, run 09 |
 | `pjc_top` setup, `func` at SS | slack at least 0 | -153 ps (partition scan chains to `scan_out`), -81 ps (`cfg_out_ready` into the response queue) | `signoff run signoff/pjc_top.toml`, run 11 |
 | `pjc_top` hold | slack at least 0 at SS and FF | -30 ps SS, -21 ps FF (`in_data` into the input register) | same run |
 | `pjc_top` static IR drop | at most 1% in the top | 2.49% VDD, 2.90% VSS | same run |
-| `pjc_top` DRC, LVS | no error beyond a stock block's | LVS passes; DRC: see `signoff/pending` | same run |
+| `pjc_top` DRC, LVS | no error beyond a stock block's | pass, pass (the deck ran on 112 of the die's 558 windows) | same run |
+| `pjc_top` power | | 201.6 mW with the partitions (workload activity) | same run |
 | Flat timing, whole top | slack at least 0 | boundary paths +67 ps setup, +18.5 ps hold (FF); top-internal hold -10.3 ps (FF); scan inputs in `func` -209 ps | `make flat-timing`, run 11 |
 | Cells, `pjc_slice` | about 24,000 | 26,022 (PHASE_WIDTH 10) | synthesis, run 10 |
 | Cells, `pjc_estimator` | about 20,000 | 47,761 | synthesis, run 09 |
