@@ -120,8 +120,9 @@ passes. ``make check-targets LEVEL=pjc_top`` fails: the top's spares are
 2.42% of its cell area and 634 cells (the delay chains among them) stand
 more than 25 um from a spare flop; the east strip's output registers are
 clocked up to 44.7 ps ahead of the mean; slice 0's registers are 28.3 ps
-after the top's mean. The IR check sums the slice's 1.40% and the top's
-2.90% to 4.3% against 3%.
+after the top's mean. The IR check adds the top's drop to the worst
+partition's: 3.89% on VDD (slice 1.40% and top 2.49%) and 3.82% on VSS
+(0.92% and 2.90%), against 3%.
 
 ``make flat-timing`` (four sessions, 3 to 4 minutes and 2.5 GB each):
 

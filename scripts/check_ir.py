@@ -46,8 +46,10 @@ def drops(level, out, root):
     if report.get("name") != level:
         fail(f"{path} is the report of {report.get('name')}, not {level}")
         return None
+    # A drop over a level's own share is "open" when a pending row names it,
+    # and its figures count all the same.
     check = report.get("checks", {}).get("ir")
-    if not check or check.get("status") not in ("pass", "fail"):
+    if not check or check.get("status") not in ("pass", "fail", "open"):
         fail(f"{path} holds no IR result for {level}")
         return None
 

@@ -81,8 +81,10 @@ Open (each failing sign-off item is a row in `signoff/pending`):
   (up to -153 ps in `func`). Input registers miss hold by up to 30 ps at
   SS. A register in the top behind each partition chain, and an ECO round
   on the routed top, are the next steps.
-- Top IR drop: 2.49% (VDD) and 2.90% (VSS) against 1%, at slice 3. The
-  top's M7 straps and their vias to the partitions' M6 pins need more metal.
+- Top IR drop: 2.49% (VDD) and 2.90% (VSS) against 1%, at slice 3, and
+  3.89% summed with the slice's own drop against 3% (`scripts/check_ir.py`).
+  The top's M7 straps and their vias to the partitions' M6 pins need more
+  metal.
 - Top clocks: leaf slew of the east strip's tree is 78 ps at TT against
   60 ps, and port registers in the east strip sit 45 ps ahead of the mean.
   The top's spares are 2.42% of its cell area, and its delay chains stand
