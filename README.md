@@ -17,9 +17,9 @@ the estimator on top, staging registers in the west and east strips.*
 
 ## Targets and results
 
-Figures come from the flow of commit `61f2418` (runs 09 to 11, and the
-scan-chain check of the top's final stage in the commit that added this
-text), each row naming its run. Timing is sign-off's, with extracted
+Figures come from runs 09 to 11, made with the flow of commit `dd48ca6` and
+the sign-off configuration and pending list of `15d9f4d`, each row naming
+its run. Timing is sign-off's, with extracted
 parasitics, 5% OCV and 27 ps of setup uncertainty. The slice and the
 estimator give SIGNOFF PASS. The top is routed to GDS and its sign-off run
 gives SIGNOFF OPEN: 25 checks pass, and slack, IR drop, clocks and
