@@ -187,9 +187,36 @@ each level's sign-off report (``build/signoff/LEVEL/report.json``, items
 the levels add, so for each rail it sums the worse of the two partitions
 and the top, and fails above 3%. The shares of 2% in each partition and 1%
 in the top are printed beside each figure and judged by sign-off itself.
+
+At the top, sign-off puts each partition's whole current on one node at
+the partition's centre, and its worst drop is that node's, the same for
+every slice. That node stands for the partition's inside, which the
+partition's own run already measures. For the top the script therefore
+reads sign-off's voltage map of each rail (``ir/NET.voltage.csv`` and the
+supply in ``ir/NET.log``), leaves out the partitions' nodes (instances
+``u_slice*`` and ``u_estimator`` and their pin nodes), takes the worst drop
+over the top's own cells as the top's share, fails it above 1%, and adds it
+to the partitions' drops. A missing or unreadable map fails.
 A level without a report, a report without an ``ir`` result, or a report
 whose database has changed since (its SHA-256 against the current file)
 fails the check.
+
+Failing inputs
+--------------
+
+Each script was run once on a copy of a good input that was broken on
+purpose, and failed:
+
+- ``check_targets.tcl`` on a slice with its western spare XOR gates removed
+  and one spare flop's SI tied off: "5850 cells lie more than 25 um from a
+  spare XOR2xp5" and "spare flop spare_0_sdfhx1 has SI tied off".
+- ``check_clock.tcl`` on a slice with one input register moved to the
+  clock root: "port register input_data[0]$_DFF_P_ (in_data[0]) is
+  clocked -180.4 ps off the mean".
+- ``check_ir.py`` on copies of the three sign-off reports with one top cell
+  set to 0.68 V in the VDD map: "pjc_top VDD drops 2.857% at its own cells,
+  more than 1%" and "VDD drops 4.260% from the top's pins to the cells of
+  pjc_slice, more than 3%". With the VSS map removed it fails to read it.
 
 Known limits
 ------------

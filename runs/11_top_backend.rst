@@ -120,9 +120,26 @@ passes. ``make check-targets LEVEL=pjc_top`` fails: the top's spares are
 2.42% of its cell area and 634 cells (the delay chains among them) stand
 more than 25 um from a spare flop; the east strip's output registers are
 clocked up to 44.7 ps ahead of the mean; slice 0's registers are 28.3 ps
-after the top's mean. The IR check adds the top's drop to the worst
-partition's: 3.89% on VDD (slice 1.40% and top 2.49%) and 3.82% on VSS
-(0.92% and 2.90%), against 3%.
+after the top's mean.
+
+Sign-off's voltage map of the top shows where its IR figure comes from:
+every partition has one node at its centre that carries its whole current,
+and the four slices' nodes sit at exactly the same voltage, while the
+nodes at the partitions' pins drop at most 0.07%:
+
+.. code-block:: text
+
+   u_slice3      M1 92.3400 200.6970 0.682587
+   u_slice2      M1 92.3400 144.5370 0.682587
+   u_slice0      M1 92.3400  32.2170 0.682587
+   u_slice0_12   M1 90.4770   7.2900 0.699538
+   output3577    M1 173.6370 188.1900 0.694254   (worst cell of the top)
+
+The drop at that node stands in for the partition's inside, which the
+partition's own run measures, so the top's 1% is judged wrongly there and
+the item is a ``tool:`` row. ``scripts/check_ir.py`` now takes the top's
+share over its own cells: 0.82% on VDD and 0.89% on VSS, and 2.22% and
+1.82% with the slice's own drop, against 3%.
 
 ``make flat-timing`` (four sessions, 3 to 4 minutes and 2.5 GB each):
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import hashlib
 import json
 import os
@@ -80,6 +81,52 @@ def drops(level, out, root):
     return rails
 
 
+# TOP'S OWN CELLS
+# At the top, sign-off puts each partition's whole current on one node at
+# the partition's centre and reports the drop there, which is the same for
+# every slice and stands in for the partition's inside, already judged by
+# the partition's own run. The top's share is taken over its own cells from
+# the same voltage map instead, and the partitions' nodes are left out.
+PARTITION_NODE = re.compile(r"u_(slice\d+|estimator)(_\d+)?")
+
+
+def own_drops(out, rails):
+    maps = {}
+    for rail in rails:
+        stem = os.path.join(out, TOP, "ir", rail)
+        try:
+            with open(stem + ".log") as file:
+                supply = re.search(r"Supply voltage\s*:\s*(\S+)\s*V", file.read())
+            with open(stem + ".voltage.csv") as file:
+                rows = list(csv.DictReader(file))
+        except OSError as error:
+            fail(f"{TOP} {rail}: the voltage map can't be read: {error}")
+            continue
+        if not supply or not rows or "Voltage" not in rows[0] or "Instance" not in rows[0]:
+            fail(f"{TOP} {rail}: the voltage map or its supply can't be parsed")
+            continue
+        maps[rail] = (float(supply.group(1)), rows)
+
+    # Drops are in percent of the supply, for the ground rail too.
+    nominal = max([level for level, rows in maps.values()], default=0.0)
+    if maps and nominal <= 0.0:
+        fail(f"{TOP}: no rail of the voltage maps has a supply above 0 V")
+        return {}
+    found = {}
+    for rail, (level, rows) in maps.items():
+        own = [row for row in rows if not PARTITION_NODE.fullmatch(row["Instance"])]
+        if not own:
+            fail(f"{TOP} {rail}: the voltage map has no cell of the top")
+            continue
+        worst = max(own, key=lambda row: abs(float(row["Voltage"]) - level))
+        found[rail] = 100.0 * abs(float(worst["Voltage"]) - level) / nominal
+        figure(f"{TOP} {rail} own_cells_drop_pct",
+               f"{found[rail]:.3f} at {worst['Instance']} ({worst['X location']}, {worst['Y location']})")
+        if found[rail] > SHARES_PCT[TOP]:
+            fail(f"{TOP} {rail} drops {found[rail]:.3f}% at its own cells, more than {SHARES_PCT[TOP]:.0f}%")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.environ.get("SIGNOFF_OUT", "build/signoff"),
@@ -95,6 +142,13 @@ def main():
         levels[level] = rails
         for rail, drop in sorted(rails.items()):
             figure(f"{level} {rail} drop_pct", f"{drop:.3f} (share {SHARES_PCT[level]:.0f})")
+
+    if TOP in levels:
+        own = own_drops(arguments.out, levels[TOP])
+        if len(own) == len(levels[TOP]):
+            levels[TOP] = own
+        else:
+            del levels[TOP]
 
     # RAILS
     if len(levels) == len(PARTITIONS) + 1:

@@ -33,7 +33,7 @@ electrical fail, each a row of `signoff/pending` (see Open below).
 | `pjc_estimator` sign-off | SIGNOFF PASS | PASS: setup +7.3 ps, hold +5.1 ps, IR drop 0.69%, 18.4 mW | `signoff run signoff/pjc_estimator.toml`, run 09 |
 | `pjc_top` setup, `func` at SS | slack at least 0 | -153 ps (partition scan chains to `scan_out`), -81 ps (`cfg_out_ready` into the response queue) | `signoff run signoff/pjc_top.toml`, run 11 |
 | `pjc_top` hold | slack at least 0 at SS and FF | -30 ps SS, -21 ps FF (`in_data` into the input register) | same run |
-| `pjc_top` static IR drop | at most 1% in the top | 2.49% VDD, 2.90% VSS | same run |
+| `pjc_top` static IR drop | at most 1% in the top, 3% in all | sign-off 2.49% VDD, 2.90% VSS at the partitions' centre nodes; own cells 0.82% and 0.89%, 2.22% and 1.82% with the slice (own check stands in, see Open) | same run, `scripts/check_ir.py` |
 | `pjc_top` DRC, LVS | no error beyond a stock block's | pass, pass (the deck ran on 112 of the die's 558 windows) | same run |
 | `pjc_top` power | | 201.6 mW with the partitions (workload activity) | same run |
 | Flat timing, whole top | slack at least 0 | boundary paths +67 ps setup, +18.5 ps hold (FF); top-internal hold -10.3 ps (FF); scan inputs in `func` -209 ps | `make flat-timing`, run 11 |
@@ -81,10 +81,15 @@ Open (each failing sign-off item is a row in `signoff/pending`):
   (up to -153 ps in `func`). Input registers miss hold by up to 30 ps at
   SS. A register in the top behind each partition chain, and an ECO round
   on the routed top, are the next steps.
-- Top IR drop: 2.49% (VDD) and 2.90% (VSS) against 1%, at slice 3, and
-  3.89% summed with the slice's own drop against 3% (`scripts/check_ir.py`).
-  The top's M7 straps and their vias to the partitions' M6 pins need more
-  metal.
+- Top IR drop, a `tool:` row: sign-off's top-level run puts each
+  partition's whole current on one node at the partition's centre and
+  reports the drop there, 17.4 mV for every slice alike (2.49% on VDD,
+  2.90% on VSS, against the top's 1%). In the same voltage map the
+  partitions' pin nodes drop at most 0.07% and the top's own cells at most
+  0.82% (VDD) and 0.89% (VSS). `scripts/check_ir.py` stands in: it judges
+  the top on its own cells and adds each partition's own drop, 2.22% (VDD)
+  and 1.82% (VSS) in all against 3%. The item stays open, since only
+  sign-off's verdict counts.
 - Top clocks: leaf slew of the east strip's tree is 78 ps at TT against
   60 ps, and port registers in the east strip sit 45 ps ahead of the mean.
   The top's spares are 2.42% of its cell area, and its delay chains stand
