@@ -91,9 +91,12 @@ Ports of the top
      - one bit per scan chain
 
 Scan chains 0 to 3 are the top's own, 4 to 7 the estimator's and
-``8 + 4s`` to ``11 + 4s`` those of slice ``s``. In the RTL the scan outputs
-are tied low and the scan inputs are unused. The chains are stitched in the
-layout.
+``8 + 4s`` to ``11 + 4s`` those of slice ``s``. Each partition chain starts
+in one flop of the top behind its ``scan_in`` pin (``scan_in_stage``) and
+ends in one ahead of its ``scan_out`` pin (``scan_out_stage``), so it is two
+flops longer than inside the partition and has the same parity. In
+the RTL the top's own scan outputs are tied low and its scan inputs are
+unused, and every chain is stitched in the layout.
 
 Partition ports
 ~~~~~~~~~~~~~~~

@@ -24,6 +24,24 @@ module pjc_top
   output logic [SCAN_CHAINS-1:0]     scan_out
 );
 
+  // PARTITION SCAN CHAINS
+  // Each partition chain starts and ends in a flop of the top beside the
+  // south pins, which the layout turns into a scan flop with its scan input
+  // on its data input. A chain is two flops longer than inside its
+  // partition. The route between the south pins and a partition then gets a
+  // whole cycle, where it would otherwise share with the partition the 40%
+  // of the period that scan_in and scan_out leave inside.
+  logic [SCAN_CHAINS-1:TOP_CHAINS] scan_in_stage;
+  logic [SCAN_CHAINS-1:TOP_CHAINS] partition_scan_out;
+  logic [SCAN_CHAINS-1:TOP_CHAINS] scan_out_stage;
+
+  always_ff @(posedge clk) begin
+    scan_in_stage <= scan_in[SCAN_CHAINS-1:TOP_CHAINS];
+    scan_out_stage <= partition_scan_out;
+  end
+
+  assign scan_out[SCAN_CHAINS-1:TOP_CHAINS] = scan_out_stage;
+
   // RESET
   logic srst_n;
 
@@ -148,8 +166,8 @@ module pjc_top
     .estimate       (estimate),
     .estimate_valid (estimate_valid),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:4]),
-    .scan_out       (scan_out[7:4])
+    .scan_in        (scan_in_stage[7:4]),
+    .scan_out       (partition_scan_out[7:4])
   );
 
   // SLOPE CHANNELS
@@ -196,8 +214,8 @@ module pjc_top
     .out_sob   (slice_sob[0]),
     .out_data  (slice_data[SLICE_BITS*0 +: SLICE_BITS]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[11:8]),
-    .scan_out  (scan_out[11:8])
+    .scan_in   (scan_in_stage[11:8]),
+    .scan_out  (partition_scan_out[11:8])
   );
 
   pjc_slice u_slice1 (
@@ -212,8 +230,8 @@ module pjc_top
     .out_sob   (slice_sob[1]),
     .out_data  (slice_data[SLICE_BITS*1 +: SLICE_BITS]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[15:12]),
-    .scan_out  (scan_out[15:12])
+    .scan_in   (scan_in_stage[15:12]),
+    .scan_out  (partition_scan_out[15:12])
   );
 
   pjc_slice u_slice2 (
@@ -228,8 +246,8 @@ module pjc_top
     .out_sob   (slice_sob[2]),
     .out_data  (slice_data[SLICE_BITS*2 +: SLICE_BITS]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[19:16]),
-    .scan_out  (scan_out[19:16])
+    .scan_in   (scan_in_stage[19:16]),
+    .scan_out  (partition_scan_out[19:16])
   );
 
   pjc_slice u_slice3 (
@@ -244,8 +262,8 @@ module pjc_top
     .out_sob   (slice_sob[3]),
     .out_data  (slice_data[SLICE_BITS*3 +: SLICE_BITS]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[23:20]),
-    .scan_out  (scan_out[23:20])
+    .scan_in   (scan_in_stage[23:20]),
+    .scan_out  (partition_scan_out[23:20])
   );
 
   // OUTPUT STAGE

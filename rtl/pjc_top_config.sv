@@ -159,48 +159,37 @@ module pjc_top_config (
                         | ((read_estimator[READ_STAGES-1] & reg_rvalid) ? reg_rdata : 16'd0);
 
   // RESPONSE QUEUE
-  // Entry 0 is always the head, so the outputs need no read multiplexer.
-  logic [QUEUE_DEPTH-1:0] entry_valid;
-  logic [23:0]            entry [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] shifted_valid;
-  logic [23:0]            shifted_entry [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] free_slot;
-
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (i == QUEUE_DEPTH - 1) begin
-        shifted_valid[i] = entry_valid[i] & ~response_taken;
-        shifted_entry[i] = entry[i];
-      end else begin
-        shifted_valid[i] = response_taken ? entry_valid[i+1] : entry_valid[i];
-        shifted_entry[i] = response_taken ? entry[i+1] : entry[i];
-      end
-    end
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (i == 0) begin
-        free_slot[i] = ~shifted_valid[i];
-      end else begin
-        free_slot[i] = ~shifted_valid[i] & shifted_valid[i-1];
-      end
-    end
-  end
+  // A ring of four entries. A push writes the entry at the tail and a taken
+  // response moves the head, so cfg_out_ready reaches only the pointers and
+  // the count, never the entries. Bit 2 of each pointer tells a full ring
+  // from an empty one; the count keeps a push from finding the ring full.
+  logic [2:0]  head;
+  logic [2:0]  tail;
+  logic [23:0] entry [QUEUE_DEPTH];
+  logic [23:0] head_entry;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      entry_valid <= '0;
+      head <= 3'd0;
+      tail <= 3'd0;
     end else begin
-      entry_valid <= shifted_valid | (free_slot & {QUEUE_DEPTH{response_push}});
+      head <= head + 3'(response_taken);
+      tail <= tail + 3'(response_push);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      entry[i] <= (response_push & free_slot[i]) ? response : shifted_entry[i];
+      if (response_push && (tail[1:0] == 2'(i))) begin
+        entry[i] <= response;
+      end
     end
   end
 
+  assign head_entry = entry[head[1:0]];
+
   // RESPONSE OUTPUT
-  assign cfg_out_valid = srst_n & entry_valid[0];
-  assign cfg_out_data = cfg_out_valid ? {RESPONSE_CODE, 4'h0, entry[0]} : 32'd0;
+  assign cfg_out_valid = srst_n & (head != tail);
+  assign cfg_out_data = cfg_out_valid ? {RESPONSE_CODE, 4'h0, head_entry} : 32'd0;
 
 endmodule
