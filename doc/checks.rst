@@ -84,6 +84,12 @@ Every standard cell is counted in exactly one class.
   out of every share.
 - Spares are the instances named ``spare_*``, as the spare scripts create
   them. Each cluster holds the seven spare types and a tie cell.
+- A spare flop drives a link of a scan chain, so repair may give it a
+  stronger drive. An ``SDFHx2`` named as a spare counts as the spare flop of
+  its cluster. The spare gates are ``dont_touch`` and keep their size. Run
+  11 showed why: 12 of the top's 60 spare flops had become ``SDFHx2``, and
+  the check, which then took only ``SDFHx1``, reported 634 cells beyond
+  25 um of a spare flop where every cluster still held one.
 - Logic cells are all the others, tree and repair buffers and tie cells
   included.
 

@@ -1,6 +1,6 @@
 # PARTITION BACK END
-# Stitching, clock tree, routing and the final database, GDS and hand-off
-# views. The top has no back end here yet.
+# Stitching, clock tree, routing, ECO and the final database, GDS and
+# hand-off views. The top's stages are in flow/top.mk.
 NUM_THREADS ?= 4
 export NUM_THREADS
 

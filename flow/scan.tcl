@@ -46,9 +46,18 @@ foreach inst $plain {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set status [$inst getPlacementStatus]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
   odb::dbInst_destroy $inst
 
+  # A flop that the floorplan fixed keeps its place.
   set flop [odb::dbInst_create $block $scan_flop $name]
+  if {$status in {FIRM LOCKED}} {
+    $flop setOrient $orient
+    $flop setLocation {*}$location
+    $flop setPlacementStatus $status
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$flop findITerm $pin] connect $net

@@ -114,7 +114,8 @@ $(STAMPS)/stitch: $(BUILD)/7_place.odb $(TOP_INPUTS) flow/stitch.tcl flow/pjc_to
 $(STAMPS)/cts:    $(BUILD)/7_stitch.odb $(TOP_CORNER_INPUTS) flow/pjc_top/cts.tcl
 $(STAMPS)/groute: $(BUILD)/8_cts.odb $(TOP_CORNER_INPUTS) flow/groute.tcl flow/pjc_top/groute.tcl
 $(STAMPS)/route:  $(BUILD)/9_groute.odb $(TOP_CORNER_INPUTS) flow/droute.tcl flow/pjc_top/droute.tcl
-$(STAMPS)/final:  $(BUILD)/10_route.odb $(TOP_CORNER_INPUTS) $(TOP_GDS) flow/pjc_top/final.tcl \
+$(STAMPS)/eco:    $(BUILD)/10_route.odb $(TOP_CORNER_INPUTS) flow/eco.tcl flow/pjc_top/eco.tcl
+$(STAMPS)/final:  $(BUILD)/10_eco.odb $(TOP_CORNER_INPUTS) $(TOP_GDS) flow/pjc_top/final.tcl \
   scripts/picture.py
 
 $(BUILD)/7_stitch.odb: $(STAMPS)/stitch
@@ -132,6 +133,11 @@ $(BUILD)/9_groute.odb: $(STAMPS)/groute
 
 $(BUILD)/10_route.odb: $(STAMPS)/route
 	$(RUN) route $(OPENROAD) flow/pjc_top/droute.tcl
+
+# The routed top is repaired on its extracted timing by the partitions'
+# ECO stage, with the partitions' models among its libraries.
+$(BUILD)/10_eco.odb: $(STAMPS)/eco
+	$(RUN) eco $(OPENROAD) flow/pjc_top/eco.tcl
 
 $(BUILD)/11_final.odb $(BUILD)/$(LEVEL).gds &: $(STAMPS)/final
 	$(RUN) final $(OPENROAD) flow/pjc_top/final.tcl

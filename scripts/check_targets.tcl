@@ -153,10 +153,19 @@ set spare_flops {}
 foreach type $spare_types {
   dict set positions $type {}
 }
+# Repair may give a spare flop a stronger drive, since it drives a link of a
+# scan chain: an SDFHx2 there is still the spare flop of its cluster. Spare
+# gates are dont_touch and keep their size.
+proc spare_type_pattern {type} {
+  if {$type eq "SDFHx1"} {
+    return {SDFHx[0-9]*_ASAP7_*}
+  }
+  return ${type}_ASAP7_*
+}
 foreach inst $spares {
   set master [$inst getMaster]
   foreach type $spare_types {
-    if {[string match ${type}_ASAP7_* [$master getName]]} {
+    if {[string match [spare_type_pattern $type] [$master getName]]} {
       dict lappend positions $type [centre $inst]
       set spare_gate_area [expr {$spare_gate_area + [$master getWidth] * double([$master getHeight]) / $um2}]
       if {$type eq "SDFHx1"} {

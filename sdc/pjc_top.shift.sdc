@@ -18,6 +18,10 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The partitions' timing models set no slew limit on their pins, so the
+# kit's 320 ps is set on the design to hold the long nets into them too.
+set_max_transition 320 [current_design]
+
 # PORT REFERENCE
 # Port delays count from the mean clock arrival at the registers. Before the tree is built this is the clock itself.
 source /opt/signoff/sdc.tcl

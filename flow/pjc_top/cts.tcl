@@ -68,6 +68,20 @@ proc add_buffer {name from x y} {
 # grows a tree below each tap inside its region only, so that no branch has
 # to go round a partition.
 set regions [top_regions]
+
+# The side strips are 300 um tall, and one tree over a whole strip clocked
+# its registers over a spread of 100 ps. Each strip is cut into bands about
+# a slice high, and each band gets a tap of its own.
+set bands 6
+foreach side {west east} {
+  lassign [dict get $regions $side] x1 y1 x2 y2
+  dict unset regions $side
+  for {set band 0} {$band < $bands} {incr band} {
+    dict set regions ${side}_$band [list $x1 [expr {$y1 + ($y2 - $y1) * $band / $bands}] \
+      $x2 [expr {$y1 + ($y2 - $y1) * ($band + 1) / $bands}]]
+  }
+}
+
 proc region_of {x y} {
   dict for {name box} $::regions {
     lassign $box x1 y1 x2 y2
@@ -112,8 +126,8 @@ set um [expr {round($dbu)}]
 set bottom [expr {[$core yMin] + round(1.5 * $dbu)}]
 set root_net [add_buffer root $root $port_x $bottom]
 
-set left [lindex [dict get $regions west] 2]
-set right [lindex [dict get $regions east] 0]
+set left [lindex [dict get $regions west_0] 2]
+set right [lindex [dict get $regions east_0] 0]
 set west_x [expr {[$core xMin] + 6 * $um}]
 set east_x [expr {$right + 2 * $um}]
 
@@ -147,6 +161,7 @@ set spine [buffer_run south_west $root_net $port_x $bottom $west_x $bottom $step
 set east_spine [buffer_run south_east $root_net $port_x $bottom $east_x $bottom $step]
 set spine_y $bottom
 set east_y $bottom
+set feeds [dict create west [list $bottom $spine] east [list $bottom $east_spine]]
 set leaves {}
 set register_taps [dict create]
 set index 0
@@ -163,6 +178,8 @@ foreach {inst y} $channels {
     set feed_x [expr {$pin_x - 8 * $um}]
     set east_spine [buffer_run east_$index $east_spine $east_x $east_y $east_x $y $step]
     set east_y $y
+    dict lappend feeds west $y $spine
+    dict lappend feeds east $y $east_spine
   }
   set leaf_input [new_net clknet_feed_[$inst getName]]
   set leaf_net [add_buffer [$inst getName] $leaf_input [expr {$pin_x + 1 * $um}] \
@@ -170,14 +187,28 @@ foreach {inst y} $channels {
   [$inst findITerm clk] connect $leaf_net
   lappend leaves [$inst getName] $feed $leaf_input $feed_x $y
   dict set register_taps channel_[$inst getName] [list $feed [expr {$feed_x - 4 * $um}] $y]
-  if {$index == 2} {
-    dict set register_taps west [list $spine $west_x $y]
-    dict set register_taps east [list $east_spine $east_x $y]
-  }
   incr index
 }
 set spine [buffer_run spine_north $spine $west_x $spine_y $west_x $north_y $step]
 dict set register_taps north [list $spine $west_x $north_y]
+dict lappend feeds west $north_y $spine
+
+# Each band of a side strip is fed from the spine buffer nearest to its
+# middle.
+foreach side {west east} {
+  set side_x [expr {$side eq "west" ? $west_x : $east_x}]
+  for {set band 0} {$band < $bands} {incr band} {
+    lassign [dict get $regions ${side}_$band] x1 y1 x2 y2
+    set middle [expr {($y1 + $y2) / 2}]
+    set best {}
+    foreach {feed_y net} [dict get $feeds $side] {
+      if {$best eq {} || abs($feed_y - $middle) < abs([lindex $best 0] - $middle)} {
+        set best [list $feed_y $net]
+      }
+    }
+    dict set register_taps ${side}_$band [list [lindex $best 1] $side_x [lindex $best 0]]
+  }
+}
 
 # TAPS
 # Each region's tap stands at the centre of its registers, behind a delay
@@ -265,10 +296,16 @@ build_chains
 global_connect
 
 # TREES
+# The side strips are 6 to 16 um wide, so a leaf cluster of the tree
+# builder's own choice (30 flops within 50 um) is a line of flops 50 um
+# long: in run 11 the east strip's leaves reached 78 ps of slew at TT,
+# against 60. Clusters of at most 16 flops within 25 um keep the leaf wires
+# short.
 set_wire_rc -clock -layer M5
 detailed_placement
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-  -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -clk_nets $tap_nets
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
+  -repair_clock_nets -no_obstruction_aware -clk_nets $tap_nets
 
 # INSERTION
 # Each partition's mean register latency at each corner, as its views were
@@ -317,14 +354,15 @@ proc region_means {corner} {
 # BALANCE
 # Every region's registers should be clocked at one common mean, and every
 # partition pin exactly its insertion ahead of it at the slow corner (design
-# review R11). The clock wires that go round the partitions come out much
-# slower on a global route than on the placement estimate, so the balance is
-# judged on a global route, as the next stage will see it.
+# review R11). The clock wires in the strips come out slower on a global
+# route than on the placement estimate, so the balance is judged on a global
+# route, as the next stage will see it.
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$top_layer 0.25
+open_top_layer_over_partitions
 set cell_delay 20.0
 set region_names [dict keys $tap_inputs]
 for {set round 0} {$round < 6} {incr round} {
@@ -441,4 +479,5 @@ foreach corner {ss ff} {
 write_stage_reports cts
 write_corner_slack $reports/cts_corners.txt
 
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 write_db $build/8_cts.odb

@@ -9,7 +9,7 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner ff $lib
 }
-read_db $build/10_route.odb
+read_db $build/10_eco.odb
 set ::clock_tree_built 1
 read_constraints
 
@@ -98,6 +98,7 @@ set through {}
 set next {}
 set heads {}
 set tails {}
+set stage_in {}
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} {
@@ -108,6 +109,7 @@ foreach inst [$block getInsts] {
   switch $kind {
     flop { dict set next $source [list $inst $inversions] }
     port { dict set heads $source [list $inst $inversions] }
+    partition { dict set stage_in $inst $inversions }
     default { lappend failures "SI of [$inst getName] is fed by $kind $source" }
   }
 }
@@ -117,7 +119,7 @@ foreach bterm [$block getBTerms] {
   }
   lassign [trace_back [$bterm getNet]] kind source inversions
   if {$kind eq "flop"} {
-    dict set tails $source [list {} $inversions]
+    dict set tails $source [list {} $inversions [$bterm getName]]
   } elseif {$kind eq "partition"} {
     dict set through [$bterm getName] [$source getName]
   } else {
@@ -125,12 +127,35 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# A flop that feeds a partition's scan_in starts a partition chain.
+set feeds_partition {}
+foreach inst [partition_insts] {
+  foreach iterm [$inst getITerms] {
+    if {![string match {scan_in\[*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [trace_back [$iterm getNet]] kind source inversions
+    if {$kind eq "flop"} {
+      dict set feeds_partition $source $inversions
+    } else {
+      lappend failures "[$inst getName]/[[$iterm getMTerm] getName] is fed by $kind $source"
+    }
+  }
+}
+
 set file [open $reports/chains_final.txt w]
 puts $file "# chain position instance inverts"
 set traced 0
+set stage_lines {}
 foreach port [lsort -dictionary [dict keys $heads]] {
   regexp {\[(\d+)\]} $port -> chain
   lassign [dict get $heads $port] flop inversions
+  if {[dict exists $feeds_partition $flop]} {
+    set after [dict get $feeds_partition $flop]
+    lappend stage_lines [list $chain 0 [string map {\\ {}} [$flop getName]] [expr {($inversions + $after + 1) % 2}]]
+    incr traced
+    continue
+  }
   if {$inversions % 2} {
     lappend failures "$port reaches its first flop inverted"
   }
@@ -149,6 +174,21 @@ foreach port [lsort -dictionary [dict keys $heads]] {
     incr traced
     set flop $following
   }
+}
+
+# A flop whose SI comes from a partition ends that partition's chain.
+dict for {flop before} $stage_in {
+  if {![dict exists $tails $flop]} {
+    lappend failures "[$flop getName] takes a partition's chain and reaches no scan_out"
+    continue
+  }
+  lassign [dict get $tails $flop] following after port
+  regexp {\[(\d+)\]} $port -> chain
+  lappend stage_lines [list $chain 1 [string map {\\ {}} [$flop getName]] [expr {($before + $after + 1) % 2}]]
+  incr traced
+}
+foreach line [lsort -integer -index 0 [lsort -integer -index 1 $stage_lines]] {
+  puts $file [join $line]
 }
 close $file
 if {[catch {exec diff -q $reports/chains.txt $reports/chains_final.txt}]} {

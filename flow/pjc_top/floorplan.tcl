@@ -172,6 +172,104 @@ foreach inst $synchronizer {
   incr sync_x [expr {$width + round(0.216 * $dbu)}]
 }
 
+# PARTITION CHAIN STAGES
+# The flops that start and end each partition chain are fixed beside the
+# south scan pins, two and three rows above the core's edge. Left to the
+# placer, the estimator's end flop stood in its own channel, and the route
+# down to its pin cost 740 ps on the clock-tree stage's estimate.
+# The flop whose QN drives a net, through inverters and buffers.
+proc flop_behind {net} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master] && [[$driver getMTerm] getName] eq "QN"} {
+      return $inst
+    }
+    if {![regexp {^(INV|BUF)} $master]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+set chain_starts {}
+set chain_ends {}
+set partition_chains 0
+foreach partition [partition_insts] {
+  foreach iterm [$partition getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {![string match {scan_*} $pin] || $net eq "NULL"} {
+      continue
+    }
+    if {[string match {scan_out\[*} $pin]} {
+      incr partition_chains
+      foreach load [$net getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [string match DFF* [[[$load getInst] getMaster] getName]]} {
+          lappend chain_ends [$load getInst]
+        }
+      }
+    } elseif {[string match {scan_in\[*} $pin]} {
+      set flop [flop_behind $net]
+      if {$flop eq {}} {
+        error "[$partition getName]/$pin is not driven by a flop"
+      }
+      set source [[$flop findITerm D] getNet]
+      if {$source eq "NULL" || ![llength [lsearch -all -glob [lmap bterm [$source getBTerms] {$bterm getName}] {scan_in\[*}]]} {
+        error "[$flop getName] feeds [$partition getName]/$pin but takes no scan_in port"
+      }
+      lappend chain_starts $flop
+    }
+  }
+}
+foreach {kind flops} [list start $chain_starts end $chain_ends] {
+  if {[llength $flops] != $partition_chains} {
+    error "found [llength $flops] flops at the $kind of the partitions' chains, expected $partition_chains"
+  }
+}
+
+# The scan swap puts the wider SDFHx1 in the same place.
+set site [expr {round(0.054 * $dbu)}]
+set stage_width [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth] + $site}]
+set core [$block getCoreArea]
+set stage_rows [list [expr {[$core yMin] + 2 * $row_height}] [expr {[$core yMin] + 3 * $row_height}]]
+set per_row [expr {($partition_chains + 1) / 2}]
+set start_x [expr {[[[$block findBTerm {scan_in[4]}] getBBox] xMin] - $per_row * $stage_width}]
+set end_x [[[$block findBTerm {scan_out[4]}] getBBox] xMin]
+foreach {flops first_x} [list $chain_starts $start_x $chain_ends $end_x] {
+  set index 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+    set y [lindex $stage_rows [expr {$index / $per_row}]]
+    if {$index % $per_row == 0} {
+      set x [expr {$first_x - ($first_x - [$core xMin]) % $site}]
+    }
+    set orient {}
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == $y} {
+        set orient [$row getOrient]
+      }
+    }
+    while {[occupied $block $x $y $stage_width]} {
+      incr x $site
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr x $stage_width
+    incr index
+  }
+}
+
 # REPORTS
 set core [$block getCoreArea]
 set file [open $reports/floorplan.txt w]

@@ -94,3 +94,36 @@ proc report_regions {file_name} {
   close $file
   puts [exec cat $file_name]
 }
+
+# TOP LAYER OVER THE PARTITIONS
+# The global router closes its top layer over every block that obstructs
+# the layer below it, and the partitions obstruct M1 to M6, so with M7 on
+# top no wire crossed a partition (run 11: every crossing net went round
+# through the west strip). Global routes therefore end on M8, held at zero
+# capacity, and detailed routing keeps to M7.
+proc open_top_layer_over_partitions {} {
+  set_routing_layers -signal M2-M8 -clock M4-$::top_layer
+  set_global_routing_layer_adjustment M8 1.0
+}
+
+proc check_guide_layers {} {
+  set block [ord::get_db_block]
+  set limit [[[ord::get_db_tech] findLayer $::top_layer] getRoutingLevel]
+  set guides 0
+  set above 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      incr guides
+      if {[[$guide getLayer] getRoutingLevel] > $limit} {
+        incr above
+      }
+    }
+  }
+  if {$guides == 0} {
+    error "no global route guides to check"
+  }
+  if {$above} {
+    error "$above of $guides global route guides lie above $::top_layer"
+  }
+  puts "$guides global route guides, none above $::top_layer"
+}

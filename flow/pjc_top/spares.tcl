@@ -30,8 +30,9 @@ set channel_pitch 40.0
 
 # COUNT
 # Spares must hold 2.5% of the standard-cell area at the end of the flow.
-# The clock tree and repair add up to 16% to the top's cells, so the spares
-# are sized at 3% of the placed area, taps left out.
+# The top's clock trunk, delay chains and hold repair added 27% to its
+# placed cell area in run 11, so the spares are sized at 3.5% of the placed
+# area, taps left out.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -46,7 +47,7 @@ foreach type $spare_types {
   set cluster_area [expr {$cluster_area + [$master getArea] / double($dbu * $dbu)}]
   incr cluster_width [$master getWidth]
 }
-set needed [expr {int(ceil(0.03 * $cell_area / $cluster_area))}]
+set needed [expr {int(ceil(0.035 * $cell_area / $cluster_area))}]
 
 # LANES
 # The free rows between the partition halos form the channels, the north

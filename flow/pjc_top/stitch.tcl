@@ -99,6 +99,107 @@ proc first_stage {flop} {
   return 0
 }
 
+# PARTITION CHAIN STAGES
+# Each partition chain starts and ends in a flop of the top. Such a flop is
+# found by tracing its data input back through buffers and inverters, to a
+# partition chain's scan_in port or to a partition's scan_out pin. These
+# flops take no place in the top's own chains.
+proc inverter_count {master} {
+  if {[regexp {^(INV|CKINV)} $master]} {
+    return 1
+  }
+  if {[regexp {^(BUF|HB)} $master]} {
+    return 0
+  }
+  return -1
+}
+
+# Source of a net through buffers and inverters: {port NAME PARITY},
+# {partition INST/PIN PARITY} or {other {} 0}.
+proc trace_source {net} {
+  set parity 0
+  for {set depth 0} {$depth < 16} {incr depth} {
+    lassign [driver_of $net] kind source
+    if {$kind eq "port"} {
+      return [list port $source $parity]
+    }
+    if {$kind ne "inst"} {
+      break
+    }
+    if {[[$source getMaster] getType] eq "BLOCK"} {
+      foreach iterm [$source getITerms] {
+        if {[$iterm getNet] eq $net && [$iterm isOutputSignal]} {
+          return [list partition [$source getName]/[[$iterm getMTerm] getName] $parity]
+        }
+      }
+      break
+    }
+    set inverts [inverter_count [[$source getMaster] getName]]
+    if {$inverts < 0} {
+      break
+    }
+    set parity [expr {$parity ^ $inverts}]
+    set net [[$source findITerm A] getNet]
+  }
+  return [list other {} 0]
+}
+
+# Single load of a net through buffers and inverters, as for trace_source.
+proc trace_load {net} {
+  set parity 0
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set ports [$net getBTerms]
+    if {[llength $loads] + [llength $ports] != 1} {
+      break
+    }
+    if {[llength $ports]} {
+      return [list port [[lindex $ports 0] getName] $parity]
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      return [list partition [$inst getName]/[[[lindex $loads 0] getMTerm] getName] $parity]
+    }
+    set inverts [inverter_count [[$inst getMaster] getName]]
+    if {$inverts < 0} {
+      break
+    }
+    set parity [expr {$parity ^ $inverts}]
+    set net [[$inst findITerm Y] getNet]
+  }
+  return [list other {} 0]
+}
+
+proc port_chain {name} {
+  if {[regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> chain]} {
+    return $chain
+  }
+  return -1
+}
+
+set stages {}
+set own {}
+foreach flop $flops {
+  lassign [trace_source [[$flop findITerm D] getNet]] kind source
+  if {($kind eq "port" && [port_chain $source] >= $chains)
+      || ($kind eq "partition" && [string match {*/scan_out\[*} $source])} {
+    lappend stages $flop
+  } else {
+    lappend own $flop
+  }
+}
+set flops $own
+set flop_count [llength $flops]
+set partition_chains [expr {[llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_out\[*\]}]] - $chains}]
+if {[llength $stages] != 2 * $partition_chains} {
+  error "[llength $stages] flops start or end a partition chain, against $partition_chains partition chains"
+}
+
 # ORDER
 # Chains take equal shares of the flops in strips from west to east, in the
 # order of their ports along the south edge. Inside a strip a chain runs
@@ -213,6 +314,33 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $input connect $net
 }
 
+# PARTITION CHAIN STAGES
+# Each stage flop takes its scan input from its data input, so it delays
+# the partition's chain by one flop in both modes. The parity of a chain
+# through it counts the inverters on both sides and the flop's QN.
+set stage_ends {}
+foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stages] {
+  set d_net [[$flop findITerm D] getNet]
+  take_si $flop $d_net
+  lassign [trace_source $d_net] from_kind from before
+  lassign [trace_load [qn_net $flop]] to_kind to after
+  if {$from_kind eq "port" && $to_kind eq "partition" && [string match {*/scan_in\[*} $to]} {
+    set chain [port_chain $from]
+    set position 0
+  } elseif {$from_kind eq "partition" && $to_kind eq "port"} {
+    set chain [port_chain $to]
+    set position 1
+  } else {
+    error "[$flop getName] runs from $from_kind '$from' to $to_kind '$to', not between a scan port and a partition"
+  }
+  if {$chain < $chains} {
+    error "[$flop getName] is on chain $chain, one of the top's own"
+  }
+  lappend stage_ends [list $chain $position [$flop getName] [expr {$before ^ 1 ^ $after}] $from $to]
+}
+set stage_ends [lsort -integer -index 0 [lsort -integer -index 1 $stage_ends]]
+puts "partition chain stages: [llength $stage_ends]"
+
 # TIE CLEAN-UP
 # Tie cells left without a load go, with their nets.
 set removed 0
@@ -249,6 +377,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr position
   }
 }
+foreach stage $stage_ends {
+  lassign $stage chain position name parity
+  puts $file "$chain $position [string map {\\ {}} $name] $parity"
+}
 close $file
 
 set summary [open $reports/stitch.txt w]
@@ -264,6 +396,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   puts $summary [format "chain %d flops %d length_um %.0f ends_on %s" $chain [llength $order] \
     [expr {$length / $dbu}] [[lindex $order end] getName]]
+}
+foreach stage $stage_ends {
+  lassign $stage chain position name parity from to
+  puts $summary [format "chain %d stage %s from %s to %s inverts %d" $chain $name $from $to $parity]
 }
 puts $summary "tie_cells_removed $removed"
 close $summary
