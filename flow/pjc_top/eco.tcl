@@ -71,17 +71,4 @@ proc repair_design {args} {
   repair_design_only {*}$args
 }
 
-# PORT HOLD MARGIN
-# Sign-off times each corner alone, with the inputs referred to the
-# register nearest that corner's mean clock arrival. This session holds both
-# corners, and the register it picks sits up to 31 ps off the slow corner's
-# mean (run 12: in_data hold +6.2 ps here, -24.7 ps at sign-off). Input
-# hold is therefore repaired against inputs 35 ps early.
-rename read_sdc read_sdc_only
-proc read_sdc {args} {
-  read_sdc_only {*}$args
-  set_input_delay {*}$::outside -min -35 \
-    [get_ports {in_valid in_sob in_data[*] cfg_in_valid cfg_in_data[*] cfg_out_ready tr_step scan_in[*]}]
-}
-
 source flow/eco.tcl
