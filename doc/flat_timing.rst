@@ -196,6 +196,43 @@ Three bad inputs were also run, and each failed with exit status 1:
      - 74 SPEF warnings per slice instance (``net no_such_net_a not
        found``), and 8 loaded drivers not or only partly annotated
 
+Run 12
+~~~~~~
+
+On the routed top of run 12 (188,053 leaf instances, 160 to 225 s and
+2.5 GB a session) every boundary group meets, and the sessions fail on
+hold only, on paths outside the boundary and partition groups. Sign-off
+fails on hold at the input ports of the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Boundary setup, hold (ps)
+     - Inside the partitions, hold (ps)
+   * - ``func`` SS
+     - +19.0
+     - -14.1
+     - +146.5, +30.5
+     - +20.7
+   * - ``func`` FF
+     - not timed
+     - -4.8
+     - not timed, +16.7
+     - +4.5
+   * - ``shift`` SS
+     - +5568.0
+     - -13.7
+     - +9257.6, +30.5
+     - +20.7
+   * - ``shift`` FF
+     - not timed
+     - -6.3
+     - not timed, +16.7
+     - +4.5
+
 Open points
 -----------
 
@@ -204,7 +241,8 @@ Open points
 - In ``func`` the kit's scan flops keep an unconditioned setup and hold
   check on SI next to the ones conditioned on SE, so scan inputs are timed
   although ``scan_en`` is held at 0, which sign-off does not do. These paths
-  give the session its worst setup slack (-209 ps in run 11). Disabling the
+  gave the session its worst setup slack in run 11 (-209 ps), and meet in
+  run 12, where each partition chain starts in a top flop. Disabling the
   unconditioned arcs (``sta_cond_default_arcs_enabled``) also removed the
   boundary paths from the report, so it was not kept.
 - No session has passed yet, because the top misses timing. The exit

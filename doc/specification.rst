@@ -510,7 +510,10 @@ Floorplan
   top's north strip and next to the pilot selector at the north end of the
   west strip.
 - The slope leaves the estimator's south edge and runs over the slices on
-  M7 to a register in the channel beside each slice's slope pins.
+  M7 to a register in the channel beside each slice's slope pins. The
+  global router closes its top layer over a block that obstructs the layer
+  below, so the top's global routes end on M8 held at zero capacity, which
+  keeps M7 open over the partitions.
 - Channels between partitions are at most 12 um wide.
 - The SRAM pins are M4 stubs on the west edge, so the macros are placed at
   R0 or MY with that edge facing the logic it serves.
@@ -553,10 +556,11 @@ up to whole rows of 0.27 um.
 
 The figures are from ``make place`` at commit ``012d6dc`` with
 ``PHASE_WIDTH = 10``. The estimator is above its minimum height of 32 um
-(its 28 um SRAM with halos). The outlines are fixed at RTL freeze.
+(its 28 um SRAM with halos). Its retimed RTL later grew it to 67.50 um.
+The outlines are fixed at RTL freeze (below).
 
 Each SRAM keeps a 2 um halo and the slice leaves a 10 um channel in front of
-each SRAM's pin edge for the hold buffers its pins need. The top is 174.96 by 309.69 um. Its channels between partitions are 7.83 um
+each SRAM's pin edge for the hold buffers its pins need. The top is 174.96 by 309.96 um. Its channels between partitions are 7.83 um
 wide and the south channel 7.56 um, under the 12 um limit, and its west,
 east and north strips are 16.2, 6.5 and 8.1 um wide.
 
@@ -574,6 +578,40 @@ of the seven spare types and a tie cell (0.83 um2), so the slice takes 103
 clusters and the estimator 182. They stand on a grid of about 8 by 7 um,
 much finer than the 35 um pitch at which every cell would still lie within
 25 um of each type.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that adds this section. The last changes
+before it came from the top's sign-off run 11 and the first global route of
+run 12: the response queue became a ring, so that ``cfg_out_ready`` reaches only its pointers, and each
+partition chain gained a start and an end flop in the top. A later RTL change needs a
+reason from a report, a review or a failing test. The outlines are fixed
+with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Core area (um2)
+   * - ``pjc_slice``
+     - 150.12 x 48.33
+     - 7,255
+     - 147.96 x 46.17
+     - 6,831
+   * - ``pjc_estimator``
+     - 150.12 x 67.50
+     - 10,133
+     - 147.96 x 65.34
+     - 9,668
+   * - ``pjc_top``
+     - 174.96 x 309.96
+     - 54,231
+     - 172.80 x 307.80
+     - 53,188
 
 Clocking and reset
 ------------------
@@ -595,7 +633,12 @@ as the synchronous ``srst_n``, registered once more inside each partition.
 Control state and the estimator's feedback registers are reset, datapath
 registers are not.
 
-Every flop except the synchronizer's is a scan flop. Clock gates are
+Every flop except the synchronizer's is a scan flop. Each partition chain
+starts and ends in a flop of the top beside the south pins, whose scan
+input is tied to its data input. The route between the south pins and a
+partition then has a whole cycle in ``func``, where it would otherwise share
+with the partition the 40% of the period that ``scan_in`` and ``scan_out``
+leave inside. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind a wrapper, with the test enable driven by
 ``scan_en`` and the reset in the enable, so a reset reaches a gated register
 without a scheduled update. The estimator's per-block registers and the

@@ -148,6 +148,16 @@ are given from the stage that measures them on.
      - 0
      - 0
      - 41,223 (with partitions)
+   * - 12
+     - ``48b97d8``
+     - ``pjc_top``
+     - GDS, whole sign-off run
+     - +23.0
+     - 0
+     - -24.7 SS, -17.2 FF
+     - 0
+     - 0
+     - 41,224 (with partitions)
 
 Records:
 
@@ -167,3 +177,6 @@ Records:
   again.
 - ``11_top_backend.rst``: the top's own clock trunk, routed to GDS with
   timing misses.
+- ``12_top_closure.rst``: chain stage flops, the ring queue, M7 opened over
+  the partitions, banded side strips and the top's ECO; setup met, input
+  hold open.
