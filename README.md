@@ -33,7 +33,7 @@ row of `signoff/pending` (see Open below).
 | `pjc_slice` sign-off | SIGNOFF PASS | PASS: setup +26.3 ps, hold +4.5 ps, IR drop 1.40%, 42.5 mW | `signoff run signoff/pjc_slice.toml`, run 10, repeated in run 12 |
 | `pjc_estimator` sign-off | SIGNOFF PASS | PASS: setup +7.3 ps, hold +5.1 ps, IR drop 0.69%, 18.4 mW | `signoff run signoff/pjc_estimator.toml`, run 09, repeated in run 12 |
 | `pjc_top` setup, `func` at SS | slack at least 0 | +23.0 ps (every mode and corner meets: `shift` +5,584 ps, FF +170 ps) | `signoff run signoff/pjc_top.toml`, run 12 |
-| `pjc_top` hold | slack at least 0 at SS and FF | -24.7 ps SS (`in_data` into the input register, 17 endpoints), -17.2 ps FF (`tr_step` and `in_data`, 125 endpoints) | same run |
+| `pjc_top` hold | slack at least 0 at SS and FF | -24.7 ps SS (`in_data` into the input register, 17 endpoints), -17.2 ps FF (`tr_step` into `u_timing.step_pin`, 125 endpoints in all) | same run |
 | `pjc_top` clocks and electrical | clock slew at most 60 ps (TT), port registers within 44.4 ps, Liberty slew and load | pass: clock slew 48.0 ps, port skew 37.2 ps | same run |
 | `pjc_top` static IR drop | at most 1% in the top, 3% in all | sign-off 2.49% VDD, 2.90% VSS at the partitions' centre nodes; own cells 2.41% VDD (one channel row, see Open) and 0.94% VSS, 3.81% and 1.86% with the slice | same run, `scripts/check_ir.py` |
 | `pjc_top` DRC, LVS | no error beyond a stock block's | pass, pass (the deck ran on 112 of the die's 558 windows) | same run |
@@ -84,7 +84,16 @@ Closed:
 
 Open (each failing sign-off item is a row in `signoff/pending`):
 
-- Top hold on input ports, -24.7 ps SS (`in_data` into the input register, 17 endpoints), -17.2 ps FF (`tr_step` and `in_data`, 125 endpoints)OPEN
+- Top hold on input ports: -24.7 ps at SS (`in_data` into the input
+  register, 17 endpoints) and -17.2 ps at FF (`tr_step` into
+  `u_timing.step_pin`, 125 endpoints). The flow's sessions load both
+  corners and refer the inputs to a register 31 ps off the slow corner's
+  mean, where sign-off takes each corner's own, so the ECO stage saw these
+  paths at +6.2 ps. An ECO against inputs 35 ps early closed `in_data` but
+  left `tr_step` at -19.4 ps at FF, as its 578 ps input budget leaves no
+  setup room for delay, and was withdrawn (run 12). Port timing referred
+  per corner in the flow, and the clock balance set at FF as well as SS on
+  extracted wires, are the next steps.
 - Top IR drop. The top's own cells drop 2.41% on VDD against 1% at a
   clock buffer in the estimator's channel, where one row's rail falls from
   0.6900 V to 0.6832 V over 25 um without a strap joining it, and 0.94% on
@@ -93,8 +102,22 @@ Open (each failing sign-off item is a row in `signoff/pending`):
   VSS) is read at the node where it puts each partition's whole current at
   the partition's centre, 17.4 mV for every slice alike, a tool limit seen
   in run 11 and again with sign-off 1.6d.
-- The top's own target checks: SLVT, spares, channels and utilization pass (`make check-targets LEVEL=pjc_top`, run 12). The clock check fails: 43 port registers of the north strip sit up to 33.7 ps ahead of the mean at SS, against the own target of 27 ps (sign-off's port skew bar of 44.4 ps passes), and slice 0's registers are 29.6 ps after the mean at SS, the estimator's 30.4 ps at FF. The clock balance is set on the clock stage's global route, which is about 50 ps slower than the extracted tree (mean 554 ps there, 504 ps at sign-off), so the bands with long chains of delay cells come out late and those at the far end of the spines early.
-- Flat timing: setup +19.0 ps; hold -14.1 ps SS, -4.8 ps FF; boundary paths +146.5 ps setup, +30.5 ps (SS) and +16.7 ps (FF) holdOPEN
+- The top's own target checks: SLVT, spares, channels and utilization pass
+  (`make check-targets LEVEL=pjc_top`, run 12). The clock check fails: 43
+  port registers of the north strip sit up to 33.7 ps ahead of the mean at
+  SS, against the own target of 27 ps (sign-off's port skew bar of 44.4 ps
+  passes), and slice 0's registers are 29.6 ps after the mean at SS, the
+  estimator's 30.4 ps at FF. The clock balance is set on the clock stage's
+  global route, which is about 50 ps slower than the extracted tree (mean
+  554 ps there, 504 ps at sign-off), so the bands with long chains of
+  delay cells come out late and those at the far end of the spines early.
+- Flat timing (`make flat-timing`, run 12) fails on hold, -14.1 ps at SS
+  and -4.8 ps at FF, outside the boundary groups. Boundary paths meet
+  (+146.5 ps setup, +30.5 ps and +16.7 ps hold). The script still times
+  scan inputs into scan flops in `func`, which sign-off does not.
+- `make signoff` has not been run from a clean checkout since these
+  changes. The partitions were not rebuilt in run 12, and their sign-off
+  was repeated on their existing databases.
 - The B-step is specified and modelled, but not built.
 - The estimator stays at 47,761 cells against its estimate of 20,000 and
   above the 40,000 that its limits file calls a ceiling (sign-off's size bar
