@@ -1,5 +1,12 @@
 LEVEL       ?= pjc_slice
-NUM_THREADS ?= 4
+
+# Each level's back end runs on a pinned thread count, so that a rebuild
+# repeats the detailed router's result: 4 for the partitions and 8 for the
+# top, as their signed-off databases were built. NUM_THREADS on the command
+# line still wins.
+ifneq ($(origin NUM_THREADS),command line)
+NUM_THREADS := $(if $(filter pjc_top,$(LEVEL)),8,4)
+endif
 FLOW_HOME   ?= /opt/orfs/flow
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -48,7 +55,10 @@ RTL_OTHERS_pjc_estimator := rtl/pjc_slice% rtl/pjc_top%
 RTL_FILES := rtl/pjc_pkg.sv $(filter-out rtl/pjc_pkg.sv $(RTL_OTHERS_$(LEVEL)),$(sort $(wildcard rtl/*.sv)))
 export RTL_FILES
 
-LEVEL_SCRIPTS := $(sort $(wildcard flow/$(LEVEL)/*.tcl))
+# A partition's own scripts (floorplan and pins) join its floorplan stage.
+# The top names each stage's own scripts in flow/top.mk, so that an edit to
+# a late stage's script does not redo the top from its floorplan.
+LEVEL_SCRIPTS := $(if $(filter pjc_top,$(LEVEL)),,$(sort $(wildcard flow/$(LEVEL)/*.tcl)))
 
 SYNTH_INPUTS     := $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl $(LEVEL_SCRIPTS) $(SDC_FILE)

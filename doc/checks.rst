@@ -207,6 +207,16 @@ A level without a report, a report without an ``ir`` result, or a report
 whose database has changed since (its SHA-256 against the current file)
 fails the check.
 
+Power grid rails
+----------------
+
+The top's power grid stage runs a check of its own after the grid is built
+(``check_rail_straps`` in ``flow/pjc_top/rails.tcl``): every M1 rail of VDD
+and VSS must meet an M5 strap of its net at least every 12 um along its
+length and within 6 um of each end, since an end is fed from one side only.
+A net without M1 rails or M5 straps fails, and the stage stops on a failure.
+It reads the grid's own shapes and runs no analysis of drop.
+
 Failing inputs
 --------------
 
@@ -219,6 +229,10 @@ purpose, and failed:
 - ``check_clock.tcl`` on a slice with one input register moved to the
   clock root: "port register input_data[0]$_DFF_P_ (in_data[0]) is
   clocked -180.4 ps off the mean".
+- ``check_rail_straps`` on the top's grid of run 12, where the core grid
+  stopped 1.08 um from each partition: "VDD rail at y 226.521 um, x 1.08 to
+  173.88 um: 4 straps, 156.6 um without one", 4 VDD and 6 VSS rails in all,
+  the first and last row of every channel. On run 13's grid it passes.
 - ``check_ir.py`` on copies of the three sign-off reports with one top cell
   set to 0.68 V in the VDD map: "pjc_top VDD drops 2.857% at its own cells,
   more than 1%" and "VDD drops 4.260% from the top's pins to the cells of

@@ -65,7 +65,7 @@ TOP_INPUTS := flow/setup.tcl flow/pjc_top/setup.tcl $(SDC_FILE) $(TOP_VIEWS)
 
 $(STAMPS)/synth:     flow/top.mk
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v $(TOP_INPUTS) flow/pjc_top/floorplan.tcl flow/pjc_top/pins.tcl
-$(STAMPS)/pdn:       $(BUILD)/2_floorplan.odb $(TOP_INPUTS) flow/pjc_top/pdn.tcl
+$(STAMPS)/pdn:       $(BUILD)/2_floorplan.odb $(TOP_INPUTS) flow/pjc_top/pdn.tcl flow/pjc_top/rails.tcl
 $(STAMPS)/scan:      $(BUILD)/3_pdn.odb $(TOP_INPUTS) flow/pjc_top/shared.tcl flow/scan.tcl
 $(STAMPS)/gplace:    $(BUILD)/4_scan.odb $(TOP_INPUTS) flow/pjc_top/shared.tcl flow/gplace.tcl
 $(STAMPS)/spares:    $(BUILD)/5_gplace.odb $(TOP_INPUTS) flow/pjc_top/spares.tcl
@@ -114,8 +114,8 @@ $(STAMPS)/stitch: $(BUILD)/7_place.odb $(TOP_INPUTS) flow/stitch.tcl flow/pjc_to
 $(STAMPS)/cts:    $(BUILD)/7_stitch.odb $(TOP_CORNER_INPUTS) flow/pjc_top/cts.tcl
 $(STAMPS)/groute: $(BUILD)/8_cts.odb $(TOP_CORNER_INPUTS) flow/groute.tcl flow/pjc_top/groute.tcl
 $(STAMPS)/route:  $(BUILD)/9_groute.odb $(TOP_CORNER_INPUTS) flow/droute.tcl flow/pjc_top/droute.tcl
-$(STAMPS)/eco:    $(BUILD)/10_route.odb $(TOP_CORNER_INPUTS) flow/eco.tcl flow/pjc_top/eco.tcl
-$(STAMPS)/final:  $(BUILD)/10_eco.odb $(TOP_CORNER_INPUTS) $(TOP_GDS) flow/pjc_top/final.tcl \
+$(STAMPS)/eco:    $(BUILD)/10_route.odb $(TOP_CORNER_INPUTS) flow/eco.tcl flow/pjc_top/eco.tcl flow/pjc_top/trim.tcl
+$(STAMPS)/final:  $(BUILD)/10_eco.odb $(TOP_CORNER_INPUTS) $(TOP_GDS) flow/pjc_top/final.tcl flow/eco.tcl \
   scripts/picture.py
 
 $(BUILD)/7_stitch.odb: $(STAMPS)/stitch

@@ -19,7 +19,12 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set clock_buffer BUFx12f_ASAP7_75t_R
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set delay_master [$db findMaster BUFx2_ASAP7_75t_R]
+# Delay chains of BUFx6f SLVT cells: their delay scales from FF to SS about
+# as the SLVT trunk's does (1.54 against 1.5), where the BUFx2 RVT cells of
+# run 12 scaled by 2.0. With those, the branches that the balance delayed
+# by chains and those that the trunk delays parted by up to 37 ps between
+# the corners (north strip: -34.7 ps at SS, +2.4 ps at FF, extracted).
+set delay_master [$db findMaster BUFx6f_ASAP7_75t_SL]
 
 proc write_corner_slack {path} {
   set file [open $path w]
@@ -229,12 +234,14 @@ dict for {region region_sinks} $sinks {
   }
   set count [llength $region_sinks]
   set tap_input [new_net clknet_tapin_$region]
-  set tap_net [add_buffer tap_$region $tap_input [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set tap_x [expr {$sum_x / $count}]
+  set tap_y [expr {$sum_y / $count}]
+  set tap_net [add_buffer tap_$region $tap_input $tap_x $tap_y]
   foreach iterm $region_sinks {
     $iterm connect $tap_net
   }
   lappend tap_nets [$tap_net getName]
-  dict set tap_inputs $region [list $feed $tap_input $feed_x $feed_y]
+  dict set tap_inputs $region [list $feed $tap_input $tap_x $tap_y]
   puts [format "region %-22s %5d sinks, tap at %.1f %.1f" $region $count \
     [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
 }
@@ -277,11 +284,15 @@ proc delay_chain {name from to count x y} {
   }
 }
 
-# Each chain: its source net, its load net and where its cells stand.
+# Each chain: its source net, its load net and where its cells stand. A
+# region's chain stands beside its tap, so that the long wire from the feed
+# is driven by the trunk's buffer: in run 12 the north strip's last BUFx2
+# drove 11.4 fF to its tap with 96 ps of slew, and the extracted branch came
+# out 35 ps earlier than its global route had said.
 set chains [dict create]
 dict for {region entry} $tap_inputs {
-  lassign $entry feed tap_input feed_x feed_y
-  dict set chains $region [list $feed $tap_input $feed_x $feed_y]
+  lassign $entry feed tap_input tap_x tap_y
+  dict set chains $region [list $feed $tap_input [expr {$tap_x - 4 * $um}] $tap_y]
 }
 foreach {name partition_net leaf_input pin_x y} $leaves {
   dict set chains $name [list $partition_net $leaf_input [expr {$pin_x - 3 * $um}] $y]
@@ -353,71 +364,95 @@ proc region_means {corner} {
 
 # BALANCE
 # Every region's registers should be clocked at one common mean, and every
-# partition pin exactly its insertion ahead of it at the slow corner (design
-# review R11). The clock wires in the strips come out slower on a global
-# route than on the placement estimate, so the balance is judged on a global
-# route, as the next stage will see it.
+# partition pin exactly its insertion ahead of it (design review R11), at
+# both corners. Each branch's error at a corner is counted in chain cells of
+# that corner, and a branch takes the cells that cancel the mean of its two
+# errors: in run 12 the balance was set at SS alone, and the north strip's
+# registers came out 19 ps late at FF. The clock wires in the strips come
+# out slower on a global route than on the placement estimate, so the
+# balance is judged on a global route, as the next stage will see it.
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$top_layer 0.25
 open_top_layer_over_partitions
-set cell_delay 20.0
+set cell_delay [dict create ss 14.0 ff 9.0]
 set region_names [dict keys $tap_inputs]
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   detailed_placement
   global_route -allow_congestion
   estimate_parasitics -global_routing
 
-  set means [region_means ss]
-  set arrivals {}
-  foreach region $region_names {
-    dict set arrivals $region [dict get $means $region]
-  }
-  foreach {name partition_net leaf_input pin_x y} $leaves {
-    set partition [[[$block findInst $name] getMaster] getName]
-    dict set arrivals $name [expr {[pin_arrival [get_pins $name/clk] ss] + [dict get $insertion $partition ss]}]
+  set arrivals [dict create]
+  foreach corner {ss ff} {
+    set means [region_means $corner]
+    foreach region $region_names {
+      dict set arrivals $corner $region [dict get $means $region]
+    }
+    foreach {name partition_net leaf_input pin_x y} $leaves {
+      set partition [[[$block findInst $name] getMaster] getName]
+      dict set arrivals $corner $name [expr {[pin_arrival [get_pins $name/clk] $corner] \
+        + [dict get $insertion $partition $corner]}]
+    }
   }
 
-  # The delay of a chain cell is measured from the branches that changed.
+  # The delay of a chain cell at each corner is measured from the branches
+  # that changed.
   if {$round > 0} {
-    set ratios {}
-    dict for {name arrival} $arrivals {
-      set cells [expr {[dict get $counts $name] - [dict get $last_counts $name]}]
-      if {$cells != 0} {
-        lappend ratios [expr {($arrival - [dict get $last_arrivals $name]) / $cells}]
+    foreach corner {ss ff} {
+      set ratios {}
+      dict for {name arrival} [dict get $arrivals $corner] {
+        set cells [expr {[dict get $counts $name] - [dict get $last_counts $name]}]
+        if {$cells != 0} {
+          lappend ratios [expr {($arrival - [dict get $last_arrivals $corner $name]) / $cells}]
+        }
       }
-    }
-    if {[llength $ratios]} {
-      set cell_delay [expr {max(8.0, min(40.0, [lindex [lsort -real $ratios] [expr {[llength $ratios] / 2}]]))}]
+      if {[llength $ratios]} {
+        dict set cell_delay $corner [expr {max(5.0, min(40.0, [lindex [lsort -real $ratios] [expr {[llength $ratios] / 2}]]))}]
+      }
     }
   }
   set last_arrivals $arrivals
   set last_counts $counts
 
-  # The target is the latest branch that holds a single chain cell, since
-  # no branch can be made earlier than that.
-  set target 0.0
-  dict for {name arrival} $arrivals {
-    if {[dict get $counts $name] == 1} {
-      set target [expr {max($target, $arrival)}]
+  # The target at each corner is the latest branch that holds a single chain
+  # cell, since no branch can be made earlier than that.
+  set targets [dict create ss 0.0 ff 0.0]
+  foreach corner {ss ff} {
+    dict for {name arrival} [dict get $arrivals $corner] {
+      if {[dict get $counts $name] == 1} {
+        dict set targets $corner [expr {max([dict get $targets $corner], $arrival)}]
+      }
     }
   }
-  set errors [dict map {name arrival} $arrivals {expr {$arrival - $target}}]
-  puts [format "balance round %d: target %.1f ps, cell %.1f ps, counts %s" $round $target $cell_delay $counts]
+  set errors [dict create]
+  dict for {name count} $counts {
+    set cells 0.0
+    foreach corner {ss ff} {
+      set error [expr {[dict get $arrivals $corner $name] - [dict get $targets $corner]}]
+      dict set errors $name $corner [format %.1f $error]
+      set cells [expr {$cells + $error / [dict get $cell_delay $corner] / 2.0}]
+    }
+    dict set errors $name cells [format %.2f $cells]
+  }
+  puts [format "balance round %d: targets %.1f ps (ss) %.1f ps (ff), cell %.1f ps (ss) %.1f ps (ff)" $round \
+    [dict get $targets ss] [dict get $targets ff] [dict get $cell_delay ss] [dict get $cell_delay ff]]
+  puts "  counts $counts"
   puts "  errors $errors"
 
   # A branch within three quarters of a cell of its target stays, so that
   # the rounds do not swing a cell back and forth.
   set changed 0
   dict for {name error} $errors {
-    if {abs($error) < 0.75 * $cell_delay} {
+    set cells [dict get $error cells]
+    if {abs($cells) < 0.75} {
       continue
     }
-    set extra [expr {int(round(-$error / $cell_delay))}]
-    if {$extra != 0} {
-      dict set counts $name [expr {max(1, [dict get $counts $name] + $extra)}]
+    set extra [expr {int(round(-$cells))}]
+    set count [expr {max(1, [dict get $counts $name] + $extra)}]
+    if {$count != [dict get $counts $name]} {
+      dict set counts $name $count
       set changed 1
     }
   }

@@ -4,8 +4,10 @@
 # shared entry check still records the slack in route_entry.txt and still
 # stops on overflow. A stop on slack alone is reported and the top is routed
 # all the same.
+# The shared script writes the routed database itself when it routes, and
+# this script then ends there.
 if {![catch {source flow/droute.tcl} message]} {
-  return
+  exit
 }
 if {![string match "detailed routing not started: *" $message] || [string match "*overflow*" $message]} {
   error $message

@@ -71,4 +71,49 @@ proc repair_design {args} {
   repair_design_only {*}$args
 }
 
+# PORT REFERENCE
+# The routed database's wires are extracted and read as soon as it is
+# loaded, so that the SDC that follows refers the ports to a register at
+# the means (see the top's setup). flow/eco.tcl sources the shared setup,
+# which defines read_constraints afresh, so the hook sits on read_db.
+# The clock chains are trimmed on the same wires before the SDC is read
+# (flow/pjc_top/trim.tcl).
+source flow/pjc_top/trim.tcl
+set ::trimmed 0
+rename read_db read_db_only
+proc read_db {path} {
+  read_db_only $path
+  if {$path eq "$::build/10_route.odb"} {
+    load_wires_for_constraints $path
+    set ::trimmed [trim_clock_chains $::reports/eco_clock_trim.txt]
+  }
+}
+
+# The register still sits a little off each corner's mean, where sign-off's
+# sits on it, so the ECO's margins are that offset, rounded up to 0.5 ps,
+# unless the environment sets them. They are set at the first SPEF that is
+# read after the SDC, which comes before the first measurement.
+rename read_spef read_spef_only
+proc read_spef {args} {
+  read_spef_only {*}$args
+  if {[info exists ::port_margin] || ![array exists ::clock_arrival::chosen]} {
+    return
+  }
+  set offset [report_port_reference $::reports/eco_port_reference.txt]
+  set ::port_margin [expr {ceil($offset * 2.0) / 2.0}]
+  foreach {name variable} {ECO_HOLD_MARGIN hold_margin ECO_SETUP_MARGIN setup_margin} {
+    if {![info exists ::env($name)]} {
+      set ::$variable $::port_margin
+      puts "$variable $::port_margin ps from the port reference"
+    }
+  }
+}
+
 source flow/eco.tcl
+
+# Where the ECO hands on the routed database as it was, the trimmed one in
+# this session is written in its place.
+if {$::trimmed && $::database eq "$::build/10_route.odb"} {
+  write_db $::build/10_eco.odb
+  puts "10_eco.odb is the routed database with its clock chains trimmed"
+}

@@ -11,7 +11,11 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $build/10_eco.odb
 set ::clock_tree_built 1
+# The SDC is read on the extracted wires, so that it refers the ports to a
+# register at the means (see the top's setup).
+load_wires_for_constraints $build/10_eco.odb
 read_constraints
+report_port_reference $reports/final_port_reference.txt
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -29,8 +29,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # PARTITION GRID
 # Each partition's M6 supply pins meet the M7 straps above them.
+# The halo is where the core grid stops. Partitions stand on the 2.16 um
+# row step and the cells' halo is 1.08 um, so a halo of 1.08 um ended the
+# M5 straps exactly on the rail of each channel's first and last row, which
+# then got no via: in run 12 the first row of the estimator's channel fell
+# from 0.6900 V to 0.6832 V over 25 um, 2.41% at its clock buffer. At 0.9 um
+# above and below a partition, those rails lie inside the straps' reach.
 define_pdn_grid -name partitions -voltage_domains CORE -macro \
-  -cells $partitions -halo {1.08 1.08 1.08 1.08}
+  -cells $partitions -halo {1.08 0.9 1.08 0.9}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
@@ -39,6 +45,8 @@ pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
+source flow/pjc_top/rails.tcl
+check_rail_straps
 
 read_constraints
 write_stage_reports pdn

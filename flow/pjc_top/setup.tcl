@@ -127,3 +127,66 @@ proc check_guide_layers {} {
   }
   puts "$guides global route guides, none above $::top_layer"
 }
+
+# PORT REFERENCE
+# The SDC refers every port to the register whose clock arrival lies
+# nearest the mean at every corner, and it picks that register on the
+# arrivals of the moment it is read. Read before any wire was known, as the
+# ECO and final stages did, it picked a register 33 ps (SS) and 35 ps (FF)
+# after the means of the routed top of run 12, where sign-off, one corner a
+# session on extracted wires, picks one at each mean: the ECO passed input
+# hold at +6.2 ps that sign-off missed by 24.7 ps. With the extracted wires
+# read first, the same database picked a register 2.0 ps (SS) and 2.6 ps
+# (FF) off the means. The stages therefore load wires before the SDC:
+# extracted ones where the database is routed, the placement estimate
+# before that.
+proc load_wires_for_constraints {{routed {}}} {
+  if {$routed ne {}} {
+    set name [file rootname [file tail $routed]]
+    set spef $::build/${name}_reference.spef
+    set log $::build/logs/extract_${name}_reference.log
+    set ::env(ECO_EXTRACT) $routed
+    set ::env(ECO_SPEF) $spef
+    set failed [catch {exec openroad -no_init -exit flow/eco.tcl >& $log}]
+    unset ::env(ECO_EXTRACT) ::env(ECO_SPEF)
+    if {$failed || ![file isfile $spef]} {
+      error "extraction of $routed failed, see $log"
+    }
+    foreach corner {ss ff} {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+}
+
+# The offset of the register that the SDC picked from each corner's mean
+# clock arrival, in ps, written to a report. Returns the largest.
+proc report_port_reference {file_name} {
+  set chosen [array names ::clock_arrival::chosen clk,*]
+  if {[llength $chosen] != 1} {
+    error "expected one reference register for clk, found [llength $chosen]"
+  }
+  set pin $::clock_arrival::chosen([lindex $chosen 0])
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set file [open $file_name w]
+  set largest 0.0
+  foreach corner {ss ff} {
+    if {![dict exists $times clk $corner]} {
+      close $file
+      error "no clock arrival at the reference register at $corner"
+    }
+    set arrival [expr {[dict get $times clk $corner] * 1e12}]
+    set mean [mean_clock_arrival clk $corner]
+    set offset [expr {$arrival - $mean}]
+    set largest [expr {max($largest, abs($offset))}]
+    puts $file [format "%s reference %s arrival %.1f mean %.1f offset %+.1f ps" \
+      $corner [get_full_name $pin] $arrival $mean $offset]
+  }
+  close $file
+  puts [exec cat $file_name]
+  return $largest
+}
