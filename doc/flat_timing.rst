@@ -233,6 +233,46 @@ fails on hold at the input ports of the same database:
      - not timed, +16.7
      - +4.5
 
+Run 14
+~~~~~~
+
+On the routed top of run 14 every session passes, and ``make flat-timing``
+exits 0 (159 to 203 s and 2.5 GB a session). Sign-off passes every slack
+item on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Boundary setup, hold (ps)
+     - Inside the partitions, hold (ps)
+   * - ``func`` SS
+     - +13.5
+     - +20.7
+     - +142.5, +38.5
+     - +20.7
+   * - ``func`` FF
+     - not timed
+     - +4.5
+     - not timed, +5.2
+     - +4.5
+   * - ``shift`` SS
+     - +5534.3
+     - +20.7
+     - +9253.6, +38.5
+     - +20.7
+   * - ``shift`` FF
+     - not timed
+     - +4.5
+     - not timed, +5.2
+     - +4.5
+
+The worst hold at FF lies inside the slices (``slope_four[7]`` into a scan
+input), where the slice's own sign-off reads +4.5 ps too. The worst
+boundary hold at FF is +5.2 ps, from ``u_slice1`` into the output stage.
+
 Open points
 -----------
 
@@ -245,8 +285,8 @@ Open points
   run 12, where each partition chain starts in a top flop. Disabling the
   unconditioned arcs (``sta_cond_default_arcs_enabled``) also removed the
   boundary paths from the report, so it was not kept.
-- No session has passed yet, because the top misses timing. The exit
-  status of a passing run has only been read from the script.
+- A passing run exits 0 (run 14); a failing one exits 1 (run 12 and the
+  broken inputs above).
 - Holding SE at 0 in ``shift`` follows the flow's constraint check. We have
   not compared it against a flat session without it.
 - The register files have a typical view only, which both corners read.

@@ -78,6 +78,73 @@ its corner. On the clock stage's global route:
    partition pins, FF    -15.6 to +30.9 ps      -5.1 to  +0.7 ps
    delay cells                246                   445
 
+Result of the run (build 13b)
+-----------------------------
+
+``make gds LEVEL=pjc_top`` (8 threads) from the floorplan on, with the flow
+of commit ``2e61977`` less the chain trim (below), which came after, and
+with one difference: its global route stage ran its repairs on one thread,
+a trial that was taken out again when two global routes on one thread
+still wrote different databases (see Repeatability):
+
+.. code-block:: text
+
+   stage                    ss setup   ss hold   ff setup   ff hold   slew
+   global route, repaired     +10.1     +15.5     +155.2      +7.4      -
+   routed, extracted           -7.0      +5.4     +147.9      -3.3     119
+   ECO round 1                 +9.5      +7.1     +148.1      +5.3       0
+   port reference (ECO)     register 0.9 ps off each corner's mean, margins 1.0 ps
+
+``signoff run --only slack,clocks,electrical,power,ir`` on that database
+(a scratch configuration naming its files, not committed):
+
+.. code-block:: text
+
+   PASS  electrical
+   FAIL  slack        36 of 37 items passed
+         fail pending/*: nothing fails under the pending row pjc_top:slack: remove the row
+   PASS  power        204.58 mW
+   PASS  clocks       10 of 10 items passed
+   OPEN  ir           drop/VDD 2.4876 %, drop/VSS 2.8969 % at u_slice3's centre node
+   figures: setup_slack_ns=0.00946 hold_slack_ns=0.005012
+
+Every setup and hold item passed in both modes at every corner. The IR
+figures are still read at the node where sign-off puts a partition's
+whole current, and ``scripts/check_ir.py`` on that run passes: the top's
+own cells drop 0.797% on VDD and 0.937% on VSS, against 1%.
+
+The project's clock check on it passes at FF (port registers -21.3 to
++12.6 ps) and fails at SS: port registers -36.7 to +28.9 ps and slice 0's
+registers +40.1 ps off the mean, against 27 ps. By branch, on the
+extracted tree at SS, the north strip was -34.9 ps and the estimator's
+channel -38.0 ps, slice 0 +40.6 ps and its channel +26.6 ps, where the
+clock stage's global route had read -10.1, -6.4, +16.1 and +14.2 ps.
+
+Chain trim
+----------
+
+The remaining error lies between the global route and the extracted tree,
+so it is mended after routing. The ECO stage now swaps delay chain cells
+from SLVT to LVT or RVT on the extracted tree before it reads the SDC
+(``flow/pjc_top/trim.tcl``); the footprint, pins and obstructions of
+``BUFx6f`` are the same in the three flavours, so no wire changes. Tried on
+the routed database of 13b (offsets from the register mean, no derates):
+
+.. code-block:: text
+
+   branch               ss before  ss after  ff before  ff after
+   north                  -34.9      -4.6     -18.2      -8.4
+   channel_u_estimator    -38.0      +1.3     -13.9      -1.4
+   u_slice0               +40.6     +17.9     +12.2      +5.0
+   u_estimator             -0.9     -14.8      -2.9      -7.1
+   regions, all          -38.0 to +26.6   -5.9 to +4.4 (SS)
+
+A branch can only be made later. Slice 0's chain is SLVT throughout, and
+the estimator's has one cell, so the target lies midway between them.
+After the trim the same database read -28.2 ps of setup at SS (a path in
+the pilot selector into ``pw_data[62]``, 204 ps of slew on its last gate)
+and -0.1 ps of hold at FF, which the ECO's repair then takes up.
+
 Other changes
 -------------
 
@@ -97,11 +164,13 @@ The stages repeat their DEF, guides and reports exactly, but not their
 databases. Two stitch stages of the slice at 4 threads from one placed
 database wrote the same DEF and different databases (at 1 thread, the
 same), and two global route stages of the top at 8 threads from one clock
-tree database wrote the same DEF, the same 132,532 guides and the same
-slacks, and databases 6.3 MB apart in their bytes. The detailed router
+tree database, with their repairs on one thread, wrote the same DEF, the
+same 132,532 guides and the same slacks, and databases 6.3 MB apart in
+their bytes. Two clock tree stages of the top at 8 threads wrote the same
+database. The detailed router
 reads the database's internal order: a rebuild of the slice from a clean
-checkout (commit ``14faedb``) matched the signed-off slice through global
-route and parted at track assignment. It reached flow setup +16.4 ps for
+checkout (commit ``14faedb``) matched the signed-off slice's DEF through
+global route and parted at track assignment. It reached flow setup +16.4 ps for
 +17.8 and FF hold +2.7 ps for +4.5, and its sign-off run gave SIGNOFF PASS
 (setup +25.4 ps, hold +2.7 ps). A rebuild therefore repeats the verdict,
 not the layout bit for bit.

@@ -158,6 +158,26 @@ are given from the stage that measures them on.
      - 0
      - 0
      - 41,224 (with partitions)
+   * - 13
+     - ``2e61977`` (before the chain trim)
+     - ``pjc_top``
+     - GDS; sign-off of slack, clocks, electrical, power and IR only
+     - +9.5
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 41,280 (with partitions)
+   * - 14
+     - ``2e61977``
+     - ``pjc_top``
+     - GDS, whole sign-off run (SIGNOFF OPEN on the IR tool row)
+     - +13.5
+     - 0
+     - +22.6 SS, +5.1 FF
+     - 0
+     - 0
+     - 41,279 (with partitions)
 
 Records:
 
@@ -180,3 +200,9 @@ Records:
 - ``12_top_closure.rst``: chain stage flops, the ring queue, M7 opened over
   the partitions, banded side strips and the top's ECO; setup met, input
   hold open.
+- ``13_top_reference_rails.rst``: the port reference read before any wire,
+  the channel rails without straps, the clock balance at both corners and
+  the chain trim after routing; repeatability of the stages.
+- ``14_top_signoff.rst``: the top from RTL to GDS on that flow, every slack
+  met, open only on sign-off's IR reading at the partitions' centre nodes;
+  the slice rebuilt from a clean checkout.
