@@ -90,10 +90,11 @@ A clone of commit ``14faedb`` with an empty build folder and an empty HOME
 ran ``make signoff-pjc_slice`` and ``make signoff-pjc_estimator``
 (4 threads each). The slice matched the signed-off one through global route
 and parted from it at the detailed router's track assignment (see run 13),
-and signed off: SIGNOFF PASS, setup +25.4 ps, hold +2.7 ps. The estimator's
-result is in the closing line below. The top was not rebuilt from a clean
-checkout; this run rebuilt it from synthesis in the project's own build
-folder on the existing partition views.
+and signed off: SIGNOFF PASS, setup +25.4 ps, hold +2.7 ps (the
+signed-off slice: +26.3 ps, +4.5 ps). The estimator signed off too:
+SIGNOFF PASS, setup +10.5 ps, hold +4.8 ps (the signed-off estimator:
++7.3 ps, +5.1 ps). This run rebuilt the top from synthesis in the
+project's own build folder on the existing partition views.
 
 Not run here: the partitions were not rebuilt from the new flow (their
 flow is unchanged), and the B-step was not built.

@@ -103,7 +103,9 @@ Open (each failing sign-off item is a row in `signoff/pending`):
   the database's internal order, which the detailed router reads. A
   rebuild of the slice from a clean checkout parted from the signed-off
   slice at track assignment and signed off PASS with setup +25.4 ps and
-  hold +2.7 ps, against +26.3 ps and +4.5 ps (run 14 record). A rebuild
+  hold +2.7 ps, against +26.3 ps and +4.5 ps; the estimator's signed off
+  PASS with +10.5 ps and +4.8 ps, against +7.3 ps and +5.1 ps (run 14
+  record). A rebuild
   repeats the verdict, not the layout bit for bit. Seen so far: the
   stitch stage's repair at 4 threads (at 1 thread two runs wrote the same
   database), and the top's global route stage, whose two runs differed
