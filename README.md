@@ -141,7 +141,7 @@ flow through global placement with the constraint and floorplan checks, and
 | `make place LEVEL=pjc_estimator` | the same for the estimator |
 | `make place LEVEL=pjc_top` | partition views, then the top through placement |
 | `make signoff` | every level to GDS with its whole sign-off run and scan shift simulation, then the target checks, the four-state simulation and flat timing |
-| `make gds LEVEL=pjc_top` | the partitions' views, then the top from RTL to GDS, with its ECO stage |
+| `make gds LEVEL=pjc_top` | the partitions' views, then the top from RTL to GDS, with its clock trim and ECO stage |
 | `make check-targets LEVEL=...` | the project's own target checks on a level's final database |
 | `make flat-timing` | the whole top timed flat in both modes at SS and FF |
 | `make gds LEVEL=pjc_slice` | the slice from RTL to GDS |
