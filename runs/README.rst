@@ -178,6 +178,16 @@ are given from the stage that measures them on.
      - 0
      - 0
      - 41,279 (with partitions)
+   * - 15
+     - ``3e586f3``
+     - ``pjc_slice``, ``pjc_estimator``
+     - GDS, whole sign-off runs, from a clean checkout (SIGNOFF PASS both)
+     - +23.5, +5.8
+     - 0
+     - +4.2 FF, +10.3 FF
+     - 0, 2
+     - 0
+     - 3,597, 6,540
 
 Records:
 
@@ -206,3 +216,5 @@ Records:
 - ``14_top_signoff.rst``: the top from RTL to GDS on that flow, every slack
   met, open only on sign-off's IR reading at the partitions' centre nodes;
   the slice rebuilt from a clean checkout.
+- ``15_clean_rebuild.rst``: every level rebuilt from a clean checkout on a
+  new machine; the estimator's ECO round and what it cost.

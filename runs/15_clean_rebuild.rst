@@ -1,0 +1,107 @@
+Every level rebuilt from a clean checkout on a new machine
+==========================================================
+
+A clone of commit ``3e586f3`` with an empty build folder ran the steps of
+``make signoff`` on a machine that held no earlier result: the two
+partitions side by side (``make signoff-pjc_slice`` and
+``make signoff-pjc_estimator``, 4 threads each), then
+``make signoff-pjc_top`` (8 threads) on the new partitions' views, then
+``make check-targets`` at each level, ``scripts/fourstate.sh`` and
+``make flat-timing``. ``make signoff`` runs the same targets one after the
+other; here the partitions ran at the same time to save their wall time.
+The flow is the flow of runs 09, 10 and 14, unchanged.
+
+Slice
+-----
+
+.. code-block:: text
+
+   stage                  ss setup   ss hold   ff setup   ff hold   overflow
+   global route, repaired     +8.1     +23.9     +171.7      +6.5          0
+   routed, extracted         +17.1     +20.5     +177.2      +4.2          -
+   ECO                    none: every slack met its margin of 0
+   detailed route 1,701 s at 4 threads, 0 router violations
+
+   signoff run signoff/pjc_slice.toml
+   SIGNOFF PASS pjc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   figures: synth_cells=26022 cell_area_um2=3596.8 wire_length_um=95188 power_mw=42.508
+            setup_slack_ns=0.023455 hold_slack_ns=0.004187 ir_drop_pct=1.400
+
+   scripts/scan_shift.sh pjc_slice
+   chain 0..3: 691 to 692 flops, inverting, 0 of 715 bits wrong
+
+By mode and corner (ps): ``func`` setup SS +23.5, TT +124.3, FF +177.1;
+hold SS +18.4, TT +11.6, FF +4.2; ``shift`` setup SS +3,676.4, hold as
+``func``. The signed-off slice of run 10 gave setup +26.3 ps and hold
++4.5 ps; the rebuild of run 14 +25.4 ps and +2.7 ps. Cells, cell area and
+power equal run 10's; the wire length is 0.02% shorter.
+
+Estimator
+---------
+
+.. code-block:: text
+
+   stage                  ss setup   ss hold   ff setup   ff hold   overflow
+   global route, repaired     +4.0     +26.9     +131.0      +5.1          2
+   routed, extracted         +10.6     +19.9     +138.2      -0.4          -
+   ECO round 1               +10.3     +20.2     +137.9      +5.5          -
+   detailed route 7,288 s at 4 threads, 0 router violations
+   ECO: 16 cells added (15 delay cells HB1xp67, 1 hold buffer), 32 nets routed,
+        0 router violations, 4,642 s
+
+   signoff run signoff/pjc_estimator.toml
+   SIGNOFF PASS pjc_estimator: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   figures: synth_cells=47761 cell_area_um2=6540.2 wire_length_um=2.0863e+05 power_mw=18.38
+            setup_slack_ns=0.005838 hold_slack_ns=0.010343 ir_drop_pct=0.690
+
+   scripts/scan_shift.sh pjc_estimator
+   chain 0..3: 940 to 941 flops, 0 of 964 to 965 bits wrong         SCAN PASS
+
+By mode and corner (ps): ``func`` setup SS +5.8, TT +93.0, FF +134.1;
+hold SS +20.2, TT +15.6, FF +10.3; ``shift`` setup SS +3,650.3, hold as
+``func``. Clock slew 26.9 ps, port skew 22.0 ps. The signed-off estimator
+of run 09 gave setup +7.3 ps and hold +5.1 ps; the rebuild of run 14
++10.5 ps and +4.8 ps.
+
+Unlike run 09, the routed estimator missed hold at FF by 0.4 ps on the
+flow's own extraction, so the ECO stage ran one round. Its detailed route
+took 77 minutes for 32 nets: the router's first iterations run over the
+whole die whatever the change, and the violations it made there (233 after
+the first iteration, 169 after each of the next two) cleared only in the
+fourth.
+
+Top
+---
+
+Not finished at the commit that adds this record.
+
+Project checks
+--------------
+
+.. code-block:: text
+
+   make check-targets LEVEL=pjc_slice
+     slvt_share_pct 1.84, spare_share_pct 2.93, spare reach 21.85 um worst  TARGETS CHECK PASS
+     SS: port registers -11.8 to +23.9 ps                                   CLOCK CHECK PASS
+     FF: port registers  -7.1 to +18.5 ps                                   CLOCK CHECK PASS
+     pjc_slice VDD drop_pct 1.400, VSS 0.926 (share 2)
+   make check-targets LEVEL=pjc_estimator
+     slvt_share_pct 6.72, spare_share_pct 2.84, spare reach 14.22 um worst  TARGETS CHECK PASS
+     SS: port registers -15.6 to +22.0 ps                                   CLOCK CHECK PASS
+     FF: port registers  -8.1 to +21.9 ps                                   CLOCK CHECK PASS
+     pjc_estimator VDD drop_pct 0.690, VSS 0.678 (share 2)
+
+Both runs of ``make check-targets`` exit 1 here, and rightly: the IR check
+reads every level's sign-off report at once, and the top's did not exist
+yet (``IR CHECK FAIL``: ``build/signoff/pjc_top/report.json is missing``).
+
+What this run shows
+-------------------
+
+- The flow rebuilds both partitions to SIGNOFF PASS on a machine with no
+  earlier result. The slack moves by a few picoseconds from run to run
+  (the detailed router's result is not repeated bit for bit, run 13), and
+  the verdict repeats.
+- An ECO round on the estimator costs a whole detailed route (77 minutes
+  at 4 threads). A metal-only B-step on the estimator will need the
+  router held to the changed nets.

@@ -17,8 +17,11 @@ the estimator on top, staging registers in the west and east strips.*
 
 ## Targets and results
 
-Figures come from runs 09, 10 and 14, made with the flow of commit
-`2e61977` (the top) and earlier commits for the partitions, and judged
+The partitions' figures come from run 15, in which every level was
+rebuilt from a clean checkout of commit `3e586f3` on a machine that held no
+earlier result; the top's figures come from run 14, made with the same
+flow (commit `2e61977`) on the partitions of runs 09 and 10, while run
+15's top is being built. All are judged
 with the sign-off configuration and pending list of the commit that adds
 this table, each row naming its run. Timing is sign-off's, with extracted
 parasitics, 5% OCV and 27 ps of setup uncertainty. The slice and the
@@ -32,8 +35,8 @@ passes in its place (see Open below).
 |---|---|---|---|
 | Throughput | one block per 16 cycles | 16 cycles | testbench `workload`, `FIGURE block_cycles` |
 | Input-to-output latency | at most 56 cycles | 52 cycles | testbench `workload`, `FIGURE latency_cycles` |
-| `pjc_slice` sign-off | SIGNOFF PASS | PASS: setup +26.3 ps, hold +4.5 ps, IR drop 1.40%, 42.5 mW | `signoff run signoff/pjc_slice.toml`, run 10, repeated in run 12 |
-| `pjc_estimator` sign-off | SIGNOFF PASS | PASS: setup +7.3 ps, hold +5.1 ps, IR drop 0.69%, 18.4 mW | `signoff run signoff/pjc_estimator.toml`, run 09, repeated in run 12 |
+| `pjc_slice` sign-off | SIGNOFF PASS | PASS: setup +23.5 ps, hold +4.2 ps, IR drop 1.40%, 42.5 mW | `signoff run signoff/pjc_slice.toml`, run 15 (rebuilt from a clean checkout; run 10 gave +26.3 ps, +4.5 ps) |
+| `pjc_estimator` sign-off | SIGNOFF PASS | PASS: setup +5.8 ps, hold +10.3 ps, IR drop 0.69%, 18.4 mW | `signoff run signoff/pjc_estimator.toml`, run 15 (rebuilt from a clean checkout; run 09 gave +7.3 ps, +5.1 ps) |
 | `pjc_top` setup, `func` at SS | slack at least 0 | +13.5 ps (every mode and corner meets: `shift` +5,543 ps, FF +157 ps) | `signoff run signoff/pjc_top.toml`, run 14 |
 | `pjc_top` hold | slack at least 0 at SS and FF | +22.6 ps SS, +5.1 ps FF (both modes) | same run |
 | `pjc_top` clocks and electrical | clock slew at most 60 ps (TT), port registers within 44.4 ps, Liberty slew and load | pass: clock slew 46.9 ps, port skew 14.5 ps | same run |
@@ -47,8 +50,8 @@ passes in its place (see Open below).
 | Starting utilization | slice 52%, estimator 56% | 52.0%, 56.4% | `scripts/check_floorplan.tcl` |
 | Channels between partitions | at most 12 um | 7.83 um | `scripts/check_targets.tcl`, run 14 |
 | SLVT share | at most 35% of cells | slice 1.8%, estimator 6.7%, top 3.37% | `scripts/check_targets.tcl` |
-| Spare cells | 2.5% of cell area, every cell within 25 um of each type | slice 2.93%, estimator 2.84%, top 3.02%, every cell within 19.3 um of each type | `scripts/check_targets.tcl` |
-| Port-register clock offset | within 27 ps of the mean | slice -11.9 to +24.1 ps, estimator -15.8 to +23.8 ps; top -7.4 to +7.1 ps (SS), -12.0 to +5.4 ps (FF), partitions -14.7 to +17.3 ps | `scripts/check_clock.tcl`, top run 14 |
+| Spare cells | 2.5% of cell area, every cell within 25 um of each type | slice 2.93%, estimator 2.84% (run 15), top 3.02% (run 14); every cell within 21.9 um of each type in the slice, 14.2 um in the estimator, 19.3 um in the top | `scripts/check_targets.tcl` |
+| Port-register clock offset | within 27 ps of the mean | slice -11.8 to +23.9 ps (SS), -7.1 to +18.5 ps (FF), estimator -15.6 to +22.0 ps (SS), -8.1 to +21.9 ps (FF), run 15; top -7.4 to +7.1 ps (SS), -12.0 to +5.4 ps (FF), partitions -14.7 to +17.3 ps | `scripts/check_clock.tcl`, top run 14 |
 | Scan chains | at most about 1,000 flops | top 24 chains (4 own, 20 through the partitions with a top flop at each end), each shifted bit for bit | `scripts/scan_shift.sh pjc_top`, run 14 |
 | Four-state simulation | no unknown control output after reset | pass | `scripts/fourstate.sh`, run 12 |
 | Mutants | signoff bars | every level passes; the survivors are answered in `tests/README.rst` | `signoff run`, runs 09, 10, 14 |
