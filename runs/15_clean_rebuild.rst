@@ -5,9 +5,10 @@ A clone of commit ``3e586f3`` with an empty build folder ran the steps of
 ``make signoff`` on a machine that held no earlier result: the two
 partitions side by side (``make signoff-pjc_slice`` and
 ``make signoff-pjc_estimator``, 4 threads each), then
-``make signoff-pjc_top`` (8 threads) on the new partitions' views, then
-``make check-targets`` at each level, ``scripts/fourstate.sh`` and
-``make flat-timing``. ``make signoff`` runs the same targets one after the
+``make signoff-pjc_top`` (8 threads) on the new partitions' views, which
+stopped at the top's ECO stage (below), so ``make check-targets`` ran at
+the partitions only and ``scripts/fourstate.sh`` and ``make flat-timing``
+were not run. ``make signoff`` runs the same targets one after the
 other; here the partitions ran at the same time to save their wall time.
 The flow is the flow of runs 09, 10 and 14, unchanged.
 
@@ -73,7 +74,46 @@ fourth.
 Top
 ---
 
-Not finished at the commit that adds this record.
+``make signoff-pjc_top`` wrote the partitions' views from the new
+databases, one corner a session, and built the top from synthesis. It
+stopped at the ECO stage, so the rebuilt top has no final database, no
+GDS and no sign-off run.
+
+.. code-block:: text
+
+   stage                        ss setup   ss hold   ff setup   ff hold   slew  overflow
+   clock tree (before repair)     -100.4     -72.3     +163.0     -52.7      -        -
+   global route, repaired           +6.0     -50.9     +156.6     -41.8      -        0
+   routed, trimmed, extracted      -19.0     -39.4     +154.7     -37.9     30        -
+   ECO round 1                      +9.3     +25.8     +155.0      -0.4      0        -
+   ECO round 2                    repair changed nothing, no route
+   detailed route 2,660 s at 8 threads, 0 router violations
+   ECO 2,114 s: 14 cells added, 4 resized, 36 nets routed, 0 router violations
+   Error: eco.tcl, 112 ECO not closed after 2 rounds, see build/pjc_top/reports/eco.txt
+
+The global route's hold misses were input paths into the configuration
+decoder (``cfg_in_data[28:29]`` into ``u_config.opcode``): those flops sit
+on the late leaves of the north branch, whose 253 registers hang below four
+levels of buffers, while the branch's mean met its target within 0.3 ps at
+the clock tree stage. The ECO's first round mended them with six hold
+buffers (HB4xp67) and two delay cells (HB1xp67), split the 135 loads of
+one slow net behind six buffers and swapped the Vt of four cells, and left FF hold 0.4 ps
+short of 0 (its margin was 0.5 ps, from the port reference's offset). The
+second round's repair changed nothing: neither hold repair nor the
+delay-cell touch-up takes an endpoint with less than 50 ps of setup to
+spare. In a separate session on the first round's database, with the SDC
+read before the routed wires, the worst FF hold path was
+``cfg_in_data[29]`` into ``u_config.count[1]`` at +0.8 ps: a counter flop
+that a configuration input and its own logic both feed. That the ECO's
+-0.4 ps endpoint is the same one is likely but was not shown: the session
+that was to list the short paths with their pins stopped with signal 11 in
+OpenROAD before it printed them.
+
+The next step is a hold fix on the short branch of such an endpoint (a
+delay cell on the first pin of the short path that has setup to spare),
+then the top's ECO stage again, final, and its sign-off run. Run 14's top,
+on the partitions of runs 09 and 10, remains the last top that was signed
+off.
 
 Project checks
 --------------
@@ -102,6 +142,10 @@ What this run shows
   earlier result. The slack moves by a few picoseconds from run to run
   (the detailed router's result is not repeated bit for bit, run 13), and
   the verdict repeats.
+- ``make signoff`` from a clean checkout does not reach the end: the
+  top's ECO stage fails on 0.4 ps of FF hold, so the top's GDS, its
+  sign-off run, its target checks and flat timing were not run on the
+  rebuilt partitions.
 - An ECO round on the estimator costs a whole detailed route (77 minutes
   at 4 threads). A metal-only B-step on the estimator will need the
   router held to the changed nets.

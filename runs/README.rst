@@ -188,6 +188,16 @@ are given from the stage that measures them on.
      - 0, 2
      - 0
      - 3,597, 6,540
+   * - 15
+     - ``3e586f3``
+     - ``pjc_top`` on the rebuilt partitions
+     - ECO stage, not closed (no GDS, no sign-off run)
+     - +9.3
+     - 0
+     - +25.8 SS, -0.4 FF
+     - 0
+     - 0
+     - not measured
 
 Records:
 
@@ -217,4 +227,5 @@ Records:
   met, open only on sign-off's IR reading at the partitions' centre nodes;
   the slice rebuilt from a clean checkout.
 - ``15_clean_rebuild.rst``: every level rebuilt from a clean checkout on a
-  new machine; the estimator's ECO round and what it cost.
+  new machine; both partitions sign off, the estimator's ECO round and what
+  it cost, and the top's ECO stopped 0.4 ps short of FF hold.

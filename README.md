@@ -20,8 +20,9 @@ the estimator on top, staging registers in the west and east strips.*
 The partitions' figures come from run 15, in which every level was
 rebuilt from a clean checkout of commit `3e586f3` on a machine that held no
 earlier result; the top's figures come from run 14, made with the same
-flow (commit `2e61977`) on the partitions of runs 09 and 10, while run
-15's top is being built. All are judged
+flow (commit `2e61977`) on the partitions of runs 09 and 10. Run 15's top,
+built on the rebuilt partitions, stopped at its ECO stage 0.4 ps short of
+FF hold (see Open below). All are judged
 with the sign-off configuration and pending list of the commit that adds
 this table, each row naming its run. Timing is sign-off's, with extracted
 parasitics, 5% OCV and 27 ps of setup uncertainty. The slice and the
@@ -108,15 +109,23 @@ Open (each failing sign-off item is a row in `signoff/pending`):
   slice at track assignment and signed off PASS with setup +25.4 ps and
   hold +2.7 ps, against +26.3 ps and +4.5 ps; the estimator's signed off
   PASS with +10.5 ps and +4.8 ps, against +7.3 ps and +5.1 ps (run 14
-  record). A rebuild
-  repeats the verdict, not the layout bit for bit. Seen so far: the
+  record), and again in run 15 on a new machine: slice +23.5 ps and
+  +4.2 ps, estimator +5.8 ps and +10.3 ps, both PASS. A rebuild
+  repeats the partitions' verdict, not the layout bit for bit. Seen so far: the
   stitch stage's repair at 4 threads (at 1 thread two runs wrote the same
   database), and the top's global route stage, whose two runs differed
   even with its repairs on one thread.
-- `make signoff` was not run end to end from a clean checkout: the slice
-  and the estimator were rebuilt and signed off there (run 14 record), the
-  top was rebuilt from synthesis in the project's build folder on the
-  existing partition views.
+- `make signoff` from a clean checkout does not reach the end (run 15):
+  the slice and the estimator rebuild to SIGNOFF PASS, but the top built on
+  them stops at its ECO stage with FF hold at -0.4 ps on the flow's own
+  extraction. Neither hold repair nor the delay-cell touch-up takes an
+  endpoint with less than 50 ps of setup to spare, and the worst FF hold
+  path in a separate session was a configuration input into a counter flop
+  of the configuration decoder that its own logic also feeds. So the top
+  has no GDS, sign-off run, target checks or flat timing on the rebuilt
+  partitions; run 14's top, on the partitions of runs 09 and 10, is the
+  last top that was signed off. The fix to come: a delay cell on the short
+  branch of such an endpoint, then the top's ECO stage again.
 - The partitions' ECO stage reads its SDC before the routed wires, as the
   top's did until run 13, so it picks its port reference register without
   them. Both partitions sign off; moving the top's fix into the shared
