@@ -109,11 +109,27 @@ that a configuration input and its own logic both feed. That the ECO's
 that was to list the short paths with their pins stopped with signal 11 in
 OpenROAD before it printed them.
 
-The next step is a hold fix on the short branch of such an endpoint (a
-delay cell on the first pin of the short path that has setup to spare),
-then the top's ECO stage again, final, and its sign-off run. Run 14's top,
-on the partitions of runs 09 and 10, remains the last top that was signed
-off.
+Top: the ECO again, with a hold fix from input ports
+----------------------------------------------------
+
+The top's ECO stage gained one step (``flow/pjc_top/eco.tcl``, HOLD FROM
+INPUT PORTS): after hold repair, an endpoint still short of the hold
+margin with less than 50 ps of setup to spare, whose short path starts at
+an input port, gets a delay cell (HB1xp67) on that port's own net. Only
+the paths from that port slow down, and each has the port's setup budget
+to spare. The stage ran again from the same routed database (the stages
+before it were unchanged and kept):
+
+.. code-block:: text
+
+   stage                        ss setup   ss hold   ff setup   ff hold   slew   DRC
+   routed, trimmed, extracted      -19.0     -39.4     +154.7     -37.9     30     -
+   ECO round 1                      +5.3     +25.8     +155.0      +3.2      0     0
+   delay cell after port cfg_in_data[29], for u_config.count[1]$_SDFF_PN0_/D
+   round 1: 19 cells changed, 38 nets routed, 2,159 s
+
+At the commit that adds this step, the final stage and the sign-off run
+of this top had not ended.
 
 Project checks
 --------------

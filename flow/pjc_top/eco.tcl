@@ -109,6 +109,57 @@ proc read_spef {args} {
   }
 }
 
+# HOLD FROM INPUT PORTS
+# Hold repair and the shared touch-up leave an endpoint alone when it has
+# less than 50 ps of setup to spare. Run 15's ECO ended so 0.4 ps short of
+# FF hold, where a configuration input and the flop's own logic both feed a
+# counter flop of the configuration decoder. Where such a short path starts
+# at an input port, a delay cell goes on the port's own net, which slows
+# only the paths from that port, and each of those has the port's whole
+# budget of setup to spare.
+rename repair_timing repair_timing_only
+proc repair_timing {args} {
+  repair_timing_only {*}$args
+  if {"-hold" ni $args} {
+    return
+  }
+  set hold_margin [lindex $args [expr {[lsearch -exact $args -hold_margin] + 1}]]
+  set setup_margin [lindex $args [expr {[lsearch -exact $args -setup_margin] + 1}]]
+  set block [ord::get_db_block]
+  set ports {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[get_property [get_pins $endpoint] slack_max] >= $setup_margin + 50} {
+      continue
+    }
+    set start [get_full_name [get_property $path startpoint]]
+    if {[$block findBTerm $start] eq "NULL"} {
+      puts "hold short at $endpoint from $start, not from a port: left"
+      continue
+    }
+    dict set ports $start $endpoint
+  }
+  set index 0
+  dict for {port endpoint} $ports {
+    set net [[$block findBTerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {![llength $loads]} {
+      puts "hold short at $endpoint from $port, which drives no cell: left"
+      continue
+    }
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $loads \
+      -buffer_name eco${::round}_port_hold_$index -net_name eco${::round}_port_hold_net_$index
+    puts "delay cell after port $port, for $endpoint"
+    incr index
+  }
+}
+
 source flow/eco.tcl
 
 # Where the ECO hands on the routed database as it was, the trimmed one in

@@ -124,8 +124,11 @@ Open (each failing sign-off item is a row in `signoff/pending`):
   of the configuration decoder that its own logic also feeds. So the top
   has no GDS, sign-off run, target checks or flat timing on the rebuilt
   partitions; run 14's top, on the partitions of runs 09 and 10, is the
-  last top that was signed off. The fix to come: a delay cell on the short
-  branch of such an endpoint, then the top's ECO stage again.
+  last top that was signed off. With a delay cell on that input port's net
+  (the top's ECO stage, HOLD FROM INPUT PORTS), the ECO closed in one
+  round on the same routed top: SS setup +5.3 ps, FF hold +3.2 ps on the
+  flow's extraction (run 15); the final stage and sign-off run of that top
+  had not ended at the commit that adds the step.
 - The partitions' ECO stage reads its SDC before the routed wires, as the
   top's did until run 13, so it picks its port reference register without
   them. Both partitions sign off; moving the top's fix into the shared
