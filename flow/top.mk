@@ -142,4 +142,10 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco
 $(BUILD)/11_final.odb $(BUILD)/$(LEVEL).gds &: $(STAMPS)/final
 	$(RUN) final $(OPENROAD) flow/pjc_top/final.tcl
 
+# Sign-off reads each partition's typical view too (power and clock slew at
+# TT), which no stage of the top reads. Without this line a clean checkout
+# wrote no typical view of the estimator and the top's sign-off run failed
+# on the missing file (run 15).
+gds: $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).tt.lib)
+
 endif

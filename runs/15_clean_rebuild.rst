@@ -128,8 +128,22 @@ before it were unchanged and kept):
    delay cell after port cfg_in_data[29], for u_config.count[1]$_SDFF_PN0_/D
    round 1: 19 cells changed, 38 nets routed, 2,159 s
 
-At the commit that adds this step, the final stage and the sign-off run
-of this top had not ended.
+Final stage: SS setup +5.2 ps, hold +25.8 ps; FF setup +154.9 ps, hold
++3.3 ps. Scan shift through all 24 chains of the top passed, and so did
+the four-state simulation.
+
+The top's first sign-off run stopped on ``error liberty/pjc_estimator:
+macro pjc_estimator: there is no file
+build/pjc_estimator/views/pjc_estimator.tt.lib``: sign-off reads each
+partition's typical view, which no stage of the top reads, so ``make gds
+LEVEL=pjc_top`` never wrote the estimator's (the slice's had been written
+by hand beside the top's synthesis). The view was written with ``make
+LEVEL=pjc_top build/pjc_estimator/views/pjc_estimator.tt.lib`` and the run
+started again; ``flow/top.mk`` now makes both typical views part of the
+top's ``gds`` target, which a clean build has not yet run.
+
+At the commit that adds this, the top's second sign-off run had not
+ended.
 
 Project checks
 --------------
