@@ -142,8 +142,43 @@ LEVEL=pjc_top build/pjc_estimator/views/pjc_estimator.tt.lib`` and the run
 started again; ``flow/top.mk`` now makes both typical views part of the
 top's ``gds`` target, which a clean build has not yet run.
 
-At the commit that adds this, the top's second sign-off run had not
-ended.
+The second sign-off run (``signoff run signoff/pjc_top.toml``, 8 threads)
+passed slack (36 of 36), clocks, electrical, power, equivalence, crossings,
+the gate-level bench, coverage and the constraint checks; see the lines
+below for the rest.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  power        3 of 3 items passed
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 2.4877 % (at most 1), 17.4 mV at u_slice3 (92.34, 200.697)  [open: tool: ...]
+         fail drop/VSS: 2.897 % (at most 1), 20.3 mV at u_slice3 (92.34, 200.313)  [open: tool: ...]
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+
+The IR row was tried again and sign-off read the same node and the same
+17.4 mV as in runs 11 to 14. Its DRC check had not ended at the commit
+that adds these lines; the project's target checks on the top, which read
+that run's report, were not run either.
+
+Flat timing on this top (``make flat-timing``) fails in ``func`` at SS:
+
+.. code-block:: text
+
+   session   status setup_wns  hold_wns bnd_setup  bnd_hold int_setup  int_hold
+   func_ss   FAIL        -4.0      20.2     143.5      34.7      21.4      20.2
+   func_ff   pass   unchecked       3.7         -       4.4         -       4.2
+   shift_ss  pass      5540.7      20.2    9254.6      34.7    9132.5      20.2
+   shift_ff  pass   unchecked       3.9         -       4.4         -       4.2
+
+One endpoint misses setup by 4.0 ps in the flat session, outside every
+class that the report lists (boundary and inside the partitions are
+positive), so on a path of the top's own; sign-off, which times the
+partitions by their models, passes every slack item on the same database.
+The path was not read before this record was written. The FF hold of the
+whole top is +3.7 ps flat.
 
 Project checks
 --------------
