@@ -5,8 +5,8 @@ Sign-off judges timing, layout, power and IR drop against each level's own
 limits. A few targets of the design lie between the levels or are not
 measured there at all: the SLVT share, the spare cells, the channel widths,
 the clock arrival at the ports and at the partition boundaries, and the
-IR drop summed over the hierarchy. We hold them with three scripts of our
-own, run on a level's final database.
+IR drop summed over the hierarchy. Three scripts of the project's
+own hold them, run on a level's final database.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,7 @@ level, and times the top's SDC in both modes.
 Setup
 -----
 
-We run standalone OpenSTA (``sta -no_init -exit``) rather than openroad.
+The run uses standalone OpenSTA (``sta -no_init -exit``) rather than openroad.
 OpenSTA keeps the netlist hierarchy, so each partition's SPEF is read under
 its instance with ``read_spef -path`` and the partition pins remain
 hierarchical pins that a path can be reported through. openroad would link
@@ -91,6 +91,8 @@ for hold:
 
    * - Class
      - Paths
+   * - ``any``
+     - the worst path of the session, whatever its class
    * - ``into_<instance>``
      - through any input pin of the instance except ``clk``
    * - ``out_of_<instance>``
@@ -116,7 +118,7 @@ sessions goes to ``build/flat/summary.txt``.
 Development run
 ---------------
 
-Only the slice is routed so far. We ran the script on the slice's final
+Only the slice is routed so far. The script ran on the slice's final
 netlist and SPEF, and on netlists written from the placed databases of the
 estimator and the top, with ``FLAT_ALLOW_NO_SPEF=pjc_top,pjc_estimator``.
 Neither placed level has a clock tree, so ``clk`` reaches every top and
@@ -287,8 +289,8 @@ Open points
   boundary paths from the report, so it was not kept.
 - A passing run exits 0 (run 14); a failing one exits 1 (run 12 and the
   broken inputs above).
-- Holding SE at 0 in ``shift`` follows the flow's constraint check. We have
-  not compared it against a flat session without it.
+- Holding SE at 0 in ``shift`` follows the flow's constraint check. It has
+  not been compared against a flat session without it.
 - The register files have a typical view only, which both corners read.
 - ``partition_to_partition`` finds no path in either mode, as the slope is
   registered in the top's channel and every scan chain leaves through a top

@@ -20,9 +20,9 @@ missed the period by 158 ps. Every failing path ran through a rotator stage:
 The direction of the second CORDIC iteration in each stage came from the
 angle adder of the first, so one edge held an angle add, a fanout of 29, and
 two 15-bit add-subtracts in series. In rotation mode every direction depends
-only on the angle, so we moved the angle recursion one stage ahead of the
-x and y datapath and register the two direction bits of each stage, with a
-local copy per rotator to cut the fanout. The schedule and every output bit
+only on the angle, so the angle recursion moved one stage ahead of the
+x and y datapath, and the two direction bits of each stage are registered,
+with a local copy per rotator to cut the fanout. The schedule and every output bit
 are unchanged, and the testbench and the bit-exact slice harness pass.
 
 .. list-table::

@@ -40,7 +40,7 @@ placement, so the cause was the RTL and not the placer:
 
 The phase CORDIC did three vectoring iterations and the half-turn step in
 one edge, and several stages rounded and saturated in the same edge as a
-four-input sum. We moved the estimator's schedule by three cycles (``L``
+four-input sum. The estimator's schedule moved by three cycles (``L``
 from 50 to 53 with PHASE_WIDTH 12), cut the phase CORDIC from 15 to 14
 iterations, and split every stage to at most about two adders. The model,
 the specification, the interface and the vectors moved with it, and all

@@ -16,7 +16,7 @@ every endpoint group had positive slack before placement, the worst
 
 ABC maps a flat netlist against one delay target. Once the phase CORDIC
 could not meet it, the whole block was mapped with relaxed adders, which
-ABC's own timing put at 750 ps. We now keep the hierarchy until ABC has
+ABC's own timing put at 750 ps. The synthesis now keeps the hierarchy until ABC has
 mapped each module on its own and flatten after it. Placed:
 
 .. code-block:: text

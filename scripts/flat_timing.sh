@@ -65,9 +65,10 @@ missing_parasitics=""
         paths++
         if ($4 == "none") next
         if (!number($4)) { bad = bad " path:" $3; next }
+        if ($4 < 0) negative = 1
+        if ($3 == "any") next
         kind = ($3 ~ /^inside_/) ? "int" : "bnd"
         low(kind "_" $2, $4)
-        if ($4 < 0) negative = 1
       }
       END {
         problem = ""

@@ -347,7 +347,8 @@ foreach side {max min} {
 }
 
 # PATH CLASSES
-# Boundary paths pass a partition pin. Internal paths start and end at
+# The worst path of all comes first, whatever its class. Boundary paths pass
+# a partition pin. Internal paths start and end at
 # registers or SRAMs of one partition instance.
 set clock_ports {clk}
 dict for {name module} $partitions {
@@ -407,6 +408,7 @@ dict for {name module} $partitions {
   lappend partition_outputs {*}$boundary_outputs($name)
 }
 foreach check [lmap side $sides {dict get {max setup min hold} $side}] {
+  worst $check any
   dict for {name module} $partitions {
     worst $check into_$name -through $boundary_inputs($name)
     worst $check out_of_$name -through $boundary_outputs($name)
