@@ -158,6 +158,79 @@ proc repair_timing {args} {
     puts "delay cell after port $port, for $endpoint"
     incr index
   }
+  trim_port_hold_cells [expr {$setup_margin + $::port_setup_extra}] $hold_margin
+}
+
+# DELAY CELLS ON INPUT PATHS
+# Sign-off refers the ports to the mean clock arrival at the top's own
+# registers; the flat timing of the whole block refers them to the mean over
+# every register, partitions included. In run 15 the flat reference lay
+# 9.1 ps later at SS (563.8 against 554.7 ps), so a path from an input port
+# lost 9.1 ps of setup there, and the one that hold repair had filled with
+# delay cells up to its setup margin (cfg_in_data[29] into
+# u_config.opcode[1], two HB4 cells) missed by 4.0 ps. After hold repair,
+# a path from an input port with less setup to spare than its margin plus
+# 15 ps has its delay cells taken down one size at a time, the largest
+# first, as long as every path through the cell keeps the hold margin.
+set port_setup_extra 15.0
+set hold_cell_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc trim_port_hold_cells {setup_target hold_floor} {
+  set block [ord::get_db_block]
+  set paths [find_timing_paths -path_delay max -slack_max $setup_target \
+               -group_path_count 100 -endpoint_path_count 1]
+  set endpoints {}
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    if {[$block findBTerm $start] eq "NULL"} {
+      continue
+    }
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[lsearch -exact $::hold_cell_sizes [get_property $cell ref_name]] > 0} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+    dict set endpoints [get_full_name [get_property $path endpoint]] [list $start $cells]
+  }
+  dict for {endpoint entry} $endpoints {
+    lassign $entry start cells
+    set pin [get_pins $endpoint]
+    set before [get_property $pin slack_max]
+    set changes 0
+    while {[get_property $pin slack_max] < $setup_target} {
+      # The largest delay cell left on the path goes down one size.
+      set best ""
+      set best_size 0
+      foreach cell $cells {
+        set size [lsearch -exact $::hold_cell_sizes [get_property [get_cells $cell] ref_name]]
+        if {$size > $best_size} {
+          set best $cell
+          set best_size $size
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      set master [get_property [get_cells $best] ref_name]
+      # Each corner has its own library, so a cell name matches one lib cell
+      # in each; any of them names the master.
+      replace_cell [get_cells $best] \
+        [lindex [get_lib_cells */[lindex $::hold_cell_sizes [expr {$best_size - 1}]]] 0]
+      if {[get_property [get_pins $best/Y] slack_min] < $hold_floor} {
+        replace_cell [get_cells $best] [lindex [get_lib_cells */$master] 0]
+        set cells [lsearch -all -inline -not -exact $cells $best]
+        continue
+      }
+      incr changes
+    }
+    puts [format "input path %s to %s: %d delay cells smaller, setup %.1f to %.1f ps, target %.1f" \
+      $start $endpoint $changes $before [get_property $pin slack_max] $setup_target]
+  }
 }
 
 source flow/eco.tcl
