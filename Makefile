@@ -171,17 +171,19 @@ ci-early-%:
 # SIGN-OFF
 # Every level from RTL to GDS and its whole sign-off run, with the own scan
 # shift simulation, the target checks, the four-state simulation and the
-# flat timing of the whole top. The partitions come first, because the top
-# is built on their views. Every step runs even when an earlier one fails,
-# and the target fails at the end if any did.
-LEVELS_BY_ORDER := pjc_slice pjc_estimator pjc_top
+# flat timing of the whole top. The partitions come first, side by side at
+# their 4 threads each, after the cell libraries that both read; the top is
+# built on their views. Every step runs even when an earlier one fails, and
+# the target fails at the end if any did.
+PARTITIONS      := pjc_slice pjc_estimator
+LEVELS_BY_ORDER := $(PARTITIONS) pjc_top
 SIGNOFF_OUT     := build/signoff
 
 signoff:
 	@status=0; \
-	for level in $(LEVELS_BY_ORDER); do \
-	  $(MAKE) signoff-$$level || status=1; \
-	done; \
+	$(MAKE) libs $(FAST_CELL_LIBS) || status=1; \
+	$(MAKE) -k -j 2 --output-sync=target $(addprefix signoff-,$(PARTITIONS)) || status=1; \
+	$(MAKE) signoff-pjc_top || status=1; \
 	for level in $(LEVELS_BY_ORDER); do \
 	  $(MAKE) LEVEL=$$level check-targets || status=1; \
 	done; \
@@ -192,9 +194,14 @@ signoff:
 signoff-%:
 	$(MAKE) LEVEL=$* gds
 	scripts/scan_shift.sh $*
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(NUM_THREADS)
+	$(MAKE) LEVEL=$* level-signoff
 
-.PHONY: signoff
+# The sign-off run takes the level's own thread count (8 at the top, 4 in a
+# partition) unless the command line sets one.
+level-signoff:
+	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)/$(LEVEL) -j $(NUM_THREADS)
+
+.PHONY: signoff level-signoff
 
 # FLAT TIMING
 # The whole top with every partition's netlist and parasitics, one session

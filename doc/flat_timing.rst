@@ -275,6 +275,56 @@ The worst hold at FF lies inside the slices (``slope_four[7]`` into a scan
 input), where the slice's own sign-off reads +4.5 ps too. The worst
 boundary hold at FF is +5.2 ps, from ``u_slice1`` into the output stage.
 
+Runs 15 and 16
+~~~~~~~~~~~~~~
+
+On run 15's top the ``func`` SS session failed with setup -4.0 ps, where
+sign-off passed every slack item on the same database. The ``any`` class
+named the path: ``cfg_in_data[29]`` into ``u_config.opcode[1]``, whose
+delay is almost all hold cells, at +5.1 ps in sign-off. The port
+reference differs: sign-off refers the ports to the mean clock arrival at
+the top's own registers, and this run to the mean over every register of
+the block, partitions included, which at SS lay 9.1 ps later (563.8
+against 554.7 ps at the reference register, derated), so an input path
+has that much less setup here. At FF the two references differ too: the
+worst input hold path of run 16 reads 1.9 ps less here than in sign-off.
+
+On run 16's top, whose ECO stage takes down the delay cells of input paths
+with less than 15 ps of setup beyond its margin, every session passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Boundary setup, hold (ps)
+     - Inside the partitions, hold (ps)
+   * - ``func`` SS
+     - +9.2 (``tr_step`` into ``u_timing.step_pin``)
+     - +20.2
+     - +143.5, +34.7
+     - +20.2
+   * - ``func`` FF
+     - not timed
+     - +1.9 (``cfg_in_data[28]`` into ``u_config.count[1]``)
+     - not timed, +4.4
+     - +4.2
+   * - ``shift`` SS
+     - +5540.7
+     - +20.2
+     - +9254.6, +34.7
+     - +20.2
+   * - ``shift`` FF
+     - not timed
+     - +3.8
+     - not timed, +4.4
+     - +4.2
+
+The sessions took 233 to 347 s and 2.5 GB each. The FF hold of
+``cfg_in_data[28]`` into ``u_config.count[1]`` is +3.8 ps in sign-off and
++1.9 ps here: thin, and listed as open in the README.
+
 Open points
 -----------
 
@@ -287,8 +337,8 @@ Open points
   run 12, where each partition chain starts in a top flop. Disabling the
   unconditioned arcs (``sta_cond_default_arcs_enabled``) also removed the
   boundary paths from the report, so it was not kept.
-- A passing run exits 0 (run 14); a failing one exits 1 (run 12 and the
-  broken inputs above).
+- A passing run exits 0 (runs 14 and 16); a failing one exits 1 (runs 12
+  and 15 and the broken inputs above).
 - Holding SE at 0 in ``shift`` follows the flow's constraint check. It has
   not been compared against a flat session without it.
 - The register files have a typical view only, which both corners read.

@@ -198,6 +198,17 @@ are given from the stage that measures them on.
      - 0
      - 0
      - not measured
+   * - 16
+     - ``29421e7``
+     - ``pjc_top`` on run 15's partitions, ``make signoff`` in one call
+     - GDS, whole sign-off runs of every level (PASS, PASS, top OPEN on the
+       IR ``tool:`` row), target checks, four-state, flat timing
+     - +9.3 (flat +9.2)
+     - 0
+     - +25.8 SS, +3.8 FF (flat +1.9 FF)
+     - 0
+     - 0
+     - 1,981
 
 Records:
 
@@ -229,3 +240,6 @@ Records:
 - ``15_clean_rebuild.rst``: every level rebuilt from a clean checkout on a
   new machine; both partitions sign off, the estimator's ECO round and what
   it cost, and the top's ECO stopped 0.4 ps short of FF hold.
+- ``16_make_signoff.rst``: the flat path that missed by 4.0 ps and the
+  input delay cells trimmed in the top's ECO; ``make signoff`` to its end in
+  one call, with the figures of every level.

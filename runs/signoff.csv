@@ -29,16 +29,16 @@ pjc_slice,timed_endpoints,11560
 pjc_slice,wire_length_um,95207.8
 pjc_top,bench_block_cycles,16
 pjc_top,bench_latency_cycles,52
-pjc_top,cell_area_um2,1987.17
+pjc_top,cell_area_um2,1981.42
 pjc_top,core_area_um2,53187.8
 pjc_top,die_area_um2,54230.6
 pjc_top,excepted_endpoints,8
 pjc_top,exceptions,6
-pjc_top,hold_slack_ns,0.005067
+pjc_top,hold_slack_ns,0.003798
 pjc_top,max_delays_ns,10.8889
 pjc_top,period_ns,0.8889
-pjc_top,power_mw,204.48
-pjc_top,setup_slack_ns,0.013517
+pjc_top,power_mw,204.368
+pjc_top,setup_slack_ns,0.00931
 pjc_top,synth_cells,9389
 pjc_top,timed_endpoints,14332
-pjc_top,wire_length_um,149520
+pjc_top,wire_length_um,149617
