@@ -171,3 +171,26 @@ What this run shows
   called each level's sign-off without its level, so the top's thread
   count fell back to the default. The Makefile now passes the level, and
   runs the two partitions side by side.
+
+The second call
+---------------
+
+``make signoff`` ran again in the same folder at commit ``795ff15``, with
+that Makefile (23:47 to 01:03, 1 h 16 min, exit 0): the two partitions'
+scan shift and sign-off runs side by side at 4 threads each (32 minutes
+for both), then the top's at 8 threads, the target checks, the four-state
+simulation and flat timing. No stage was redone.
+
+.. code-block:: text
+
+   SIGNOFF PASS pjc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS pjc_estimator: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   signoff run signoff/pjc_top.toml --out build/signoff/pjc_top -j 8
+   PASS  drc          3 of 3 items passed, 1572 s
+   SIGNOFF OPEN pjc_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   figures: setup_slack_ns=0.00931 hold_slack_ns=0.003798 power_mw=204.37
+   12 target, clock and IR checks: CHECK PASS; FOURSTATE PASS
+   flat timing: func_ss pass 9.2 / 20.2, func_ff pass 1.9, shift_ss pass, shift_ff pass 3.8
+
+Every verdict and figure equals the first call's; the record check now
+compares with the renewed rows and passes.

@@ -93,9 +93,9 @@ Closed:
   registers and partition boundaries (within 27 ps at SS and FF), and the
   IR drop of the top's own cells and of the hierarchy. Flat timing of the
   whole top passes in both modes at SS and FF.
-- `make signoff` runs to its end in one call and exits 0 (run 16, commit
-  `29421e7`): every level's scan shift and sign-off run, the target checks,
-  the four-state simulation and flat timing.
+- `make signoff` runs to its end in one call and exits 0 (run 16, commits
+  `29421e7` and `795ff15`): every level's scan shift and sign-off run, the
+  target checks, the four-state simulation and flat timing.
 
 Open (each failing sign-off item is a row in `signoff/pending`):
 
@@ -113,8 +113,9 @@ Open (each failing sign-off item is a row in `signoff/pending`):
   run 16's call reused those stages, redoing only the top's ECO, final and
   GDS stages, whose inputs had changed. Together that is more than one
   8-hour working session. `make signoff` now builds the two partitions side
-  by side and gives the top's sign-off run its 8 threads (run 16's got 4);
-  that version has not yet run.
+  by side and gives the top's sign-off run its 8 threads; its second call
+  in run 16 (commit `795ff15`, no stage redone) took 1 h 16 min and gave
+  the same verdicts and figures.
 - Flat timing has thin hold at FF on input paths into the configuration
   decoder: `cfg_in_data[28]` into `u_config.count[1]` keeps +1.9 ps flat
   against +3.8 ps in sign-off (run 16). Sign-off refers the ports to the
