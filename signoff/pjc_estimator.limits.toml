@@ -1,7 +1,7 @@
 # Estimator, a partition placed once
 kind = "block"
 kit = "asap7"
-cells = 40000                      # ceiling: twice the planned 20,000
+cells = 96000                      # ceiling: twice the planned 48,000
 
 [limits]
 ir_drop_pct = 2.0                  # 2% inside the partition, 1% in the top, 3% per rail in all
@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: 150.12 x 67.50 um
+[[goal]]
+figure = "die_area_um2"
+max = 10133.2

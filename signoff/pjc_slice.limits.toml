@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: 150.12 x 48.33 um
+[[goal]]
+figure = "die_area_um2"
+max = 7255.4

@@ -62,3 +62,8 @@ max = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max = 56
+
+# Outline fixed at RTL freeze: 174.96 x 309.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 54230.7
