@@ -325,11 +325,17 @@ at the next block start after a commit.
      - write, read
      - 0
      - tone-history word to read, bits 5:0
-   * - 0x31 to 0x34
-     - ``HIST_DATA0`` to ``HIST_DATA3``
+   * - 0x31
+     - ``HIST_DATA0``
      - read
      - 
-     - bits ``16j+15:16j`` of the history word at ``HIST_ADDR``
+     - bits 15:0 of the history word at ``HIST_ADDR``, whose 64 bits are
+       copied into the history holding register
+   * - 0x32 to 0x34
+     - ``HIST_DATA1`` to ``HIST_DATA3``
+     - read
+     - 0
+     - bits ``16j+15:16j`` of the history holding register
    * - 0x35
      - ``HIST_PTR``
      - read
@@ -340,6 +346,16 @@ A history word holds ``re(x')``, ``im(x')``, ``re(y')`` and ``im(y')`` of one
 complete block in bits 15:0 to 63:48. One word is written per complete
 block, at ``HIST_PTR``, which then advances modulo 64. A word not written
 since power-up reads as undefined.
+
+A word is read in four parts, ``HIST_DATA0`` first. The read of
+``HIST_DATA0`` returns bits 15:0 and loads the whole word into a 64-bit
+holding register, which serves the reads of ``HIST_DATA1`` to
+``HIST_DATA3``. The four parts then always come from one word, even when a
+block rewrites the entry between the first and the last part, and only
+``HIST_DATA0`` reads the memory. The holding register is cleared by reset
+and changes only on a read of ``HIST_DATA0``, so a part read before any
+``HIST_DATA0`` read returns 0, and one read later returns the word of the
+latest ``HIST_DATA0`` read, whatever ``HIST_ADDR`` holds by then.
 
 Timing of register accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,8 +375,12 @@ For a packet taken in cycle ``t``:
      - returns the value held in cycle ``t+1``
    * - read of an estimator register
      - returns the value held in cycle ``t+3``
-   * - read of ``HIST_DATA``
-     - returns the word stored after edge ``t+3``, at the ``HIST_ADDR`` held in cycle ``t+3``
+   * - read of ``HIST_DATA0``
+     - returns the word stored after edge ``t+3``, at the ``HIST_ADDR`` held in
+       cycle ``t+3``, and loads it into the holding register
+   * - read of ``HIST_DATA1`` to ``HIST_DATA3``
+     - returns the holding register as loaded by every earlier ``HIST_DATA0``
+       read, including one taken in cycle ``t-1``
 
 A read that follows a write to the same register, in the next cycle or
 later, returns the written value.
@@ -417,10 +437,13 @@ Where requests meet
    * - Shadow write and block start in one cycle
      - The write is not part of that block's settings, even with a commit
        pending. It joins the next commit.
-   * - ``HIST_DATA`` read while that word is written
-     - The read returns the newly written word. The estimator forwards the
-       write data, so the result does not depend on the memory's own
-       behaviour.
+   * - ``HIST_DATA0`` read while that word is written
+     - The read returns the newly written word and loads it into the
+       holding register. The estimator forwards the write data, so the
+       result does not depend on the memory's own behaviour.
+   * - Block writes the entry between ``HIST_DATA0`` and a later part
+     - The later part comes from the holding register, so it belongs to the
+       same word as ``HIST_DATA0`` (Design review, R19).
    * - Backpressure on ``cfg_out``
      - Responses wait in the queue in order. Once four reads are held,
        ``cfg_in_ready`` is low and no packet of any kind is taken.
