@@ -58,7 +58,8 @@
       "+test=steps",
       "+test=unequal",
       "+test=lane_slip",
-      "+test=jitter"
+      "+test=jitter",
+      "+test=review"
     ],
     "files": [
       "tb/pjc_tb.sv"

@@ -471,6 +471,7 @@ class PjcTop:
         self.slope = 0
         self.hist_ptr = 0
         self.hist_addr = 0
+        self.hist_hold = 0
         self._block = None
         self._last_own = False
         self._pending_flag = False
@@ -738,9 +739,12 @@ class PjcTop:
                     response.value = self._read_top(address)
                 elif address < 0x40:
                     # HIST_ADDR is sampled one edge before the word, so a history write at t+3 is forwarded.
-                    if ADDR_HIST_DATA <= address < ADDR_HIST_DATA + 4:
+                    if address == ADDR_HIST_DATA:
                         self._captures.setdefault(c + 2, []).append(("hist_addr", response))
                         self._captures.setdefault(c + 3, []).append(("hist_data", response))
+                    elif ADDR_HIST_DATA < address < ADDR_HIST_DATA + 4:
+                        # Parts 1 to 3 read the holding register at t+3, after a HIST_DATA0 read of t-1 loaded it.
+                        self._captures.setdefault(c + 3, []).append(("hist_hold", response))
                     else:
                         self._captures.setdefault(c + 2, []).append(("register", response))
                     if self.step == "b" and address == ADDR_STATUS:
@@ -752,13 +756,16 @@ class PjcTop:
                 response.value = self._read_estimator(response.address)
             elif kind == "hist_addr":
                 response.value = self.hist_addr
-            else:
+            elif kind == "hist_data":
                 word = self.hist_memory[response.value]
-                if word is None:
-                    response.value = 0
-                    response.known = False
-                else:
-                    response.value = (word >> (16 * (response.address - ADDR_HIST_DATA))) & 0xFFFF
+                self.hist_hold = word
+                response.value = 0 if word is None else word & 0xFFFF
+                response.known = word is not None
+            else:
+                word = self.hist_hold
+                part = response.address - ADDR_HIST_DATA
+                response.value = 0 if word is None else (word >> (16 * part)) & 0xFFFF
+                response.known = word is not None
 
         # response taken
         if cfg_out_valid and inp.get("cfg_out_ready", 0):

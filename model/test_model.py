@@ -282,6 +282,81 @@ check("history read one edge early is undefined", early == start + 22 and words[
 check("history write forwarded to a read at the same edge", words[1] == (200 * 64 >> 3, 1), str(words[1]))
 
 
+# HISTORY HOLDING REGISTER
+
+def responses(driver, first):
+    return [((outputs["cfg_out_data"] >> 16) & 0xFF, outputs["cfg_out_data"] & 0xFFFF, outputs["cfg_out_data_known"])
+            for _, outputs in driver.trace[first:] if outputs["cfg_out_valid"]]
+
+
+def run_to(driver, cycle):
+    while len(driver.trace) < cycle:
+        driver.run()
+
+
+def parts(word):
+    return [(word >> (16 * j)) & 0xFFFF for j in range(4)]
+
+
+driver = Driver()
+driver.reset()
+first = len(driver.trace)
+driver.read(0x32)
+driver.write(0x10, 64)
+driver.write(0x01, 1)
+start = driver.block(pilot_beats(rng, 200, 0.1))
+run_to(driver, start + 40)
+for address in (0x31, 0x33, 0x32, 0x34):
+    driver.packet(2, address)
+run_to(driver, len(driver.trace) + 12)
+old = parts(driver.model.hist_memory[0])
+got = responses(driver, first)
+check("history part read before any HIST_DATA0 read is 0", got[0] == (0x32, 0, 1), str(got[0]))
+check("history parts read out of order",
+      got[1:] == [(0x31, old[0], 1), (0x33, old[2], 1), (0x32, old[1], 1), (0x34, old[3], 1)] and old[1] != old[2],
+      str(got[1:]))
+
+# The reset sends HIST_PTR back to entry 0, which still holds the first word.
+driver.reset()
+first = len(driver.trace)
+driver.write(0x10, 64)
+driver.write(0x01, 1)
+start = driver.block(pilot_beats(rng, 150, 0.35))
+run_to(driver, start + 20)
+taken = [driver.packet(2, 0x31) - start, driver.packet(2, 0x32) - start]
+run_to(driver, start + 30)
+taken.append(driver.packet(2, 0x34) - start)
+run_to(driver, start + 45)
+new = parts(driver.model.hist_memory[0])
+got = responses(driver, first)
+check("parts after a rewrite of the entry come from the held word",
+      taken == [20, 21, 30] and got == [(0x31, old[0], 1), (0x32, old[1], 1), (0x34, old[3], 1)]
+      and new[3] != old[3], "%s %s" % (taken, got))
+
+first = len(driver.trace)
+driver.write(0x30, 1)
+start = driver.block(pilot_beats(rng, 250, 0.6))
+run_to(driver, start + 23)
+taken = [driver.packet(2, 0x31) - start, driver.packet(2, 0x33) - start]
+run_to(driver, start + 45)
+new = parts(driver.model.hist_memory[1])
+got = responses(driver, first)
+check("HIST_DATA0 on the write edge returns and holds the new word",
+      taken == [23, 24] and got == [(0x31, new[0], 1), (0x33, new[2], 1)], "%s %s" % (taken, got))
+
+first = len(driver.trace)
+driver.reset()
+driver.packet(2, 0x34)
+driver.write(0x30, 9)
+driver.packet(2, 0x31)
+driver.packet(2, 0x32)
+run_to(driver, len(driver.trace) + 12)
+got = responses(driver, first)
+check("reset clears the holding register", got[0] == (0x34, 0, 1) and new[3] != 0, str(got[0]))
+check("unwritten word stays undefined in the holding register",
+      [known for _, _, known in got[1:]] == [0, 0], str(got[1:]))
+
+
 # RESET CANCELS PENDING UPDATES
 
 driver = Driver()

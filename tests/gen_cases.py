@@ -11,7 +11,8 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from pjc_model import PjcTop, cordic_phase  # noqa: E402
+from pjc_model import (BlockEstimator, PjcTop, Settings, cordic_phase, lane_update, slope_of,  # noqa: E402
+                       window_bins, window_tone)
 
 # REGISTER MAP
 ID = 0x00
@@ -180,6 +181,7 @@ class Read:
 class Run:
     def __init__(self, name, seed):
         self.name = name
+        self.seed = seed
         self.rng = np.random.default_rng(seed)
         self.model = PjcTop(phase_width=phase_width())
         self.cycle = 0
@@ -190,6 +192,8 @@ class Run:
         self.resets = set()
         self.ready_low = set()
         self.lines = []
+        self.trace = []
+        self.states = None
         self.estimates = []
         self.block_starts = []
 
@@ -302,6 +306,9 @@ class Run:
             self.estimates.append((c, signed(out["tr_estimate"], 16)))
 
         self.lines.append(vector_line(inputs, out if known else None))
+        self.trace.append((inputs, out))
+        if self.states is not None:
+            self.states.append(estimator_state(self.model))
         self.cycle += 1
 
     def run(self, count):
@@ -336,6 +343,12 @@ class Run:
                   " compare out_valid out_sob cfg_in_ready cfg_out_valid cfg_out_data"
                   " tr_estimate_valid tr_estimate out_data"]
         return "\n".join(header + self.lines) + "\n"
+
+
+def estimator_state(model):
+    return {"taps": model.core.taps, "lanes": model.core.lanes, "estimate": model.estimate,
+            "slope": model.slope, "hist_ptr": model.hist_ptr, "history": tuple(model.hist_memory),
+            "hold": model.hist_hold}
 
 
 def packet(opcode, address, data=0, unused=0):
@@ -1236,6 +1249,325 @@ def case_jitter(run):
     return "timing step and sinusoidal jitter on both polarizations with a slow rotation"
 
 
+# REVIEW RUN
+def history_word(demixed):
+    word = 0
+    for j, value in enumerate(demixed):
+        word |= (value & 0xFFFF) << (16 * j)
+    return word
+
+
+def word_parts(word):
+    return [(word >> (16 * j)) & 0xFFFF for j in range(4)]
+
+
+# Setting groups changed by the commit, and the stage whose result each one changes
+REVIEW_GROUPS = (
+    ("window", ("start", "coefs"), "history"),
+    ("MU_SHIFT", ("mu",), "taps"),
+    ("KP_SHIFT", ("kp",), "lanes"),
+    ("KI_SHIFT", ("ki",), "lanes"),
+    ("SLOPE_FACTOR", ("factor",), "slope"),
+)
+REVIEW_OLD = {"start": 37, "coefs": (0, 6, 20, 64, 20, 6, 0, 0), "mu": 6, "kp": 1, "ki": 4,
+              "factor": slope_factor(40)}
+REVIEW_NEW = {"start": 21, "coefs": (4, 12, 40, 64, 40, 12, 4, 0), "mu": 4, "kp": 2, "ki": 5,
+              "factor": slope_factor(24)}
+
+
+def review_writes(values):
+    writes = [(COEF + i, coef & 0xFF) for i, coef in enumerate(values["coefs"])]
+    writes += [(MU_SHIFT, values["mu"]), (KP_SHIFT, values["kp"]), (KI_SHIFT, values["ki"]),
+               (SLOPE_FACTOR, values["factor"] & 0xFFFF)]
+    return writes + [(WINDOW_START, values["start"])]
+
+
+def block_stages(taps, lanes, words, values):
+    settings = Settings(values["coefs"], values["mu"], values["kp"], values["ki"], values["factor"])
+    core = BlockEstimator()
+    core.taps = taps
+    core.lanes = lanes
+    tone = window_tone(settings.coefs, window_bins(values["start"], words))
+    front = core.demix_step(tone, settings)
+    back = core.lane_step(front, settings)
+    return {"history": history_word(front["demixed"]), "taps": front["taps"], "lanes": back["lanes"],
+            "estimate": back["estimate"], "slope": back["slope"], "front": front, "back": back}
+
+
+def model_stages(run, start, entry):
+    states = run.states
+    require(states[start + 25]["hist_ptr"] == entry, f"review: block at {start} does not write entry {entry}")
+    return {"history": states[start + 26]["history"][entry], "taps": states[start + 35]["taps"],
+            "lanes": states[start + 36]["lanes"], "estimate": states[start + 38]["estimate"],
+            "slope": states[start + 39]["slope"]}
+
+
+def prove_stages(run, start, entry, words, used, other, label):
+    """The model's results for one block match the settings it should use, and each group of the other
+    settings would have changed its stage."""
+    states = run.states
+    taps, lanes = states[start + 21]["taps"], states[start + 32]["lanes"]
+    expected = block_stages(taps, lanes, words, used)
+    actual = model_stages(run, start, entry)
+    for stage, value in actual.items():
+        require(value == expected[stage], f"review: {label} {stage} is not from its own settings")
+    for group, fields, stage in REVIEW_GROUPS:
+        mixed = dict(used)
+        mixed.update({field: other[field] for field in fields})
+        if stage == "lanes":
+            front = expected["front"]
+            result = lane_update(lanes, front["phase_x"], front["phase_y"], front["power_x"], front["power_y"],
+                                 mixed["kp"], mixed["ki"])
+        elif stage == "slope":
+            result = slope_of(expected["back"]["combined"], mixed["factor"])
+        else:
+            result = block_stages(taps, lanes, words, mixed)[stage]
+        require(result != expected[stage], f"review: {group} does not change the {stage} of {label}")
+    return actual
+
+
+def review_spectrum(run):
+    channel = Channel(run.rng, 40, REVIEW_OLD["coefs"], REVIEW_OLD["start"], quiet=(24,))
+    shape = {-2: 0.05, -1: 0.3, 0: 1.0, 1: 0.3, 2: 0.05}
+    second = Channel(run.rng, 24, REVIEW_NEW["coefs"], REVIEW_NEW["start"], shape=shape, data_level=0.0,
+                     noise_level=0.0)
+
+    # Pilots at bins 40 and 24 a quarter turn apart, so the old and the new window see different tones.
+    def spectrum(n):
+        tau = 0.4 * math.sin(2 * math.pi * n / 5)
+        words = channel.block(0.7, 0.6j, tau, rotation(0.04))
+        more = second.block(0.6, 0.6, tau, pilot_phase=0.25)
+        return [add_beats(a, b) for a, b in zip(words, more)]
+
+    return spectrum
+
+
+# REVIEW PART 1, R17: SETTINGS CHANGED BETWEEN BACK-TO-BACK BLOCKS N AND N+1
+def review_settings(run, commit):
+    spectrum = review_spectrum(run)
+    start(run)
+    for address, value in review_writes(REVIEW_OLD):
+        run.write(address, value)
+    run.commit()
+    run.settle()
+
+    # blocks 0 to 3 bring the taps and loop away from reset, block 4 is n
+    n = 4
+    spectra = [spectrum(index) for index in range(7)]
+    starts = [run.block(words) for words in spectra]
+    run.run_to(starts[n] + 1)
+    for offset, (address, value) in enumerate(review_writes(REVIEW_NEW)):
+        run.write(address, value, at=starts[n] + 1 + offset, exact=True)
+    commit_at = starts[n] + 14
+    if commit:
+        run.commit(at=commit_at, exact=True)
+
+    # taps and slope after the updates of blocks n and n+1
+    reads = {}
+    for block in (n, n + 1):
+        reads["taps", block] = [run.read(TAP + j, at=starts[block] + 33) for j in range(8)]
+        reads["slope", block] = [run.read(SLOPE)]
+    run.drain()
+    for block in (n, n + 1):
+        taken = [read.taken - starts[block] for read in reads["taps", block] + reads["slope", block]]
+        require(taken[0] >= 33 and taken[7] <= 48 and taken[8] <= 52, f"review: tap reads of block {block} {taken}")
+
+    # history words of blocks n to n+2, read in order with no block in flight
+    for block in (n, n + 1, n + 2):
+        run.write(HIST_ADDR, block)
+        reads["history", block] = [run.read(HIST_DATA + j) for j in range(4)]
+    run.settle()
+    return {"n": n, "starts": starts, "spectra": spectra, "reads": reads, "commit_at": commit_at}
+
+
+def check_settings(run, twin, part, twin_part):
+    n, starts, spectra = part["n"], part["starts"], part["spectra"]
+    first, second, third = starts[n], starts[n + 1], starts[n + 2]
+    latency = run.model.latency
+    end = run.cycle
+    require(twin.cycle == end, "review: the run without the commit has another length")
+
+    # same stimulus but the commit
+    for c in range(end):
+        if c != part["commit_at"]:
+            require(run.trace[c][0] == twin.trace[c][0], f"review: inputs differ in cycle {c}")
+    require(twin.trace[part["commit_at"]][0]["cfg_in_valid"] == 0, "review: the run without the commit commits")
+
+    # stage by stage, block n on the old settings and block n+1 on the new
+    old = prove_stages(run, first, n, spectra[n], REVIEW_OLD, REVIEW_NEW, "block n")
+    new = prove_stages(run, second, n + 1, spectra[n + 1], REVIEW_NEW, REVIEW_OLD, "block n+1")
+    for stage in old:
+        require(old[stage] == model_stages(twin, first, n)[stage],
+                f"review: {stage} of block n differs from the run without the commit")
+        require(new[stage] != model_stages(twin, second, n + 1)[stage],
+                f"review: {stage} of block n+1 equals the run without the commit")
+    for c in range(second + 26):
+        require(run.states[c] == twin.states[c], f"review: estimator state differs in cycle {c}, before block n+1")
+
+    # The demixer of block n+2 is the first to use the taps of block n+1, so MU_SHIFT reaches the data there.
+    states = run.states
+    slow = dict(REVIEW_NEW, mu=REVIEW_OLD["mu"])
+    taps = block_stages(states[second + 21]["taps"], states[second + 32]["lanes"], spectra[n + 1], slow)["taps"]
+    lanes = states[third + 32]["lanes"]
+    expected = block_stages(states[third + 21]["taps"], lanes, spectra[n + 2], REVIEW_NEW)["history"]
+    require(model_stages(run, third, n + 2)["history"] == expected, "review: block n+2 history is not its own")
+    require(block_stages(taps, lanes, spectra[n + 2], REVIEW_NEW)["history"] != expected,
+            "review: MU_SHIFT of block n+1 does not reach the history word of block n+2")
+
+    # pins: every output equal until block n+1's own effects reach them
+    for c in range(end):
+        mine, theirs = run.trace[c][1], twin.trace[c][1]
+        for signal in ("out_valid", "out_sob", "cfg_in_ready", "cfg_out_valid"):
+            require(mine[signal] == theirs[signal], f"review: {signal} differs in cycle {c}")
+        if c < second + latency:
+            require(mine["out_data"] == theirs["out_data"], f"review: out_data differs in cycle {c}")
+        if c < second + 40:
+            require(mine["tr_estimate"] == theirs["tr_estimate"], f"review: tr_estimate differs in cycle {c}")
+    require(run.trace[second + 40][1]["tr_estimate_valid"]
+            and run.trace[second + 40][1]["tr_estimate"] != twin.trace[second + 40][1]["tr_estimate"],
+            "review: estimate of block n+1 equals the run without the commit")
+
+    moved = sum(run.trace[c][1]["out_data"] != twin.trace[c][1]["out_data"]
+                for c in range(second + latency, second + latency + 16))
+    require(moved == 16, f"review: only {moved} beats of block n+1 differ from the run without the commit")
+
+    # register reads, equal for block n and different for block n+1
+    mine, theirs = part["reads"], twin_part["reads"]
+    for key in mine:
+        values = [read.value for read in mine[key]]
+        others = [read.value for read in theirs[key]]
+        if key[1] == n:
+            require(values == others, f"review: {key} reads {values} without the commit {others}")
+        else:
+            require(values != others, f"review: {key} reads the same without the commit")
+    return moved
+
+
+# REVIEW PART 2, R18: A READ IN EVERY CYCLE AGAINST A STALLED RESPONSE QUEUE
+QUEUE_ADDRESSES = (STATUS, ID, TAP, MU_SHIFT, WINDOW_START, BLOCK_COUNT, CONTROL, ESTIMATE, TAP + 7, KI_SHIFT,
+                   SLOPE_FACTOR, HIST_PTR, STEP_COUNT, SLOPE, COEF + 2, CUT_COUNT)
+
+
+def review_queue(run, spectrum):
+    first = run.cycle
+    held = 20
+    run.hold_ready_low(first, held + 100)
+    for cycle in range(first + held, first + held + 100, 2):
+        run.ready_low.discard(cycle)
+    reads = [run.read(QUEUE_ADDRESSES[index % len(QUEUE_ADDRESSES)]) for index in range(40)]
+    run.idle(8)
+    for index in range(4):
+        run.block(spectrum(10 + index))
+    run.drain()
+    return first, held, reads
+
+
+def check_queue(run, first, held, reads):
+    pending = deque()
+    stalls = [0, 0]
+    answered = 0
+    last_taken = max(read.taken for read in reads)
+    for c in range(first, run.cycle):
+        inputs, out = run.trace[c]
+        require(out["cfg_in_ready"] == int(len(pending) < 4),
+                f"review: cfg_in_ready {out['cfg_in_ready']} with {len(pending)} reads held in cycle {c}")
+        if c <= last_taken:
+            require(inputs["cfg_in_valid"] and inputs["cfg_in_data"] >> 28 == READ, f"review: no read in cycle {c}")
+        if out["cfg_out_valid"]:
+            require(pending, f"review: response in cycle {c} with no read held")
+            taken, address = pending[0]
+            require(c >= taken + 6 and out["cfg_out_data"] >> 16 == 0x2000 | address,
+                    f"review: response {out['cfg_out_data']:08x} in cycle {c} out of order")
+            if inputs["cfg_out_ready"]:
+                pending.popleft()
+                answered += 1
+        if inputs["cfg_in_valid"] and out["cfg_in_ready"]:
+            pending.append((c, (inputs["cfg_in_data"] >> 16) & 0xFF))
+        elif inputs["cfg_in_valid"]:
+            stalls[c >= first + held] += 1
+    require(not pending and answered == len(reads), f"review: {answered} responses to {len(reads)} reads")
+    require(all(stalls), f"review: queue never full while held and while toggling {stalls}")
+
+    values = {}
+    for read in reads:
+        values.setdefault(read.address, set()).add(read.value)
+    expected = {ID: 0x0A01, WINDOW_START: REVIEW_NEW["start"], MU_SHIFT: REVIEW_NEW["mu"],
+                KI_SHIFT: REVIEW_NEW["ki"], CONTROL: 0}
+    for address, value in expected.items():
+        require(values[address] == {value}, f"review: register {address:02x} reads {values[address]}")
+    require(len(values[BLOCK_COUNT]) > 1, "review: no block update while the queue was busy")
+    return stalls
+
+
+# REVIEW PART 3, R19: HISTORY PARTS FROM THE HOLDING REGISTER
+def review_history(run, spectrum):
+    states = run.states
+    before = word_parts(states[-1]["hold"])
+    run.reset(run.cycle + 2, 3)
+    run.run(8)
+    cleared = run.read(HIST_DATA + 1)
+    pointer = [run.read(HIST_PTR), run.read(HIST_ADDR)]
+    for address, value in review_writes(REVIEW_NEW):
+        run.write(address, value)
+    run.commit()
+    run.settle()
+    require([read.value for read in pointer] == [0, 0], f"review: HIST_PTR and HIST_ADDR after reset {pointer}")
+    memory = word_parts(states[cleared.taken + 3]["history"][0])
+    require(cleared.value == 0 and before[1] != 0 and memory[1] != 0,
+            f"review: HIST_DATA1 after reset {cleared}, held before {before}, entry 0 {memory}")
+
+    # entry 0 rewritten between HIST_DATA0 and the later parts, then entry 1 read on its write edge
+    rewritten = run.block(spectrum(20))
+    forwarded = run.block(spectrum(21))
+    split = [run.read(HIST_DATA + part, at=rewritten + offset, exact=True)
+             for part, offset in ((0, 20), (1, 21), (2, 23), (3, 30))]
+    run.write(HIST_ADDR, 1, at=rewritten + 31, exact=True)
+    met = [run.read(HIST_DATA + part, at=forwarded + offset, exact=True)
+           for part, offset in ((0, 23), (2, 24), (1, 25), (3, 26))]
+
+    # HIST_ADDR moved away after HIST_DATA0
+    run.write(HIST_ADDR, 0)
+    moved = [run.read(HIST_DATA + 3), run.read(HIST_DATA + 1)]
+    run.drain()
+
+    require(states[rewritten + 25]["hist_ptr"] == 0 and states[forwarded + 25]["hist_ptr"] == 1,
+            "review: blocks do not write entries 0 and 1")
+    old = word_parts(states[rewritten + 25]["history"][0])
+    new = word_parts(states[rewritten + 26]["history"][0])
+    require([read.value for read in split] == old, f"review: split read {split}, held word {old}")
+    require(old[2] != new[2] and old[3] != new[3], f"review: entry 0 not rewritten under the read {old} {new}")
+    require(states[rewritten + 30]["hold"] != states[rewritten + 30]["history"][0],
+            "review: held word equals the memory word")
+
+    before = word_parts(states[forwarded + 25]["history"][1])
+    after = word_parts(states[forwarded + 26]["history"][1])
+    require([read.value for read in met] == [after[0], after[2], after[1], after[3]],
+            f"review: read on the write edge {met}, new word {after}")
+    require(all(a != b for a, b in zip(before, after)) and after[1] != after[2],
+            f"review: entry 1 words {before} {after} do not tell the parts apart")
+    require([read.value for read in moved] == [after[3], after[1]] and new[3] != after[3] and new[1] != after[1],
+            f"review: parts after HIST_ADDR moved {moved}")
+
+
+def case_review(run):
+    twin = Run(run.name, run.seed)
+    run.states = []
+    twin.states = []
+    part = review_settings(run, commit=True)
+    twin_part = review_settings(twin, commit=False)
+    moved = check_settings(run, twin, part, twin_part)
+
+    second = run.cycle
+    spectrum = review_spectrum(run)
+    stalls = check_queue(run, *review_queue(run, spectrum))
+
+    third = run.cycle
+    review_history(run, spectrum)
+    run.note = (f"parts from cycles 0, {second} and {third}, block n at {part['starts'][part['n']]}, "
+                f"{moved} beats of block n+1 moved, {stalls[0]} and {stalls[1]} cycles with the queue full")
+    return "settings changed between back-to-back blocks, a full response queue, history holding register"
+
+
 CASES = {
     "workload": (case_workload, 1),
     "gaps": (case_gaps, 2),
@@ -1248,6 +1580,7 @@ CASES = {
     "unequal": (case_unequal, 9),
     "lane_slip": (case_lane_slip, 10),
     "jitter": (case_jitter, 11),
+    "review": (case_review, 12),
 }
 
 
