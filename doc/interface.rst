@@ -348,9 +348,9 @@ block, at ``HIST_PTR``, which then advances modulo 64. A word not written
 since power-up reads as undefined.
 
 A word is read in four parts, ``HIST_DATA0`` first. The read of
-``HIST_DATA0`` returns bits 15:0 and loads the whole word into a 64-bit
-holding register, which serves the reads of ``HIST_DATA1`` to
-``HIST_DATA3``. The four parts then always come from one word, even when a
+``HIST_DATA0`` returns bits 15:0 and copies the word into a holding
+register, which serves the reads of ``HIST_DATA1`` to ``HIST_DATA3``. Bits
+15:0 are not read again, so the register holds bits 63:16. The four parts then always come from one word, even when a
 block rewrites the entry between the first and the last part, and only
 ``HIST_DATA0`` reads the memory. The holding register is cleared by reset
 and changes only on a read of ``HIST_DATA0``, so a part read before any

@@ -204,10 +204,12 @@ module pjc_est_registers
   // READ
   logic        read;
   logic        read_history;
+  logic        read_part;
   logic [15:0] read_value;
 
   assign read = request_valid & ~request_write;
-  assign read_history = (request_addr >= HIST_DATA0) && (request_addr < HIST_PTR);
+  assign read_history = (request_addr == HIST_DATA0);
+  assign read_part = (request_addr > HIST_DATA0) && (request_addr < HIST_PTR);
 
   always_comb begin
     read_value = '0;
@@ -246,6 +248,7 @@ module pjc_est_registers
   // still held in the x' and y' register in the next cycle.
   logic        response_valid;
   logic        response_history;
+  logic        response_part;
   logic [1:0]  response_lane;
   logic [15:0] response_value;
   logic        forward;
@@ -254,10 +257,12 @@ module pjc_est_registers
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       response_valid <= 1'b0;
+      response_history <= 1'b0;
     end else begin
       response_valid <= read;
+      response_history <= read & read_history;
     end
-    response_history <= read_history;
+    response_part <= read_part;
     response_lane <= 2'(request_addr - HIST_DATA0);
     response_value <= read_value;
     forward <= history_write && (history_pointer == history_address);
@@ -265,6 +270,38 @@ module pjc_est_registers
 
   assign response_word = forward ? history_word : history_read;
 
+  // HISTORY HOLDING REGISTER
+  // A HIST_DATA0 read loads its word here and HIST_DATA1 to HIST_DATA3 are
+  // served from it, to keep the four parts in one word when a block rewrites
+  // the entry between them. Bits 15:0 go out with HIST_DATA0 and are not kept.
+  logic [63:16] history_hold;
+  logic [15:0]  hold_part;
+  logic         hold_clk;
+
+  pjc_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (response_history | ~srst_n),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (!srst_n) begin
+      history_hold <= '0;
+    end else begin
+      history_hold <= response_word[63:16];
+    end
+  end
+
+  always_comb begin
+    case (response_lane)
+      2'd1: hold_part = history_hold[31:16];
+      2'd2: hold_part = history_hold[47:32];
+      default: hold_part = history_hold[63:48];
+    endcase
+  end
+
+  // READ DATA
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       reg_rvalid <= 1'b0;
@@ -274,7 +311,9 @@ module pjc_est_registers
       if (!response_valid) begin
         reg_rdata <= '0;
       end else if (response_history) begin
-        reg_rdata <= response_word[16*response_lane +: 16];
+        reg_rdata <= response_word[15:0];
+      end else if (response_part) begin
+        reg_rdata <= hold_part;
       end else begin
         reg_rdata <= response_value;
       end
