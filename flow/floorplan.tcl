@@ -126,6 +126,8 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um" \
   [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
   [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 puts [format "standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+set utilization [expr {$cell_area / ([$core dx] * [$core dy] / double($dbu * $dbu) - $macro_area)}]
+puts [format "starting utilization %.1f%%" [expr {100 * $utilization}]]
 
 foreach inst $macros {
   add_halo $inst
@@ -157,6 +159,7 @@ puts $file [format "die_um %.3f %.3f" [expr {[$die dx] / double($dbu)}] [expr {[
 puts $file [format "core_um %.3f %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 puts $file [format "cell_area_um2 %.1f" $cell_area]
 puts $file [format "macro_area_um2 %.1f" $macro_area]
+puts $file [format "utilization_pct %.1f" [expr {100 * $utilization}]]
 foreach inst $macros {
   set box [$inst getBBox]
   puts $file [format "macro %s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \

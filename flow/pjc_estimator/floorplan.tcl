@@ -1,13 +1,11 @@
 # SIZE
-# The estimator is as wide as the slices. Its height follows from the
-# starting utilization, but never drops below 32 um, the history SRAM with
-# its halos.
-set utilization 0.56
-set minimum_height 32.0
+# The outline is frozen at RTL freeze (as wide as the slices, height from a
+# starting utilization of 56%, at least the 32 um of the history SRAM and its
+# halos), so a later RTL change can't move it. The floorplan report gives the
+# utilization it now starts from.
+set die_height 67.50
 set core_width [expr {$partition_width - 2 * $margin}]
-set core_area [expr {$cell_area / $utilization + $macro_area}]
-set core_height [snap_up [expr {max($core_area / $core_width, $minimum_height - 2 * $margin)}] $row_height]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $partition_width $die_height] \

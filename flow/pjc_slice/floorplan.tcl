@@ -1,11 +1,11 @@
 # SIZE
-# The width is shared with the estimator, so the height follows from the
-# starting utilization.
-set utilization 0.52
+# The outline is frozen at RTL freeze (148 um core width shared with the
+# estimator, height from a starting utilization of 52%), so a later RTL
+# change can't move it. The floorplan report gives the utilization it now
+# starts from.
+set die_height 48.33
 set core_width [expr {$partition_width - 2 * $margin}]
-set core_area [expr {$cell_area / $utilization + $macro_area}]
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $partition_width $die_height] \

@@ -76,8 +76,17 @@ foreach {inst bottom} $locations {
   set top_edge [expr {$bottom + [[$inst getMaster] getHeight] / double($dbu)}]
 }
 
-set die_width [snap_up [expr {$x + $partition_width + $east_strip + $margin}] $step_x]
-set die_height [snap_up [expr {$y + $estimator_height + $north_strip + $margin}] 0.27]
+# OUTLINE
+# The die is frozen at RTL freeze. The strips and the stack must still fit
+# inside it exactly as they did then.
+set die_width 174.96
+set die_height 309.96
+set stack_width [snap_up [expr {$x + $partition_width + $east_strip + $margin}] $step_x]
+set stack_height [snap_up [expr {$y + $estimator_height + $north_strip + $margin}] 0.27]
+if {abs($stack_width - $die_width) > 1e-6 || abs($stack_height - $die_height) > 1e-6} {
+  error [format "the partitions and strips need %.3f x %.3f um, the frozen die is %.2f x %.2f um" \
+    $stack_width $stack_height $die_width $die_height]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -271,10 +280,25 @@ foreach {flops first_x} [list $chain_starts $start_x $chain_ends $end_x] {
 }
 
 # REPORTS
+# Utilization counts the top's own cells over the core less the partitions.
 set core [$block getCoreArea]
+set cell_area 0.0
+set partition_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set partition_area [expr {$partition_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {$cell_area / ([$core dx] * [$core dy] / double($dbu * $dbu) - $partition_area)}]
 set file [open $reports/floorplan.txt w]
 puts $file [format "die_um %.3f %.3f" $die_width $die_height]
 puts $file [format "core_um %.3f %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+puts $file [format "cell_area_um2 %.1f" $cell_area]
+puts $file [format "utilization_pct %.1f" [expr {100 * $utilization}]]
 foreach inst [partition_insts] {
   set box [$inst getBBox]
   puts $file [format "partition %s %s %.3f %.3f %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
