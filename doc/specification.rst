@@ -29,7 +29,7 @@ The block is built in ASAP7 at 1.125 GHz (888.9 ps). The top level
      - 52%
    * - ``pjc_estimator``
      - ``u_estimator``
-     - 20,000
+     - 48,000
      - 1 x ``fakeregfile_64x64``
      - 56%
    * - ``pjc_top``
@@ -37,6 +37,41 @@ The block is built in ASAP7 at 1.125 GHz (888.9 ps). The top level
      - 10,000 of its own
      - none
      - 
+
+The estimator was first planned at 20,000 cells. The demixer's twelve
+multipliers, the window sums and the two phase CORDICs need more than twice
+that, so the plan was corrected to 48,000 after synthesis. Its units,
+as synthesis maps them with the hierarchy still standing
+(``reports/synth_units.txt`` of the synthesis stage, 47,817 cells after
+flattening):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+     - Cells
+   * - ``u_demixer``
+     - butterfly, 12 multipliers and the constant-modulus tap update
+     - 23,797
+   * - ``u_window``
+     - pilot-window products, carry-save window sums and the tone register
+     - 12,487
+   * - ``u_lanes``
+     - two phase CORDICs, unwrap, lane comparison and loop filters
+     - 7,428
+   * - ``u_slope``
+     - estimate and slope registers with the slope product
+     - 1,719
+   * - ``u_registers``
+     - register bus, history SRAM and holding register
+     - 1,443
+   * - ``u_blocks``
+     - block tracking, phase-step flags and event counters
+     - 284
+   * - the estimator's own
+     - input registers and glue
+     - 744
 
 The ports, packets and registers are specified in the interface document
 (Lofa-PJC interface). This document gives the arithmetic, the schedule, the
@@ -612,6 +647,13 @@ with it:
      - 54,231
      - 172.80 x 307.80
      - 53,188
+
+From then on the floorplan scripts take these outlines as fixed numbers, and
+the derivation above from the starting utilization stands only as their
+origin, so a later RTL change can't move an outline. Each floorplan stage
+reports the starting utilization that the frozen core then gives
+(``utilization_pct`` in its floorplan report). The history holding register
+(Design review, R19) was added after freeze.
 
 Clocking and reset
 ------------------

@@ -82,15 +82,18 @@ puts $file "set_driving_cell BUFx2_ASAP7_75t_R"
 puts $file "set_load 3.898"
 close $file
 
-# The kit's flow bars every xp cell. We bar only the weakest (xp33) and the
-# hold buffers (HB), which ABC would take as cheap buffers, because the xp5
-# and xp67 gates saved both area and 130 ps on the slice.
+# The kit's flow bars every xp cell. Here only the weakest (xp33) and the
+# hold buffers (HB), which ABC would take as cheap buffers, are barred,
+# because the xp5 and xp67 gates saved both area and 130 ps on the slice.
 set gate_dont_use {*xp33_ASAP7* HB* SDF* ICG* DFF* DHL* DLL*}
 set abc_dont_use {}
 foreach cell $gate_dont_use {
   lappend abc_dont_use -dont_use $cell
 }
 abc -D 600 -constr $constraints {*}$liberty_args {*}$abc_dont_use
+
+# Cells of each unit, while the hierarchy still stands
+tee -q -o $build/reports/synth_units.txt stat -top $level
 flatten
 opt_clean -purge
 
