@@ -3,10 +3,12 @@ Design review
 
 The plan was read by engineers who had no part in it, each working concrete
 cases through it: ordinary operation, limits and mode changes, and the
-timing, area and power budgets. A second reading of the plan added R15 and
-R16. Every finding below was fixed in the plan before the RTL was written,
-and each names the testbench run or check that covers it. Runs are the
-``+test=`` names of the top-level testbench.
+timing, area and power budgets. A second reading of the plan added R15 to
+R19. R1 to R16 were fixed in the plan before the RTL was written. R17 and
+R18 needed no change and are covered by a run of their own. R19 was fixed in
+the RTL after freeze, which is the reason for that change. Each finding
+names the testbench run or check that covers it. Runs are the ``+test=``
+names of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,37 @@ and each names the testbench run or check that covers it. Runs are the
        or cut short, from its start. A strobe in a gap counts for the next
        block.
      - ``steps``
+   * - R17
+     - A commit between back-to-back blocks could reach one stage of block
+       n early, so that block n is windowed, rotated, filtered or sloped
+       partly with the new settings.
+     - serious
+     - None needed. Each stage takes its settings with its own block, and
+       the commit acts at the next block boundary only.
+     - ``review`` (part 1): one commit changes the window, ``MU_SHIFT``,
+       ``KP_SHIFT``, ``KI_SHIFT`` and ``SLOPE_FACTOR`` between block n and
+       n+1. The case generator also proves that block n matches a run
+       without the commit and that each changed setting shows in block n+1
+       or n+2.
+   * - R18
+     - A read in every cycle against a stalled ``cfg_out`` could overrun the
+       response queue or accept a read that has no entry left.
+     - serious
+     - None needed. ``cfg_in_ready`` is low while four reads are held, and
+       responses leave in order.
+     - ``review`` (part 2): 40 reads of top and estimator registers
+       (``STATUS`` among them) back to back, ``cfg_out_ready`` low for 20
+       cycles and then toggling. The generator checks one response for
+       every accepted read, in order.
+   * - R19
+     - A history word is read in four parts. A complete block that rewrites
+       the entry between the first and the last part mixes two blocks in
+       one word.
+     - serious
+     - ``HIST_DATA0`` copies the word into a holding register that serves
+       ``HIST_DATA1`` to ``HIST_DATA3``. Only ``HIST_DATA0`` reads the
+       memory.
+     - ``review`` (part 3): the entry is rewritten between the parts, a
+       ``HIST_DATA0`` read meets the write of the same entry in one cycle,
+       a part is read before any ``HIST_DATA0`` read after reset, and parts
+       are read out of order
