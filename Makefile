@@ -1,11 +1,17 @@
 LEVEL       ?= pjc_slice
 
+# THREADS
 # Each level's back end runs on a pinned thread count, so that a rebuild
-# repeats the detailed router's result: 4 for the partitions and 8 for the
-# top, as their signed-off databases were built. NUM_THREADS on the command
-# line still wins.
+# repeats the detailed router's result. The counts share the 15 cores of the
+# build machine as make signoff runs the levels: the estimator, whose routing
+# takes longest, gets 11 while the slice runs beside it on 4, and the top 11
+# while the estimator's sign-off runs on 4. NUM_THREADS on the command line
+# still wins.
+THREADS_pjc_slice     := 4
+THREADS_pjc_estimator := 11
+THREADS_pjc_top       := 11
 ifneq ($(origin NUM_THREADS),command line)
-NUM_THREADS := $(if $(filter pjc_top,$(LEVEL)),8,4)
+NUM_THREADS := $(THREADS_$(LEVEL))
 endif
 FLOW_HOME   ?= /opt/orfs/flow
 
@@ -171,37 +177,62 @@ ci-early-%:
 # SIGN-OFF
 # Every level from RTL to GDS and its whole sign-off run, with the own scan
 # shift simulation, the target checks, the four-state simulation and the
-# flat timing of the whole top. The partitions come first, side by side at
-# their 4 threads each, after the cell libraries that both read; the top is
-# built on their views. Every step runs even when an earlier one fails, and
-# the target fails at the end if any did.
+# flat timing of the whole top. The steps form one graph, so each starts as
+# soon as its inputs exist: the slice and the estimator side by side, each
+# partition's sign-off beside the next build, the top on the partitions'
+# views, and the top's sign-off beside its flat timing. Every step runs even
+# when another fails, unless it needs that step's output, and the target
+# fails at the end if any step did.
 PARTITIONS      := pjc_slice pjc_estimator
 LEVELS_BY_ORDER := $(PARTITIONS) pjc_top
 SIGNOFF_OUT     := build/signoff
 
+# Sign-off threads by level. The top's run comes last, beside the flat
+# timing's two sessions.
+SIGNOFF_THREADS_pjc_slice     := 4
+SIGNOFF_THREADS_pjc_estimator := 4
+SIGNOFF_THREADS_pjc_top       := 13
+SIGNOFF_THREADS ?= $(SIGNOFF_THREADS_$(LEVEL))
+
 signoff:
+	$(MAKE) libs $(FAST_CELL_LIBS)
+	$(MAKE) -k -j 8 --output-sync=target signoff-steps
+
+signoff-steps: $(addprefix signoff-,$(LEVELS_BY_ORDER)) signoff-targets signoff-fourstate signoff-flat
+
+build-%:
+	$(MAKE) LEVEL=$* gds
+
+# The partitions' views are written side by side, one corner a session,
+# before the top starts.
+build-pjc_top: build-pjc_slice build-pjc_estimator
+	$(MAKE) -j 6 LEVEL=pjc_top views
+	$(MAKE) LEVEL=pjc_top gds
+
+signoff-%: build-%
 	@status=0; \
-	$(MAKE) libs $(FAST_CELL_LIBS) || status=1; \
-	$(MAKE) -k -j 2 --output-sync=target $(addprefix signoff-,$(PARTITIONS)) || status=1; \
-	$(MAKE) signoff-pjc_top || status=1; \
+	scripts/scan_shift.sh $* || status=1; \
+	$(MAKE) LEVEL=$* level-signoff || status=1; \
+	exit $$status
+
+signoff-targets: $(addprefix signoff-,$(LEVELS_BY_ORDER))
+	@status=0; \
 	for level in $(LEVELS_BY_ORDER); do \
 	  $(MAKE) LEVEL=$$level check-targets || status=1; \
 	done; \
-	scripts/fourstate.sh || status=1; \
-	$(MAKE) flat-timing || status=1; \
 	exit $$status
 
-signoff-%:
-	$(MAKE) LEVEL=$* gds
-	scripts/scan_shift.sh $*
-	$(MAKE) LEVEL=$* level-signoff
+signoff-fourstate:
+	scripts/fourstate.sh
 
-# The sign-off run takes the level's own thread count (8 at the top, 4 in a
-# partition) unless the command line sets one.
+signoff-flat: build-pjc_top
+	$(MAKE) flat-timing
+
 level-signoff:
-	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)/$(LEVEL) -j $(NUM_THREADS)
+	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)/$(LEVEL) -j $(SIGNOFF_THREADS)
 
-.PHONY: signoff level-signoff
+# The pattern steps stay off .PHONY, where make would not match them.
+.PHONY: signoff signoff-steps level-signoff signoff-targets signoff-fourstate signoff-flat build-pjc_top
 
 # FLAT TIMING
 # The whole top with every partition's netlist and parasitics, one session
