@@ -24,7 +24,8 @@ own hold them, run on a level's final database.
        offset
    * - ``scripts/check_ir.py``
      - ``python3``
-     - static IR drop per rail, partition and top added
+     - static IR drop per rail, of the top's own cells and of each partition
+       instance with the top's drop at its pins added
 
 Each script prints one line per figure, a ``FAIL`` line per problem and a
 last line ending in ``CHECK PASS`` or ``CHECK FAIL``, and exits with 1 on a
@@ -189,23 +190,40 @@ IR drop
 
 ``check_ir.py`` takes the drop of each supply net from the ``ir`` check of
 each level's sign-off report (``build/signoff/LEVEL/report.json``, items
-``drop/VDD`` and ``drop/VSS``) and runs no analysis of its own. The drops of
-the levels add, so for each rail it sums the worse of the two partitions
-and the top, and fails above 3%. The shares of 2% in each partition and 1%
+``drop/VDD`` and ``drop/VSS``). The shares of 2% in each partition and 1%
 in the top are printed beside each figure and judged by sign-off itself.
 
-At the top, sign-off puts each partition's whole current on one node at
-the partition's centre, and its worst drop is that node's, the same for
-every slice. That node stands for the partition's inside, which the
-partition's own run already measures. For the top the script therefore
-reads sign-off's voltage map of each rail (``ir/NET.voltage.csv`` and the
-supply in ``ir/NET.log``), leaves out the partitions' nodes (instances
-``u_slice*`` and ``u_estimator`` and their pin nodes), takes the worst drop
-over the top's own cells as the top's share, fails it above 1%, and adds it
-to the partitions' drops. A missing or unreadable map fails.
-A level without a report, a report without an ``ir`` result, or a report
-whose database has changed since (its SHA-256 against the current file)
-fails the check.
+A partition's cells see the top grid's drop at the partition's supply pins
+and, beyond the pins, the partition's own drop. For each partition instance
+and rail the script reads the top's voltage map of that rail
+(``ir/NET.voltage.csv``, with the supply from ``ir/NET.log``) and takes every
+node that lies on one of the instance's pin shapes of the rail. The shapes
+come from the partition's abstract (``build/PARTITION/views/PARTITION.lef``),
+placed as in ``build/pjc_top/reports/floorplan.txt``. The map gives every
+node on M1, so only the location is compared. The worst of those nodes is
+the top's drop at the instance's pins, and it is added to the partition's
+own drop from its own run. Each sum fails above 3%.
+
+The top's own share is the worst drop over its own cells in the same maps,
+with the five partition instances left out by name, and fails above 1%.
+Drops are in percent of the supply, for the ground rail too.
+
+The script prints what it read: the number of nodes in each map, and for
+each instance and rail the worst node on its pins, its location and how
+many nodes lie there. A level without a report, a report without an ``ir``
+result, a report whose database has changed since (its SHA-256 against the
+current file), a missing map or supply, a map without nodes or with a line
+that does not parse, a missing floorplan report or abstract, and an
+instance without a node on its pins of a rail all fail the check.
+
+Sign-off's map holds one node per instance terminal. A partition has a
+single node near its centre, and it is the only one that can lie on the
+partition's pins. The script names it as the partition's own node when it
+reads it. Sign-off's current map (``ir/VDD.current.csv`` of run 16) shows
+the partition's current entering the middle of each of its pin stripes
+(5.26 mA on each M6 segment at x 90.12 to 92.34 um), not along them, so
+the drop read there overstates the drop that cells fed along the pins
+would see.
 
 Power grid rails
 ----------------
@@ -233,10 +251,16 @@ purpose, and failed:
   stopped 1.08 um from each partition: "VDD rail at y 226.521 um, x 1.08 to
   173.88 um: 4 straps, 156.6 um without one", 4 VDD and 6 VSS rails in all,
   the first and last row of every channel. On run 13's grid it passes.
-- ``check_ir.py`` on copies of the three sign-off reports with one top cell
-  set to 0.68 V in the VDD map: "pjc_top VDD drops 2.857% at its own cells,
-  more than 1%" and "VDD drops 4.260% from the top's pins to the cells of
-  pjc_slice, more than 3%". With the VSS map removed it fails to read it.
+- ``check_ir.py`` on copies of run 16's sign-off maps. A copy with the
+  estimator's VDD node moved onto a VDD pin and every partition node set to
+  its rail's worst own-cell voltage passes. From that copy, removing
+  ``u_slice2``'s node from the VDD map fails with "u_slice2 VDD: no node of
+  the voltage map lies on its 9 pin shapes", and setting ``u_slice1``'s VDD
+  node to 0.685 V fails with "VDD drops 3.543% from the top's pins to the
+  cells of u_slice1, more than 3%". A VDD map with one voltage replaced by
+  text fails with "line 1000 of .../VDD.voltage.csv can't be parsed", a VSS
+  map with its header only with "holds no node", and a missing VSS map on
+  reading it.
 
 Known limits
 ------------
@@ -248,3 +272,10 @@ Known limits
   The full chain order is traced by the final stage of the flow.
 - The IR check trusts that the top's run took each partition's power from
   its own run, as sign-off does for a hardened block.
+- On run 16's sign-off data the IR check fails. The only node on each
+  slice's pins is the slice's own node, at 2.488% (VDD) and 2.897% (VSS),
+  which with the slice's own 1.400% and 0.926% gives 3.888% and 3.823%.
+  The estimator's VDD node lies 2.6 um from its nearest VDD pin, so the
+  estimator has no VDD node on its pins. Its VSS sum is 1.545%. A map with
+  the top grid's nodes along the partitions' pins is needed for a figure
+  that does not rest on the single node.
