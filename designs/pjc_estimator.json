@@ -45,7 +45,8 @@
       "+test=steps",
       "+test=unequal",
       "+test=lane_slip",
-      "+test=jitter"
+      "+test=jitter",
+      "+test=review"
     ],
     "files": [
       "rtl/pjc_sram_128x64.sv",

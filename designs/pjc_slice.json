@@ -39,7 +39,8 @@
       "+test=steps",
       "+test=unequal",
       "+test=lane_slip",
-      "+test=jitter"
+      "+test=jitter",
+      "+test=review"
     ],
     "files": [
       "rtl/pjc_clock_gate.sv",

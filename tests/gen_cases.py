@@ -1528,6 +1528,18 @@ def review_history(run, spectrum):
     # HIST_ADDR moved away after HIST_DATA0
     run.write(HIST_ADDR, 0)
     moved = [run.read(HIST_DATA + 3), run.read(HIST_DATA + 1)]
+
+    # entries 2 and 3 written under a packet to HIST_DATA0 that is not a read
+    # A write (entry 2) and an ignored opcode (entry 3) are taken in the cycle in which a read would meet the
+    # history write. Idle cycles drive address 0, so only such a packet leaves HIST_DATA0 in the request register.
+    kept = []
+    for entry, word in ((2, packet(WRITE, HIST_DATA, 0xFFFF)), (3, packet(3, HIST_DATA))):
+        start = run.block(spectrum(20 + entry))
+        run.write(HIST_ADDR, entry, at=start + 18, exact=True)
+        reads = [run.read(HIST_DATA, at=start + 19, exact=True)]
+        run.send(word, at=start + 23, exact=True)
+        reads += [run.read(HIST_DATA + part, at=start + 23 + part, exact=True) for part in (1, 2, 3)]
+        kept.append((entry, start, reads))
     run.drain()
 
     require(states[rewritten + 25]["hist_ptr"] == 0 and states[forwarded + 25]["hist_ptr"] == 1,
@@ -1547,6 +1559,16 @@ def review_history(run, spectrum):
             f"review: entry 1 words {before} {after} do not tell the parts apart")
     require([read.value for read in moved] == [after[3], after[1]] and new[3] != after[3] and new[1] != after[1],
             f"review: parts after HIST_ADDR moved {moved}")
+
+    for entry, start, reads in kept:
+        require(states[start + 25]["hist_ptr"] == entry, f"review: block at {start} does not write entry {entry}")
+        old = word_parts(states[start + 25]["history"][entry])
+        new = word_parts(states[start + 26]["history"][entry])
+        require([read.value for read in reads] == old, f"review: entry {entry} reads {reads}, held word {old}")
+        require(states[start + 26]["hold"] == states[start + 25]["history"][entry],
+                f"review: holding register changed without a HIST_DATA0 read at entry {entry}")
+        require(all(a != b for a, b in zip(old[1:], new[1:])),
+                f"review: held word of entry {entry} {old} does not differ from the new word {new}")
 
 
 def case_review(run):
