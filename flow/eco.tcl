@@ -27,12 +27,63 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $build/10_route.odb
 set ::clock_tree_built 1
-read_constraints
 
 set block [ord::get_db_block]
 set logs $build/logs
 file mkdir $logs
 file delete $build/10_eco.odb
+set start [clock seconds]
+
+proc extract {odb spef} {
+  set ::env(ECO_EXTRACT) $odb
+  set ::env(ECO_SPEF) $spef
+  set log $::logs/eco_extract_[file rootname [file tail $spef]].log
+  if {[catch {exec openroad -no_init -exit flow/eco.tcl >& $log}]} {
+    error "extraction of $odb failed, see $log"
+  }
+  unset ::env(ECO_EXTRACT) ::env(ECO_SPEF)
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+}
+
+# PORT REFERENCE
+# The SDC refers the ports to the register whose clock arrival lies nearest
+# the mean, on the wires loaded when it is read, so a partition reads the
+# extracted routed wires first, as sign-off does. The top's read_db hook has
+# already loaded its own extraction, and sets the top's margins at the first
+# SPEF after the SDC, so the top extracts after the SDC instead.
+proc report_reference_register {file_name} {
+  if {![array exists ::clock_arrival::chosen]} {
+    error "the SDC chose no port reference register"
+  }
+  sta::worst_slack_cmd max
+  set file [open $file_name w]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock name
+    set times [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise]
+    foreach corner {ss ff} {
+      if {![dict exists $times $clock $corner]} {
+        close $file
+        error "no clock arrival at the reference register $name at $corner"
+      }
+      set arrival [expr {[dict get $times $clock $corner] * 1e12}]
+      set mean [mean_clock_arrival $clock $corner]
+      puts $file [format "%s reference %s arrival %.1f mean %.1f offset %+.1f ps" \
+        $corner $name $arrival $mean [expr {$arrival - $mean}]]
+    }
+  }
+  close $file
+  puts [exec cat $file_name]
+}
+
+set wires_loaded [expr {$level ne "pjc_top"}]
+if {$wires_loaded} {
+  extract $build/10_route.odb $build/eco_0.spef
+}
+read_constraints
+if {$wires_loaded} {
+  report_reference_register $reports/eco_port_reference.txt
+}
 
 # MARGINS
 # The stage passes when every slack reaches its margin, 0 unless the
@@ -50,18 +101,6 @@ set guard 5.0
 set max_rounds 2
 if {[info exists ::env(ECO_ROUNDS)]} {
   set max_rounds $::env(ECO_ROUNDS)
-}
-
-proc extract {odb spef} {
-  set ::env(ECO_EXTRACT) $odb
-  set ::env(ECO_SPEF) $spef
-  set log $::logs/eco_extract_[file rootname [file tail $spef]].log
-  if {[catch {exec openroad -no_init -exit flow/eco.tcl >& $log}]} {
-    error "extraction of $odb failed, see $log"
-  }
-  unset ::env(ECO_EXTRACT) ::env(ECO_SPEF)
-  read_spef -corner ss $spef
-  read_spef -corner ff $spef
 }
 
 proc measure {} {
@@ -158,53 +197,23 @@ proc destroy_wire {net} {
   return 1
 }
 
-# DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch. That net loses its wires too and the route runs again.
-proc route_detailed {tag} {
-  set log $::logs/$tag.log
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    utl::teeFileBegin $log
-    set failed [catch {
-      detailed_route -output_drc $::reports/${tag}_drc.rpt -drc_report_iter_step 10 -verbose 1
-    } message]
-    utl::teeFileEnd
-    if {!$failed} {
-      return [drt::detailed_route_num_drvs]
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $log]]
-    if {![llength $pins]} {
-      error "detailed route failed: $message"
-    }
-    set destroyed 0
-    foreach {match pin} $pins {
-      set iterm [$::block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        incr destroyed [destroy_wire [$iterm getNet]]
-      }
-    }
-    puts "DRT-1231 on [expr {[llength $pins] / 2}] pins, $destroyed more nets lose their wires"
-    if {!$destroyed} {
-      error "detailed route failed on pins without access: [lrange $pins 0 5]"
-    }
-  }
-  error "detailed route still fails after three attempts, see $log"
-}
-
 # BEFORE
-set start [clock seconds]
-extract $build/10_route.odb $build/eco_0.spef
+if {!$wires_loaded} {
+  extract $build/10_route.odb $build/eco_0.spef
+}
 set figures [measure]
 set cells_routed [cell_states]
 set rows [list [figure_line routed $figures -]]
 set reasons [misses $figures]
 set notes {}
+set wires_differ {}
 set router_violations 0
 set round 0
 set database $build/10_route.odb
 puts [lindex $rows 0]
 
 # ECO ROUNDS
+source flow/eco_route.tcl
 unset_dont_use [get_lib_cells */SDFHx*]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2 0.5
@@ -217,6 +226,8 @@ while {[llength $reasons] && $round < $max_rounds} {
   puts "round $round for: [join $reasons {, }]"
   set cells_before [cell_states]
   set pins_before [net_pins]
+  set before_def $build/eco_${round}_before.def
+  write_def $before_def
 
   set fillers {}
   foreach inst [$block getInsts] {
@@ -299,21 +310,64 @@ while {[llength $reasons] && $round < $max_rounds} {
   global_route -end_incremental
   if {![dict size $changed]} {
     lappend notes "round $round: repair changed nothing, no route"
+    file delete $before_def
     break
   }
 
   # Incremental global routing already takes the wires off most changed
-  # nets, so the nets to route are counted here.
-  set unrouted 0
+  # nets, so the nets to route are collected here.
+  set unrouted {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
+      lappend unrouted [$net getName]
     }
   }
-  puts "round $round: [dict size $changed] cells changed, $unrouted nets to route"
+  puts "round $round: [dict size $changed] cells changed, [llength $unrouted] nets to route"
 
-  set router_violations [route_detailed eco_droute_$round]
+  set route [route_held $round $unrouted $before_def]
+  set router_violations [dict get $route violations]
+  set freed [dict get $route freed]
+  set whole_die [dict get $route whole_die]
+  if {[llength $freed]} {
+    lappend notes "round $round: [llength $freed] neighbouring nets freed and routed\
+      in [dict get $route attempts] attempts: [join $freed { }]"
+  }
+
+  # Untouched wires
+  # Every signal net that the round neither routed nor connected anew keeps
+  # its connections and wiring, compared between DEFs from before and after.
+  set skipped [concat $unrouted $freed]
+  dict for {name pins} $pins_before {
+    if {![dict exists $pins_after $name] || [dict get $pins_after $name] ne $pins} {
+      lappend skipped $name
+    }
+  }
+  set skipped_file $reports/eco_wires_${round}_skipped.txt
+  set file [open $skipped_file w]
+  puts $file [join [lsort -unique $skipped] \n]
+  close $file
+  set after_def $build/eco_${round}_after.def
+  write_def $after_def
+  if {[catch {exec python3 scripts/eco_wires.py compare $before_def $after_def \
+                $skipped_file $reports/eco_wires_$round.txt} output]} {
+    if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 1} {
+      error "wiring comparison of round $round failed: $output"
+    }
+    if {!$whole_die} {
+      lappend wires_differ "round $round: [lindex [split $output \n] 0]"
+    }
+  }
+  set comparison [lindex [split $output \n] 0]
+  if {![string match "untouched signal nets compared *" $comparison]} {
+    error "wiring comparison of round $round gave no summary: $output"
+  }
+  if {$whole_die} {
+    set comparison "the held route did not clear, so the whole die was routed and other wires moved: $comparison"
+  }
+  puts $output
+  file delete $before_def $after_def
+
   set database $build/eco_$round.odb
   write_db $database
 
@@ -321,9 +375,15 @@ while {[llength $reasons] && $round < $max_rounds} {
   set figures [measure]
   set reasons [misses $figures]
   lappend rows [figure_line "round $round" $figures $router_violations]
-  lappend notes [format "round %d: %d cells changed, %d nets routed, %d s" $round \
-    [dict size $changed] $unrouted [expr {[clock seconds] - $round_start}]]
+  lappend notes [format "round %d: %d cells changed, %d nets routed %s,\
+    route %d s (%d s with its sessions), %d s in all" $round [dict size $changed] \
+    [llength $unrouted] [expr {$whole_die ? "over the whole die" : "with every other wire held"}] \
+    [dict get $route seconds] [dict get $route sessions] [expr {[clock seconds] - $round_start}]]
+  lappend notes "round $round: $comparison"
   puts [lindex $rows end]
+  if {[llength $wires_differ]} {
+    break
+  }
 }
 
 # HAND-OFF
@@ -333,7 +393,7 @@ while {[llength $reasons] && $round < $max_rounds} {
 if {$round == 0 && ![llength $reasons]} {
   file copy -force $build/10_route.odb $build/10_eco.odb
   file mtime $build/10_eco.odb [clock seconds]
-} elseif {![llength $reasons] && $router_violations == 0} {
+} elseif {![llength $reasons] && $router_violations == 0 && ![llength $wires_differ]} {
   file rename -force $database $build/10_eco.odb
 }
 
@@ -381,10 +441,13 @@ foreach reason $reasons {
 if {$router_violations} {
   puts $file "failed: $router_violations routing violations"
 }
+foreach line $wires_differ {
+  puts $file "failed: wiring of untouched nets changed in $line"
+}
 puts $file "run time [expr {[clock seconds] - $start}] s"
 close $file
 puts [exec cat $reports/eco.txt]
 
-if {[llength $reasons] || $router_violations} {
+if {[llength $reasons] || $router_violations || [llength $wires_differ]} {
   error "ECO not closed after $round rounds, see $reports/eco.txt"
 }

@@ -114,7 +114,9 @@ $(STAMPS)/stitch: $(BUILD)/7_place.odb $(TOP_INPUTS) flow/stitch.tcl flow/pjc_to
 $(STAMPS)/cts:    $(BUILD)/7_stitch.odb $(TOP_CORNER_INPUTS) flow/pjc_top/cts.tcl
 $(STAMPS)/groute: $(BUILD)/8_cts.odb $(TOP_CORNER_INPUTS) flow/groute.tcl flow/pjc_top/groute.tcl
 $(STAMPS)/route:  $(BUILD)/9_groute.odb $(TOP_CORNER_INPUTS) flow/droute.tcl flow/pjc_top/droute.tcl
-$(STAMPS)/eco:    $(BUILD)/10_route.odb $(TOP_CORNER_INPUTS) flow/eco.tcl flow/pjc_top/eco.tcl flow/pjc_top/trim.tcl
+$(STAMPS)/eco:    $(BUILD)/10_route.odb $(TOP_CORNER_INPUTS) flow/eco.tcl flow/eco_route.tcl \
+  scripts/eco_wires.py flow/pjc_top/eco.tcl flow/pjc_top/trim.tcl \
+  $(foreach partition,$(PARTITIONS),build/$(partition)/11_final.v)
 $(STAMPS)/final:  $(BUILD)/10_eco.odb $(TOP_CORNER_INPUTS) $(TOP_GDS) flow/pjc_top/final.tcl flow/eco.tcl \
   scripts/picture.py
 
