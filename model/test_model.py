@@ -429,6 +429,99 @@ check("B-step freezes the estimate for two blocks",
       and len(set(estimates_a)) == 4, "%s %s" % (estimates_a, estimates_b))
 
 
+# B-STEP EDGES
+
+def saturating_driver():
+    driver = Driver("b")
+    driver.reset()
+    driver.write(0x10, 127)
+    driver.write(0x18, 0)
+    driver.write(0x01, 1)
+    return driver
+
+
+def status_reads(driver, first):
+    return [value for address, value, _ in responses(driver, first) if address == 0x20]
+
+
+local = random.Random(23)
+expected = {31: [9, 9, 1], 32: [9, 9, 1], 33: [9, 1, 1]}
+for offset, values in expected.items():
+    driver = saturating_driver()
+    first = len(driver.trace)
+    driver.block(pilot_beats(local, 500, 0.0))
+    start = driver.block(pilot_beats(local, 500, 0.3))
+    for at in (offset, 45, 60):
+        run_to(driver, start + at)
+        driver.packet(2, 0x20)
+    run_to(driver, start + 80)
+    got = status_reads(driver, first)
+    check("sticky bit read %d cycles after the second update's block" % offset, got == values, str(got))
+
+driver = saturating_driver()
+first = len(driver.trace)
+start = driver.block(pilot_beats(local, 500, 0.0))
+run_to(driver, start + 40)
+driver.packet(2, 0x20)
+driver.write(0x1B, 3000)
+driver.write(0x01, 1)
+taps, lanes = driver.model.core.taps, driver.model.core.lanes
+start = driver.block(pilot_beats(local, 500, 0.4), strobe_at=7)
+run_to(driver, start + 40)
+driver.packet(2, 0x20)
+run_to(driver, start + 60)
+slope = (((lanes[1] + lanes[4]) >> 1) * 3000 + 256) >> 9
+check("frozen saturating update keeps status bit 0 and leaves the sticky bit",
+      status_reads(driver, first) == [9, 3] and driver.model.core.taps == taps, str(status_reads(driver, first)))
+check("frozen block is counted, writes the history and takes its own slope factor",
+      driver.model.block_count == 2 and driver.model.hist_ptr == 2 and driver.model.core.lanes == lanes
+      and driver.model.slope == slope != 0, "slope %d" % driver.model.slope)
+
+driver = saturating_driver()
+driver.block(pilot_beats(local, 500, 0.0))
+run_to(driver, len(driver.trace) + 40)
+set_before = driver.model.sticky
+driver.run(rst_n=0)
+driver.run()
+driver.run()
+first = len(driver.trace)
+driver.packet(2, 0x20)
+run_to(driver, first + 10)
+check("reset clears the sticky bit", set_before == 1 and status_reads(driver, first) == [0])
+
+
+def frozen_commits(pattern):
+    """For each complete block after the first, whether it left the taps as they were. Blocks are given as
+    (length, strobe beat) and an idle cycle as (0, strobe)."""
+    driver = Driver("b")
+    driver.reset()
+    driver.write(0x10, 100)
+    driver.write(0x18, 1)
+    driver.write(0x01, 1)
+    local = random.Random(31)
+    starts = []
+    for length, strobe in pattern:
+        if length:
+            start = driver.block(pilot_beats(local, 300, local.random()), count=length, strobe_at=strobe)
+            if length == 16:
+                starts.append(start)
+        else:
+            driver.run(tr_step=int(strobe is not None))
+    taps = []
+    for start in starts:
+        run_to(driver, start + 36)
+        taps.append(driver.model.core.taps)
+    return [after == before for before, after in zip(taps, taps[1:])]
+
+
+check("strobe in an idle gap freezes the next two blocks",
+      frozen_commits([(16, None), (0, 1), (16, None), (16, None), (16, None)]) == [True, True, False])
+check("strobe in a cut-short block freezes the next complete block",
+      frozen_commits([(16, None), (5, 2), (16, None), (16, None)]) == [True, False])
+check("previous-block flag reaches back one block, cut short or not",
+      frozen_commits([(16, None), (4, 1), (6, None), (16, None)]) == [False])
+
+
 if failures:
     print("FAILED %d: %s" % (len(failures), ", ".join(failures)))
     sys.exit(1)

@@ -78,6 +78,7 @@ module pjc_tb;
   int    drive_ps = 111;
   int    margin_ps = 111;
   string test_name = "";
+  string case_folder = "cases";          // folder under tests/, +cases= selects another
 
   // FIGURES
   int       sob_cycles[$];
@@ -243,9 +244,10 @@ module pjc_tb;
       test_name = "";
       finish_fail("no +test=NAME given");
     end
-    vector_file = $fopen({"tests/cases/", test_name, ".vec"}, "r");
+    void'($value$plusargs("cases=%s", case_folder));
+    vector_file = $fopen({"tests/", case_folder, "/", test_name, ".vec"}, "r");
     if (vector_file == 0)
-      finish_fail({"cannot open tests/cases/", test_name, ".vec"});
+      finish_fail({"cannot open tests/", case_folder, "/", test_name, ".vec"});
 
     read_vector(found);
     if (!found)

@@ -11,8 +11,8 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from pjc_model import (BlockEstimator, PjcTop, Settings, cordic_phase, lane_update, slope_of,  # noqa: E402
-                       window_bins, window_tone)
+from pjc_model import (BlockEstimator, PjcTop, Settings, combined_estimate, cordic_phase,  # noqa: E402
+                       estimate_output, lane_update, slope_of, window_bins, window_tone)
 
 # REGISTER MAP
 ID = 0x00
@@ -179,11 +179,12 @@ class Read:
 
 
 class Run:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, stepping="a"):
         self.name = name
         self.seed = seed
+        self.stepping = stepping
         self.rng = np.random.default_rng(seed)
-        self.model = PjcTop(phase_width=phase_width())
+        self.model = PjcTop(phase_width=phase_width(), step=stepping)
         self.cycle = 0
         self.beats = deque()
         self.packets = deque()
@@ -348,7 +349,8 @@ class Run:
 def estimator_state(model):
     return {"taps": model.core.taps, "lanes": model.core.lanes, "estimate": model.estimate,
             "slope": model.slope, "hist_ptr": model.hist_ptr, "history": tuple(model.hist_memory),
-            "hold": model.hist_hold}
+            "hold": model.hist_hold, "status": model.status, "sticky": model.sticky,
+            "block_count": model.block_count}
 
 
 def packet(opcode, address, data=0, unused=0):
@@ -1572,7 +1574,7 @@ def review_history(run, spectrum):
 
 
 def case_review(run):
-    twin = Run(run.name, run.seed)
+    twin = Run(run.name, run.seed, run.stepping)
     run.states = []
     twin.states = []
     part = review_settings(run, commit=True)
@@ -1588,6 +1590,403 @@ def case_review(run):
     run.note = (f"parts from cycles 0, {second} and {third}, block n at {part['starts'][part['n']]}, "
                 f"{moved} beats of block n+1 moved, {stalls[0]} and {stalls[1]} cycles with the queue full")
     return "settings changed between back-to-back blocks, a full response queue, history holding register"
+
+
+# B-STEP PARTS
+# Steps and saturation run on with a part of their own in the B-step, so its list keeps twelve runs.
+COMPARED = ("out_valid", "out_sob", "out_data", "cfg_in_ready", "cfg_out_valid", "cfg_out_data",
+            "tr_estimate_valid", "tr_estimate")
+
+
+def astep_differences(run):
+    """Compared cycles, per output, in which the A-step model drives another value on the same inputs."""
+    model = PjcTop(phase_width=phase_width(), step="a")
+    cycles = {}
+    for c, (inputs, out) in enumerate(run.trace):
+        known = model.known
+        other = model.cycle(dict(inputs))
+        if known:
+            for signal in COMPARED:
+                if other[signal] != out[signal]:
+                    cycles.setdefault(signal, []).append(c)
+    return cycles
+
+
+def stream_blocks(run, first):
+    """Blocks at the input pins from cycle first on, as [start, beats, end], where end is complete, beat 0 or
+    idle. Every strobe is placed as (cycle, block or None, kind of the cycle)."""
+    blocks = []
+    current = None
+    for c in range(first, run.cycle):
+        inputs = run.trace[c][0]
+        if inputs["in_valid"] and inputs["in_sob"]:
+            if current is not None:
+                current[2] = "beat 0"
+            current = [c, 1, None]
+            blocks.append(current)
+        elif inputs["in_valid"] and current is not None:
+            current[1] += 1
+            if current[1] == 16:
+                current[2] = "complete"
+                current = None
+        elif current is not None:
+            current[2] = "idle"
+            current = None
+    places = []
+    for c in sorted(cycle for cycle in run.strobes if first <= cycle < run.cycle):
+        owner = next((block for block in blocks if block[0] <= c < block[0] + block[1]), None)
+        kind = "beat" if owner is not None else "stray" if run.trace[c][0]["in_valid"] else "idle"
+        places.append((c, owner, kind))
+    return blocks, places
+
+
+class Stream:
+    """Blocks of one part, each complete block with its words, settings and expected freeze."""
+
+    def __init__(self, run, spectrum, values):
+        self.run = run
+        self.spectrum = spectrum
+        self.values = dict(values)
+        self.entries = []
+        self.timed = []
+
+    def complete(self, frozen, strobe=None, **options):
+        words = self.spectrum(**options)
+        start = self.run.block(words)
+        if strobe is not None:
+            self.run.strobe(start + strobe)
+        self.entries.append(dict(options, start=start, words=words, frozen=frozen, values=dict(self.values)))
+        return start
+
+    def cut(self, length, strobe=None):
+        start = self.run.block(self.spectrum(), length)
+        if strobe is not None:
+            self.run.strobe(start + strobe)
+        return start
+
+    def at(self, cycle, address, value=None):
+        self.timed.append((cycle, len(self.timed), address, value))
+
+    def send(self):
+        reads = {}
+        for cycle, _, address, value in sorted(self.timed):
+            if value is None:
+                reads[cycle] = self.run.read(address, at=cycle, exact=True)
+            else:
+                self.run.write(address, value, at=cycle, exact=True)
+        self.timed = []
+        return reads
+
+    def check(self):
+        """Every complete block against its own update from the same taps and lanes, which is the A-step result."""
+        run = self.run
+        states = run.states
+        for entry in self.entries:
+            s = entry["start"]
+            taps_in, lanes_in = states[s + 21]["taps"], states[s + 32]["lanes"]
+            free = block_stages(taps_in, lanes_in, entry["words"], entry["values"])
+            taps, lanes = states[s + 35]["taps"], states[s + 36]["lanes"]
+            estimate, slope = states[s + 38]["estimate"], states[s + 39]["slope"]
+            pins = run.trace[s + 40][1]
+            entry.update(free=free, taps_in=taps_in, lanes_in=lanes_in, taps=taps, estimate=estimate, slope=slope)
+            label = f"{run.name}: block at {s}"
+
+            require(pins["tr_estimate_valid"] and pins["tr_estimate"] == estimate & 0xFFFF,
+                    f"{label} has no tr_estimate strobe in cycle {s + 40}")
+            require(states[s + 35]["block_count"] == (states[s + 34]["block_count"] + 1) & 0xFFFF,
+                    f"{label} is not counted")
+            require(states[s + 26]["history"][states[s + 25]["hist_ptr"]] == free["history"],
+                    f"{label} writes no history word of its own tones")
+            require(states[s + 35]["status"] & 1 == int(free["front"]["saturated"]),
+                    f"{label} status does not keep the saturation flag of its update")
+            require(taps_in == states[s + 34]["taps"] and lanes_in == states[s + 35]["lanes"],
+                    f"{label} sees another commit between its demixer and its own commit")
+
+            if entry["frozen"]:
+                combined = combined_estimate(lanes_in)
+                require(taps == taps_in and lanes == lanes_in, f"{label} changes the taps or lanes while frozen")
+                require(free["taps"] != taps_in and free["lanes"] != lanes_in,
+                        f"{label} would leave the taps or lanes unchanged without the freeze")
+                require(estimate == estimate_output(combined)
+                        and slope == slope_of(combined, entry["values"]["factor"]),
+                        f"{label} estimate or slope is not formed from the lanes as they were")
+                require(not (states[s + 35]["sticky"] and not states[s + 34]["sticky"]),
+                        f"{label} sets the sticky bit while frozen")
+            else:
+                require(taps == free["taps"] and lanes == free["lanes"] and estimate == free["estimate"]
+                        and slope == free["slope"], f"{label} is not updated from its own tones")
+                require(taps != taps_in and lanes != lanes_in or not entry.get("saturating", True),
+                        f"{label} leaves the taps or lanes unchanged")
+                if free["front"]["saturated"]:
+                    require(states[s + 35]["sticky"], f"{label} saturates and does not set the sticky bit")
+        return self.entries
+
+
+# B-STEP PART OF STEPS: THE BLOCK OF A STROBE AND THE NEXT ONE ARE FROZEN
+FREEZE_VALUES = {"start": 87, "coefs": tuple(PILOT_COEFS), "mu": 5, "kp": 1, "ki": 4, "factor": slope_factor(90)}
+FREEZE_READS = ((33, TAP), (34, TAP + 3), (35, TAP + 4), (36, TAP + 6), (40, STATUS), (41, ESTIMATE), (42, SLOPE))
+
+
+def bstep_freeze(run):
+    channel = Channel(run.rng, 90, PILOT_COEFS, 87)
+
+    def spectrum():
+        return channel.block(0.6, 0.5 + 0.2j, 0.25 * run.rng.standard_normal(), rotation(0.03))
+
+    stream = Stream(run, spectrum, FREEZE_VALUES)
+    for address, value in review_writes(FREEZE_VALUES):
+        run.write(address, value)
+    run.commit()
+    run.settle()
+    first = run.cycle
+
+    # The strobe after the reset at the end of the A-step part belongs to the first block here.
+    stream.complete(True)
+    stream.complete(True)
+    stream.complete(False)
+
+    # a strobe at every beat position, and a new SLOPE_FACTOR from the second frozen block of beat 7
+    changed = None
+    for beat in range(16):
+        start = stream.complete(True, strobe=beat)
+        if beat == 7:
+            stream.at(start + 11, SLOPE_FACTOR, slope_factor(45))
+            stream.at(start + 12, CONTROL, 1)
+            stream.values["factor"] = slope_factor(45)
+            changed = start + 16
+        stream.complete(True)
+        stream.complete(False)
+
+    # strobes in idle gaps, one in the cycle after beat 15
+    run.strobe(run.idle(5) + 3)
+    stream.complete(True)
+    stream.complete(True)
+    stream.complete(False)
+    run.strobe(run.idle(2))
+    stream.complete(True)
+    stream.complete(True)
+    stream.complete(False)
+
+    # strobes in blocks cut short by a beat 0 and by an idle cycle, each followed by a complete block
+    stream.cut(7, strobe=3)
+    stream.complete(True)
+    stream.complete(False)
+    stream.cut(5, strobe=4)
+    run.idle(1)
+    stream.complete(True)
+    stream.complete(False)
+
+    # strobe in the idle cycle that cuts a block, and on a stray beat
+    stream.cut(6)
+    run.strobe(run.idle(2))
+    stream.complete(True)
+    stream.complete(True)
+    stream.complete(False)
+    stream.cut(10)
+    run.idle(1)
+    run.strobe(run.stray(spectrum()[:3]) + 1)
+    run.idle(2)
+    stream.complete(True)
+    stream.complete(True)
+    stream.complete(False)
+
+    # The previous-block flag reaches back one block only, even when both blocks are cut short.
+    stream.cut(4, strobe=1)
+    stream.cut(6)
+    stream.complete(False)
+    stream.complete(False)
+
+    # strobes in two blocks in a row freeze three
+    stream.complete(True, strobe=9)
+    stream.complete(True, strobe=2)
+    stream.complete(True)
+    stream.complete(False)
+
+    for entry in stream.entries:
+        for offset, address in FREEZE_READS:
+            stream.at(entry["start"] + offset, address)
+    reads = stream.send()
+    run.drain()
+
+    # counters and the history words of the last frozen blocks
+    last = stream.entries[-4:]
+    blocks = run.read_now(BLOCK_COUNT)
+    history = [read_history(run, run.states[entry["start"] + 25]["hist_ptr"]) for entry in last]
+
+    # the situations that the part claims
+    entries = stream.check()
+    stream_list, places = stream_blocks(run, first)
+    kinds = set()
+    for c, owner, kind in places:
+        if owner is None:
+            kinds.add(kind)
+        elif owner[2] == "complete":
+            kinds.add(("beat", c - owner[0]))
+        else:
+            kinds.add(("cut by " + owner[2], c - owner[0]))
+    require(all(("beat", beat) in kinds for beat in range(16)), f"steps: beat positions {sorted(map(str, kinds))}")
+    require({"idle", "stray"} <= kinds and ("cut by beat 0", 3) in kinds and ("cut by idle", 4) in kinds
+            and ("cut by beat 0", 1) in kinds, f"steps: strobe places {sorted(map(str, kinds))}")
+    require(len([block for block in stream_list if block[2] == "complete"]) == len(entries),
+            "steps: complete blocks at the pins differ from the part's list")
+
+    # register reads at the pins
+    def values(entry, offsets):
+        return [reads[entry["start"] + offset].value for offset in offsets]
+
+    for previous, entry in zip(entries, entries[1:]):
+        if entry["frozen"]:
+            require(values(entry, (33, 34, 35, 36)) == values(previous, (33, 34, 35, 36))
+                    and values(entry, (41,)) == values(previous, (41,)),
+                    f"steps: TAP or ESTIMATE reads change over the frozen block at {entry['start']}")
+            require(run.trace[entry["start"] + 40][1]["tr_estimate"]
+                    == run.trace[previous["start"] + 40][1]["tr_estimate"],
+                    f"steps: tr_estimate changes over the frozen block at {entry['start']}")
+            require(entry["free"]["estimate"] != entry["estimate"],
+                    f"steps: the estimate of the frozen block at {entry['start']} is the A-step one")
+        else:
+            require(values(entry, (33, 34, 35, 36)) != values(previous, (33, 34, 35, 36)),
+                    f"steps: TAP reads do not move after the block at {entry['start']}")
+    slope_change = next(index for index, entry in enumerate(entries) if entry["start"] == changed)
+    entry, previous = entries[slope_change], entries[slope_change - 1]
+    require(entry["frozen"] and values(entry, (42,)) != values(previous, (42,)),
+            "steps: SLOPE does not follow the new SLOPE_FACTOR on a frozen block")
+    require(blocks == run.states[-1]["block_count"] and [history_word_of(*word) for word in history]
+            == [entry["free"]["history"] for entry in last], f"steps: BLOCK_COUNT {blocks} or history words")
+
+    differences = astep_differences(run)
+    part = {signal: [c for c in cycles if c >= first] for signal, cycles in differences.items()}
+    require(part.get("tr_estimate") and part.get("cfg_out_data") and part.get("out_data"),
+            f"steps: the freeze part does not differ from the A-step model {sorted(part)}")
+    frozen = sum(entry["frozen"] for entry in entries)
+    run.note = (f"freeze part from cycle {first}, {frozen} of {len(entries)} complete blocks frozen, "
+                + astep_note(differences))
+    return "B-step freeze of the block of a strobe and the next, at every beat, in gaps and after cut-short blocks"
+
+
+def history_word_of(x, y):
+    parts = [x.real, x.imag, y.real, y.imag]
+    return history_word([round(value * 4096) for value in parts])
+
+
+def astep_note(differences):
+    if not differences:
+        return "equal to the A-step model"
+    first = min(cycles[0] for cycles in differences.values())
+    counts = ", ".join(f"{signal} {len(cycles)}" for signal, cycles in sorted(differences.items()))
+    return f"A-step model differs from cycle {first} ({counts} cycles)"
+
+
+# B-STEP PART OF SATURATION: STICKY BIT
+STICKY_VALUES = {"start": 58, "coefs": (127,) * 8, "mu": 0, "kp": 1, "ki": 4, "factor": slope_factor(60)}
+
+
+def bstep_sticky(run):
+    coefs = STICKY_VALUES["coefs"]
+    channel = Channel(run.rng, 60, coefs, 58, shape={o: 1.0 for o in range(-2, 6)}, data_level=0.2,
+                      noise_level=0.0)
+    turns = [0.0]
+
+    # A quiet block has no pilot and no data in the window, so its tones and its update are exactly 0.
+    def spectrum(saturating=True):
+        if not saturating:
+            return channel.block(0.0, 0.0)
+        turns[0] += 0.3
+        tone = 2.0 * complex(math.cos(2 * math.pi * turns[0]), math.sin(2 * math.pi * turns[0]))
+        return channel.block(tone, 1.5j * tone.conjugate())
+
+    stream = Stream(run, spectrum, STICKY_VALUES)
+    run.reset(run.cycle + 2, 3)
+    run.run(8)
+    for address, value in review_writes(STICKY_VALUES):
+        run.write(address, value)
+    run.commit()
+    run.settle()
+    first = run.cycle
+
+    # read one edge before, at and after the edge at which a second saturating update sets the bit again
+    collisions = []
+    for offset, second in ((32, True), (32, False), (31, True), (33, True)):
+        stream.complete(False, saturating=True)
+        start = stream.complete(False, saturating=second)
+        run.idle(24)
+        for delta in (0, 7, 14):
+            stream.at(start + offset + delta, STATUS)
+        collisions.append((offset, second, start, stream.send()))
+
+    # saturating updates on frozen blocks, then one applied, with a write and alias reads around the read
+    frozen = [stream.complete(True, strobe=5), stream.complete(True)]
+    applied = stream.complete(False)
+    run.idle(30)
+    for start in frozen:
+        stream.at(start + 36, TAP)
+        stream.at(start + 37, TAP + 1)
+        stream.at(start + 40, STATUS)
+    stream.at(applied + 36, STATUS, 0x00FF)
+    for offset, address in ((37, STATUS + 0x40), (38, STATUS + 0x80), (40, STATUS), (48, STATUS)):
+        stream.at(applied + offset, address)
+    frozen_reads = stream.send()
+    run.drain()
+
+    # reset in mid-traffic with the bit set, then the bit set again from the reset state
+    held = stream.complete(False)
+    stream.complete(False)
+    stream.complete(False)
+    reset_at = held + 16 * 2 + 6
+    run.reset(reset_at, 3)
+    run.drain()
+    cleared = [run.read(STATUS), run.read(TAP)]
+    for address, value in review_writes(STICKY_VALUES):
+        run.write(address, value)
+    run.commit()
+    run.settle()
+    quiet = stream.complete(False, saturating=False)
+    again = stream.complete(False)
+    stream.at(quiet + 40, STATUS)
+    stream.at(again + 40, STATUS)
+    stream.at(again + 48, STATUS)
+    after = stream.send()
+    run.drain()
+
+    # the situations that the part claims
+    states = run.states
+    # The blocks in flight at the reset have no estimate and are checked through the bit alone.
+    stream.entries = [entry for entry in stream.entries if not entry["start"] < reset_at < entry["start"] + 41]
+    entries = {entry["start"]: entry for entry in stream.check()}
+    for start, entry in entries.items():
+        require(entry["free"]["front"]["saturated"] == entry.get("saturating", True),
+                f"saturation: block at {start} saturates {entry['free']['front']['saturated']}")
+    expected = {(32, True): [9, 9, 1], (32, False): [9, 0, 0], (31, True): [9, 9, 1], (33, True): [9, 1, 1]}
+    for offset, second, start, reads in collisions:
+        values = [reads[start + offset + delta].value for delta in (0, 7, 14)]
+        require(values == expected[offset, second],
+                f"saturation: STATUS reads {values} at {offset} with a second update {second}")
+        moved = entries[start]["taps"] != entries[start]["taps_in"]
+        require(states[start + offset + 2]["sticky"] and moved == second,
+                f"saturation: the bit is not set ahead of the read, or the update at {start} is not applied")
+    offset, second, start, reads = collisions[0]
+    require(reads[start + offset].taken + 3 == start + 35, "saturation: the read does not meet the tap commit")
+
+    values = [frozen_reads[start + offset].value for start in frozen for offset in (36, 37, 40)]
+    require(values[0:2] == values[3:5] and values[2] == 0b0011 and values[5] == 0b0101,
+            f"saturation: frozen blocks read {values}")
+    require(all(entries[start]["frozen"] and entries[start]["free"]["front"]["saturated"] for start in frozen)
+            and not states[frozen[1] + 36]["sticky"], "saturation: frozen saturating updates")
+    values = [frozen_reads[applied + offset].value for offset in (37, 38, 40, 48)]
+    require(values == [0, 0, 9, 1], f"saturation: alias reads and STATUS after a write {values}")
+
+    require(not states[held + 34]["sticky"] and states[held + 35]["sticky"] and states[reset_at]["sticky"]
+            and run.trace[reset_at][0]["in_valid"] and not states[reset_at + 1]["sticky"],
+            "saturation: reset does not meet the bit set in mid-block")
+    require([read.value for read in cleared] == [0, 8192], f"saturation: after reset {cleared}")
+    values = [after[cycle].value for cycle in (quiet + 40, again + 40, again + 48)]
+    require(values == [0, 9, 1], f"saturation: STATUS after reset {values}")
+
+    differences = astep_differences(run)
+    part = [c for c in differences.get("cfg_out_data", ()) if c >= first]
+    require(part, "saturation: the sticky part does not differ from the A-step model")
+    run.note = f"sticky part from cycle {first}, reset at {reset_at}, " + astep_note(differences)
+    return "B-step sticky saturation bit: reads on its set edge, frozen updates, aliases, a write and a reset"
 
 
 CASES = {
@@ -1606,21 +2005,31 @@ CASES = {
 }
 
 
+BSTEP_PARTS = {"steps": bstep_freeze, "saturation": bstep_sticky}
+CASE_FOLDERS = {"a": "cases", "b": "cases_b"}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="runs to generate, all when none is given")
-    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--step", choices=("a", "b"), default="a")
+    parser.add_argument("--out", help="vector folder, tests/cases or tests/cases_b by default")
     options = parser.parse_args()
 
-    out = pathlib.Path(options.out)
+    out = pathlib.Path(options.out or ROOT / "tests" / CASE_FOLDERS[options.step])
     out.mkdir(parents=True, exist_ok=True)
     failed = 0
     for name in options.names or CASES:
         function, seed = CASES[name]
-        run = Run(name, seed)
+        run = Run(name, seed, options.step)
         run.note = ""
+        part = BSTEP_PARTS.get(name) if options.step == "b" else None
+        if part is not None:
+            run.states = []
         try:
             description = function(run)
+            if part is not None:
+                description = f"{description}, then {part(run)}"
         except CaseError as error:
             print(f"FAIL {name}: {error}")
             failed += 1
