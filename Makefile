@@ -264,6 +264,7 @@ clean:
 # The partitions' back end, then the top's own stages and the partitions' views.
 -include flow/backend.mk
 -include flow/top.mk
+-include flow/handoff.mk
 
 FORCE:
 

@@ -235,6 +235,69 @@ length and within 6 um of each end, since an end is fed from one side only.
 A net without M1 rails or M5 straps fails, and the stage stops on a failure.
 It reads the grid's own shapes and runs no analysis of drop.
 
+Base layers
+-----------
+
+The B-step is a metal-only change. It must leave every layer up to M1 as
+the A-step drew it, so that both revisions share their base masks.
+``scripts/xor_base.py`` compares two GDS files of the same cell on those
+layers. It runs in KLayout's Python or in KLayout itself:
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/xor_base.py build/handoff/a/pjc_top/pjc_top.gds build/handoff/b/pjc_top/pjc_top.gds --threads 4
+   klayout -b -rd first=A.gds -rd second=B.gds -rd threads=4 -r scripts/xor_base.py
+
+The layers are named in the script after the kit's layer properties
+(``KLayout/asap7.lyp``) and the layer map of its technology file
+(``KLayout/asap7.lyt``). The GDS numbers do not follow the stack, since M2
+is 20 and V1 is 21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - GDS layers
+     - Compared
+   * - Front end
+     - well 1, fin 2, P_SUB 3, Gate 7, Dummy 8, GCut 10, Active 11,
+       Nselect 12, Pselect 13, LIG 16, LISD 17, V0 18, V0 label 29, SDT 88,
+       SLVT 97, LVT 98, SRAMDRC 99, SRAMVT 110
+     - yes
+   * - First metal
+     - M1 19
+     - yes
+   * - Outlines
+     - BOUNDARY 100, TEXT 101, die area 235
+     - yes
+   * - Upper stack
+     - V1 21, M2 20, V2 25, M3 30, V3 35, M4 40, V4 45, M5 50, V5 55,
+       M6 60, V6 65, M7 70, V7 75, M8 80, V8 85, M9 90, V9 95
+     - no
+
+Each datatype of a compared layer is compared on its own. The cell (the
+first file's only top cell, or ``--cell``) is flattened in both files and
+the XOR is taken in tiles of 20 um. The script prints the flat shape count
+of each file, the XOR polygons and their area for every compared layer,
+then the layers it left out, and ends with ``XOR PASS`` or ``XOR FAIL``
+(exit 1). It fails on any XOR polygon, on a compared layer that has shapes
+in one file only, on a cell missing from either file, on a first file with
+several top cells and no ``--cell``, and on a file that can't be read.
+Text labels are counted but not compared. Layers that are not in the kit's
+map are listed and not compared: KLayout numbers the DEF's placement
+blockages itself when the GDS is written (31/0 in the estimator).
+
+Hand-off checks
+---------------
+
+``make handoff`` checks two things of its own. Every SDC written for the
+chip is read back as text, and a command that is not an SDC command, an
+object query that is not one of the SDC's, or a ``$`` outside a braced
+name fails it, so the file needs no project or tool file to be read. Each
+level's sign-off report is copied only when its verdict is ``PASS`` or
+``OPEN``, its equivalence check passed, and the SHA-256 of the handed-off
+GDS and database are among its inputs.
+
 Failing inputs
 --------------
 
@@ -261,6 +324,24 @@ purpose, and failed:
   text fails with "line 1000 of .../VDD.voltage.csv can't be parsed", a VSS
   map with its header only with "holds no node", and a missing VSS map on
   reading it.
+- ``xor_base.py`` on run 16's estimator GDS against a copy with one
+  ``NAND2xp5_ASAP7_75t_R`` moved east by one site (54 nm): 13 layers
+  differ, M1 with "19/0 M1: 5 polygons differ, the first within
+  (77.508,33.507;77.742,33.723) um". A copy without SLVT fails with "97/0
+  SLVT has no shapes in" that copy, a copy cut short at 20 MB with "can't
+  be read: Unexpected end-of-file", and ``--cell pjc_slice`` with "holds
+  no cell pjc_slice". Against an identical copy it passes, in 2 min 47 s
+  on the estimator and 11 min 6 s on the top, at 2 threads.
+- The plain-SDC check of ``make handoff`` on the estimator's own func SDC:
+  13 lines fail, among them "source is no SDC command", "[at_mean_arrival]
+  is no SDC object command" and "variable in create_clock -name clk
+  -period $period".
+- ``handoff_report.py`` on the slice's report given as the estimator's:
+  "is the report of pjc_slice, not pjc_estimator" and "SHA-256 not among
+  its inputs" for the GDS and the database. A copy of the estimator's
+  report with its verdict set to FAIL and its equivalence to fail fails on
+  both, and the estimator's own report with the moved-cell GDS fails on
+  that GDS.
 
 Known limits
 ------------

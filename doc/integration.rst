@@ -1,0 +1,351 @@
+Lofa-PJC integration notes
+==========================
+
+``pjc_top`` is a hard block of 174.96 by 309.96 um in ASAP7, clocked at
+1.125 GHz (888.9 ps). It holds four copies of the partition ``pjc_slice``
+and one ``pjc_estimator``, which the chip sees only through the top.
+
+The figures come from run 16, the last full ``make signoff``. Run 16 built
+the top and signed off all three levels. The partitions' databases in it
+were built in run 15 and signed off again in run 16, so their figures are
+quoted as run 16's. The block's function, packets and registers are in the
+interface document (Lofa-PJC interface).
+
+Ports
+-----
+
+Signal pins sit on the die edge, on M4 at the west and east edges
+(0.192 by 0.024 um) and on M5 at the north and south edges (0.024 by
+0.192 um). The positions are run 16's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position (um)
+   * - west
+     - M4
+     - ``in_valid``, ``in_sob``, ``in_data[639:0]``
+     - y 10.76 to 223.31
+   * - east
+     - M4
+     - ``out_valid``, ``out_sob``, ``out_data[639:0]``
+     - y 10.76 to 223.31
+   * - north
+     - M5
+     - ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_data[31:0]``,
+       ``cfg_out_valid``, ``cfg_out_ready``, ``cfg_out_data[31:0]``
+     - x 19.69 to 76.91
+   * - north
+     - M5
+     - ``tr_step``, ``tr_estimate[15:0]``, ``tr_estimate_valid``
+     - x 85.69 to 97.98
+   * - south
+     - M5
+     - ``scan_in[23:0]``, ``rst_n``, ``clk``, ``scan_en``,
+       ``scan_out[23:0]``
+     - x 73.74 to 101.24, ``clk`` at 87.47
+
+Each bit of ``in_data`` and ``out_data`` lies on the row of the slice pin
+it feeds or is fed by, so slice ``s`` takes bits ``160s`` to ``160s+159``
+on its own rows, slice 0 to the south. ``in_valid``, ``in_sob``,
+``out_valid`` and ``out_sob`` lie just south of slice 0's bits. The
+configuration pins are spread over the west 40% of the estimator's width.
+``tr_estimate`` and ``tr_estimate_valid`` lie straight above the
+estimator's own estimate pins, with ``tr_step`` just west of them.
+
+Budgets
+~~~~~~~
+
+A budget is the part of the period that the chip may use outside the
+block, counted from the mean clock arrival at the block's registers. The
+rest is the block's, and it also covers the 27 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Outside (ps)
+     - Inside (ps)
+   * - ``in_*``
+     - func
+     - 400
+     - 488.9
+   * - ``out_*``
+     - func
+     - 356
+     - 532.9
+   * - ``cfg_*``, both directions
+     - func
+     - 444
+     - 444.9
+   * - ``tr_*``, both directions
+     - func
+     - 578
+     - 310.9
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - func
+     - 355.6 (40%)
+     - 533.3
+   * - every port but ``clk`` and ``rst_n``
+     - shift
+     - 4,000 (40% of 10 ns)
+     - 6,000
+
+The timing-recovery budget leaves one port buffer and one flop inside.
+Every minimum input and output delay is 0 ps. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs load 4 fF in every constraint and
+sign-off run, and the design has a slew limit of 320 ps. ``scan_en`` is
+held at 0 by case analysis in func, so its func budget is not used.
+
+Run 16 signed off the top with +9.3 ps of setup at SS and +3.8 ps of hold
+at FF. The flat run of the whole hierarchy found +9.2 ps and +1.9 ps
+(``tr_step`` into ``u_timing.step_pin`` and ``cfg_in_data[28]`` into
+``u_config.count[1]``), both on input paths.
+
+Clock
+-----
+
+``clk`` is the only clock. Mode ``func`` runs it at 888.9 ps and mode
+``shift`` at 10 ns. Uncertainty is 27 ps for setup and 8 ps for hold, with
+derates of 5% each way. The tree is built and balanced inside the block,
+and the partitions' clock pins are reached early by each partition's own
+insertion delay, so every register of the block is clocked at one mean.
+
+.. list-table:: Clock at the registers, run 16
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean insertion delay from ``clk`` (ps)
+     - 515.6
+     - 389.2
+     - 320.0
+   * - Port registers against the mean (ps)
+     - -6.6 to +8.8
+     - not run
+     - -6.3 to +7.8
+   * - Partition boundaries against the mean (ps)
+     - -7.6 to +11.6
+     - not run
+     - -4.4 to -0.4
+
+The insertion delays count from an ideal edge at the driver of ``clk``,
+a ``BUFx2_ASAP7_75t_R`` as in the constraints. SS and FF are from the
+final stage's port reference report (``final_port_reference.txt``), TT
+from the sign-off run. The port and boundary figures are the target
+checks' (``make check-targets``), with a limit of 27 ps. Sign-off gave a
+skew of 56.7 ps over the top's own registers, and a clock slew of 29.2 ps
+at TT.
+
+The budgets count from the mean arrival, so the chip's registers that
+talk to these ports should be clocked at that mean. Its tree should reach
+``clk`` one insertion delay ahead of them, 515.6 ps at SS. Any offset
+between the chip's registers and the block's mean is taken from the
+outside share of the budget for setup, and from the 0 ps minimum delay for
+hold.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It passes a two-flop
+synchronizer in the top, which asserts at once and releases after two
+edges, and is then distributed as a synchronous reset, registered once
+more in each partition. With ``rst_n`` high from cycle ``r`` on, the top
+runs from edge ``r+2`` and the partitions from edge ``r+3``, and
+``cfg_in_ready`` can be high again from cycle ``r+2`` (Lofa-PJC interface,
+Reset). The chip need not synchronize ``rst_n``.
+
+``rst_n`` has no budget. The constraints bound its path from the pin to
+the synchronizer's reset pins to one period (888.9 ps), clock latency
+ignored, and have no removal check on it, since the synchronizer retimes
+the release.
+
+Scan
+----
+
+Every flop but the two of the reset synchronizer is a scan flop. The
+block has 24 chains, each from ``scan_in[i]`` to ``scan_out[i]``, shifted
+with ``scan_en`` high in mode ``shift``. Clock gates take ``scan_en`` as
+their test enable, so every gated register shifts.
+
+.. list-table:: Scan chains, run 16
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+     - Flops
+     - Inverting
+   * - 0 to 3
+     - the top's own
+     - 667, 668, 667, 668
+     - 0 and 2
+   * - 4 to 7
+     - the estimator's, with one top flop at each end
+     - 942, 943, 942, 943
+     - 5 and 7
+   * - ``8+4s`` to ``11+4s``
+     - slice ``s``, with one top flop at each end
+     - 693, 693, 693, 694
+     - all but ``11+4s``
+
+The chains hold 17,532 flops, and the longest has 943. They are stitched
+in the layout, so the RTL's scan ports are tied off and unused. Test
+patterns must come from the hand-off netlist. In run 16 every chain
+shifted through the final netlists of all three levels with no bit wrong
+(``scripts/scan_shift.sh``), and the equivalence of netlist and RTL was
+proved with ``scan_en`` at 0 only.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on M7, in straps 0.544 um wide at a pitch of
+10.8 um for each net, with each ``VSS`` strap 0.64 um from a ``VDD`` strap.
+Sixteen straps of each net run over the full die height, and one more,
+next to the east edge, from y 6.85 to 304.52 um. The chip connects them
+from M8. The abstract obstructs M1 to M7 over the whole die and leaves M8
+and M9 free, and the block has no wire on either.
+
+The static drop is budgeted at 3% per rail from the block's M7 pins to its
+cells, shared as 2% inside each partition and 1% in the top. Whatever the
+chip's own grid loses up to those pins comes on top of the 3% and is the
+chip's to budget. Sign-off takes the pins as ideal supplies.
+
+.. list-table:: Static drop, run 16
+   :header-rows: 1
+
+   * - Part
+     - VDD
+     - VSS
+     - Share
+   * - top's own cells
+     - 0.876%
+     - 0.877%
+     - 1%
+   * - inside each slice
+     - 1.400%
+     - 0.926%
+     - 2%
+   * - inside the estimator
+     - 0.690%
+     - 0.678%
+     - 2%
+
+The sum per rail is not shown to meet 3%. Sign-off's map of the top puts
+each partition's current on one node at its centre and reads 2.488% (VDD)
+and 2.897% (VSS) there, which with the slices' own drop gives 3.888% and
+3.823%. The project takes that node as overstating the drop along the
+partitions' pins, and the item stands open until a map of the top grid
+along those pins is made. The block drew 204.4 mW in run 16's workload,
+with each SRAM taken at 2 mW.
+
+Views
+-----
+
+``make handoff`` writes every level's views into
+``build/handoff/REVISION/LEVEL/``. The chip needs ``pjc_top``'s. The
+partitions' are there for flat timing and for review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout
+   * - ``LEVEL.lef``
+     - abstract, with every routing layer of the level obstructed over the
+       die
+   * - ``LEVEL.ss.lib``, ``.tt.lib``, ``.ff.lib``
+     - timing model, one corner a file
+   * - ``LEVEL.v``
+     - final netlist, without fill, tap and decap cells
+   * - ``LEVEL.ss.spef``, ``.tt.spef``, ``.ff.spef``
+     - extracted wires
+   * - ``LEVEL.func.sdc``, ``.shift.sdc``
+     - constraints of each mode, written by OpenSTA
+   * - ``LEVEL.signoff.json``, ``.signoff.txt``
+     - the level's sign-off report and its summary
+   * - ``LEVEL.equiv.txt``
+     - equivalence of the final netlist with the synthesised one
+   * - ``SHA256SUMS``
+     - checksums of the files above
+
+Each timing model is written in a session of its own corner, from the
+func SDC with the driving cell taken off ``clk``. The model therefore
+carries the insertion delay for an ideal edge at the pin. For run 16's top
+that is 502.3 ps (SS), 380.3 ps (TT) and 313.7 ps (FF), which is 13.3,
+8.9 and 6.3 ps less than the figures above with the driver. The SDCs hold
+plain commands only, with every variable and procedure resolved, and each
+refers its port delays to one register of the level, the one nearest the
+mean arrival at all three corners. Sign-off picks the reference at each
+corner alone, so the figures differ a little. Written from run 16's
+databases and read back in a session that had no project file, the
+estimator's func SDC gave +5.76 ps setup at SS and +9.00 ps hold at FF,
+against +5.84 and +10.34 ps in sign-off, and the top's gave +9.31 and
++4.12 ps, against +9.31 and +3.80 ps.
+
+These caveats hold for every view:
+
+- The SRAMs (``fakeregfile_128x64`` in each slice, ``fakeregfile_64x64``
+  in the estimator) have a typical timing model only. It is read at every
+  corner and derated by 10% each way, so every SS and FF figure through an
+  SRAM, and the partitions' SS and FF models, are estimates. Their power
+  is what that model states, so power and drop are estimates too.
+- The kit has no layout for the SRAMs. They stay empty cells in the GDS.
+- The kit's extraction rules hold one corner, so the three SPEF files of a
+  level carry the same extraction.
+- A timing model holds the level's boundary paths only. The paths inside
+  were signed off at each level. The netlists and SPEF files serve a flat
+  run, with each partition's SPEF read under its instance.
+- In ``shift``, OpenSTA passes no clock edge through a clock gate whose
+  test enable is held at 1, so the registers behind a gate read as
+  unclocked. The project's flat run and constraint check hold that pin at
+  0 on every gate, and the chip's timing of the shift SDC must do the
+  same.
+- Sign-off's DRC deck ran on 112 of the top's 558 windows. The kit has no
+  LVS deck (the GDS's metal and vias were traced to the cells' pins) and
+  no antenna rules.
+
+B-step
+------
+
+The B-step adds two functions to the estimator (Lofa-PJC specification,
+Phase-step flags):
+
+- ``STATUS`` bit 3 is a sticky saturation flag, set by a tap commit that
+  saturated and cleared by the read that returns it. A set in the same
+  cycle wins. In the A-step the bit reads 0.
+- The tap commit and the phase-lane commit of a block are frozen when a
+  phase-step strobe belongs to that block or to the one before it. A
+  frozen block is still counted and still writes ``STATUS``, the history,
+  ``ESTIMATE`` and ``SLOPE``.
+
+It is to be built as a metal-only change on the spare cells, with the same
+pins and the same abstract as the A-step. Every layer up to M1 must equal the
+A-step's (``scripts/xor_base.py``). Its timing models, netlists, SPEF and
+SDC files are its own, and its port budgets, clock and supplies are as
+above.
+
+Rebuilding
+----------
+
+``make signoff`` builds the A-step from RTL to GDS at every level and runs
+each level's sign-off, and ``make handoff`` then writes
+``build/handoff/a/``. The hand-off takes the final databases, GDS and
+sign-off reports under ``build/`` as they are, and fails when one is
+missing or when a report belongs to another GDS or database. On run 16's
+databases it took 20 minutes at 2 threads, the estimator 11 minutes of
+them.
+
+Not yet built: the B-step targets are ``make bstep`` steps that start from
+the A-step's final databases, make the metal-only change, sign off each
+changed level, and compare its base layers with the A-step's GDS. The
+B-step's hand-off is ``make handoff REVISION=b``, with
+``HANDOFF_SOURCE_b`` and ``HANDOFF_SIGNOFF_b`` naming its databases and
+sign-off reports.
