@@ -209,6 +209,18 @@ are given from the stage that measures them on.
      - 0
      - 0
      - 1,981
+   * - 17
+     - ``f9100c5``
+     - every level, one ``make signoff`` from an empty build folder
+     - GDS and whole sign-off runs (PASS, PASS, top OPEN on the IR
+       ``tool:`` row), target checks (IR split fails), four-state, flat
+       timing, 4 h 10 min
+     - +26.3, +6.5, +4.5 (flat +4.5)
+     - 0
+     - +4.5 FF, +6.5 FF, +5.6 FF (flat +4.5 FF)
+     - 0
+     - 0
+     - 3,597, 6,596, 1,986
 
 Records:
 
@@ -243,3 +255,6 @@ Records:
 - ``16_make_signoff.rst``: the flat path that missed by 4.0 ps and the
   input delay cells trimmed in the top's ECO; ``make signoff`` to its end in
   one call, with the figures of every level.
+- ``17_clean_closure.rst``: one clean ``make signoff`` in 4 h 10 min with
+  its stage times; the held ECO route and its whole-die fallback at the
+  top; the IR split.
