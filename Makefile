@@ -148,6 +148,7 @@ CI     := build/ci
 ci:
 	$(MAKE) -j 4 ci-model ci-fourstate $(addprefix ci-bench-,$(LEVELS)) ci-slice-flow
 	$(MAKE) -j 3 $(addprefix ci-mutants-,$(LEVELS)) ci-early-pjc_estimator ci-early-pjc_top
+	$(MAKE) -j 2 ci-bench-bstep ci-mutants-bstep
 
 ci-model:
 	python3 model/test_model.py
@@ -265,6 +266,7 @@ clean:
 -include flow/backend.mk
 -include flow/top.mk
 -include flow/handoff.mk
+-include flow/bstep.mk
 
 FORCE:
 
