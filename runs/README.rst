@@ -258,3 +258,6 @@ Records:
 - ``17_clean_closure.rst``: one clean ``make signoff`` in 4 h 10 min with
   its stage times; the held ECO route and its whole-die fallback at the
   top; the IR split.
+- ``18_clean_rerun.rst``: the same clean ``make signoff`` in 1 h 32 min at
+  commit ``42fd6cc``; the held ECO route's recheck finds a real short
+  against a held clock net at the top and falls back to a whole-die route.

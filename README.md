@@ -12,15 +12,16 @@ SRAMs.
 
 <img src="doc/images/pjc_top_final.png" width="220" alt="pjc_top after routing and fill: four slices stacked north to south with the estimator above them, the top's cells in the west and east strips and the channels">
 
-*`pjc_top` after routing and fill (run 16, same floorplan as run 17): slices 0 to 3 from the south,
+*`pjc_top` after routing and fill (run 18): slices 0 to 3 from the south,
 the estimator on top, staging registers in the west and east strips.*
 
 ## Targets and results
 
-The figures come from run 17: one call of `make signoff` in a fresh clone
-of commit `f9100c5` with an empty build folder, on this machine (15 cores,
+The figures come from run 18: one call of `make signoff` in a fresh clone
+of commit `42fd6cc` with an empty build folder, on this machine (15 cores,
 48 GB), which built every level from RTL to GDS and ran every sign-off run
-and project script in 4 h 10 min. Timing is sign-off's, with extracted
+and project script in 1 h 32 min. The partitions' figures equal run 17's
+(commit `f9100c5`, 4 h 10 min on the machine of that session). Timing is sign-off's, with extracted
 parasitics, 5% OCV and 27 ps of setup uncertainty. The slice and the
 estimator give SIGNOFF PASS. The top gives SIGNOFF OPEN: 29 checks pass,
 every slack among them, and only the IR drop stays open, as a `tool:` row
@@ -32,19 +33,19 @@ partition's pins (row `ir_split`, see Open).
 |---|---|---|---|
 | Throughput | one block per 16 cycles | 16 cycles | testbench `workload`, `FIGURE block_cycles` |
 | Input-to-output latency | at most 56 cycles | 52 cycles | testbench `workload`, `FIGURE latency_cycles` |
-| `pjc_slice` sign-off | SIGNOFF PASS | PASS: setup +26.3 ps, hold +4.5 ps, IR drop 1.40%, 42.5 mW | `signoff run signoff/pjc_slice.toml`, run 17 |
-| `pjc_estimator` sign-off | SIGNOFF PASS | PASS: setup +6.5 ps, hold +6.5 ps, IR drop 0.69%, 18.3 mW | `signoff run signoff/pjc_estimator.toml`, run 17 |
-| `pjc_top` setup, `func` at SS | slack at least 0 | +4.5 ps (every mode and corner meets: `shift` +5,543 ps, FF +148 ps) | `signoff run signoff/pjc_top.toml`, run 17 |
-| `pjc_top` hold | slack at least 0 at SS and FF | +27.4 ps SS, +5.6 ps FF (both modes) | same run |
-| `pjc_top` clocks and electrical | clock slew at most 60 ps (TT), port registers within 44.4 ps, Liberty slew and load | pass: clock slew 42.5 ps, port skew 9.3 ps | same run |
+| `pjc_slice` sign-off | SIGNOFF PASS | PASS: setup +24.8 ps, hold +3.1 ps, IR drop 1.40%, 42.5 mW | `signoff run signoff/pjc_slice.toml`, run 18 |
+| `pjc_estimator` sign-off | SIGNOFF PASS | PASS: setup +7.0 ps, hold +6.9 ps, IR drop 0.69%, 18.3 mW | `signoff run signoff/pjc_estimator.toml`, run 18 |
+| `pjc_top` setup, `func` at SS | slack at least 0 | +8.9 ps (every mode and corner meets: `shift` +5,545 ps, FF +153 ps) | `signoff run signoff/pjc_top.toml`, run 18 |
+| `pjc_top` hold | slack at least 0 at SS and FF | +22.0 ps SS, +4.5 ps FF (both modes) | same run |
+| `pjc_top` clocks and electrical | clock slew at most 60 ps (TT), port registers within 44.4 ps, Liberty slew and load | pass: clock slew 47.8 ps, port skew 8.0 ps | same run |
 | `pjc_top` static IR drop | at most 1% in the top, 3% in all | open: sign-off reads 2.49% VDD, 2.90% VSS at the partitions' single nodes (`tool:` row); `scripts/check_ir.py` fails: those nodes plus each slice's own drop give 3.89% VDD and 3.82% VSS, and no node lies on the estimator's VDD pins (`ir_split` row) | same run, `make check-targets` |
 | `pjc_top` DRC, LVS | no error beyond a stock block's | pass, pass | same run |
 | `pjc_top` power | | 204.4 mW with the partitions (workload activity) | same run |
-| `make signoff` from an empty build folder | at most 4.5 hours | 4 h 10 min, every level to GDS and every sign-off run and script | run 17, `runs/17_clean_closure.rst` |
-| Flat timing, whole top | slack at least 0 | pass: setup +4.5 ps; hold +20.7 ps SS, +4.5 ps FF; boundary paths +60.7 ps setup, +35.6 ps (SS) and +5.1 ps (FF) hold | `make flat-timing`, run 17 |
-| Cells, `pjc_slice` | about 24,000 | 26,022 (PHASE_WIDTH 10) | synthesis, run 17 |
-| Cells, `pjc_estimator` | about 48,000 | 47,816 | synthesis, run 17 |
-| Cells, `pjc_top` own | about 10,000 | 9,389 | synthesis, run 17 |
+| `make signoff` from an empty build folder | at most 4.5 hours | 1 h 32 min, every level to GDS and every sign-off run and script | run 18, `runs/18_clean_rerun.rst` |
+| Flat timing, whole top | slack at least 0 | pass: setup +6.4 ps; hold +19.3 ps SS, +3.1 ps FF; boundary paths +143.4 ps setup, +34.4 ps (SS) and +4.7 ps (FF) hold | `make flat-timing`, run 18 |
+| Cells, `pjc_slice` | about 24,000 | 26,022 (PHASE_WIDTH 10) | synthesis, run 18 |
+| Cells, `pjc_estimator` | about 48,000 | 47,816 | synthesis, run 18 |
+| Cells, `pjc_top` own | about 10,000 | 9,389 | synthesis, run 18 |
 | Starting utilization | slice 52%, estimator 56% | 51.8%, 55.9% on the frozen cores | floorplan stage, run 17 |
 | Channels between partitions | at most 12 um | 7.83 um (7.56 um to the core's edge) | `scripts/check_targets.tcl`, run 16; passed again in run 17, whose figures are not copied here |
 | SLVT share | at most 35% of cells | slice 1.84%, estimator 6.72%, top 2.88% | `scripts/check_targets.tcl`, run 16; passed again in run 17, whose figures are not copied here |
@@ -76,7 +77,8 @@ Closed:
 - Constraints for `func` and `shift` at every level, sign-off
   configurations, and the flow from RTL to GDS with an ECO stage that
   routes only the nets it changes, with every other wire held.
-- Run 17: one call of `make signoff` from an empty build folder, 4 h 10 min.
+- Runs 17 and 18: one call of `make signoff` from an empty build folder
+  (4 h 10 min and 1 h 32 min on two machines of the same size).
   The slice and the estimator sign off (PASS), the top passes every check
   but the IR item, flat timing passes in both modes at SS and FF, scan shift
   passes at every level, and the four-state simulation passes.
@@ -92,14 +94,21 @@ Open (each failing item is a row in `signoff/pending`):
   3.82% VSS against 3%, and no node on the estimator's VDD pins (run 17).
   A map of the top grid along the pins is needed. `make signoff` exits 2 on
   this item alone.
-- The top's ECO round in run 17 fell back to a whole-die route (3,370 s),
-  because the held route's recheck kept two marks between two routed nets.
-  The recheck now counts only marks against held nets (commit `b7cbc9c`),
-  which no build has run yet.
+- The top's ECO round falls back to a whole-die route. In run 17 the
+  recheck kept two marks between routed nets; since commit `b7cbc9c` it
+  counts only marks against held nets, and in run 18 it found one real
+  short on M2 between a routed net and a held clock net
+  (`eco_split_net_115495`, `clknet_3_3__leaf_clknet_tap_east_4`) with no
+  neighbour to free, so the round routed the whole die (772 s) and 72 of
+  15,119 untouched nets moved.
 - Repeatability: a rebuild repeats the verdict, not the layout bit for bit.
-- The B-step: its tests (`tests/cases_b`), the base-layer XOR script,
-  `make handoff` and the integration notes exist (tried on run 16's
-  databases); its RTL patch, spare-cell ECO and sign-off are not built.
+- The B-step: its RTL patch (`eco/bstep_rtl.patch`, applied by
+  `make bstep-rtl`), its tests (`tests/cases_b`, bench 15 of 15 and
+  mutants pass under the B-step), its sign-off configuration
+  (`signoff/pjc_estimator_b.toml`), the base-layer XOR script,
+  `make handoff` and the integration notes exist. The spare-cell ECO on
+  the routed estimator, the B-step sign-off, the B-step top, the XOR of
+  real A and B GDS and release 1.0 are not built.
 
 ## Use
 
