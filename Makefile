@@ -153,6 +153,9 @@ ci:
 ci-model:
 	python3 model/test_model.py
 	python3 model/check_loop.py
+	python3 scripts/check_eco_spares.py tests/eco/run_spares.txt
+	! python3 scripts/check_eco_spares.py tests/eco/too_many_spares.txt
+	! python3 scripts/check_eco_spares.py tests/eco/not_spare.txt
 
 ci-fourstate:
 	scripts/fourstate.sh

@@ -22,3 +22,33 @@ ci-mutants-bstep: bstep-rtl
 	signoff run signoff/pjc_estimator_b.toml --only mutants --out $(CI)/pjc_estimator_b.mutants -j 4
 
 .PHONY: bstep-rtl ci-bench-bstep ci-mutants-bstep
+
+# METAL-ONLY ECO
+# flow/bstep_eco.tcl patches the A-step estimator's final database with
+# spare cells (see that script), then the final stage fills and writes the
+# B-step database and GDS. Stamps hold the inputs' hashes, as for the A-step.
+BSTEP_EST        := $(BSTEP)/pjc_estimator
+BSTEP_STAMPS     := $(BSTEP_EST)/stamps
+BSTEP_ECO_INPUTS := build/pjc_estimator/11_final.odb flow/setup.tcl flow/bstep_eco.tcl
+BSTEP_FINAL_INPUTS := $(BSTEP_EST)/10_eco.odb flow/setup.tcl flow/final.tcl $(SDC_FILE) \
+  $(FAST_CELL_LIBS) scripts/picture.py
+
+$(BSTEP_STAMPS)/%: FORCE
+	@mkdir -p $(BSTEP_STAMPS)
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(BSTEP_STAMPS)/eco:   $(BSTEP_ECO_INPUTS)
+$(BSTEP_STAMPS)/final: $(BSTEP_FINAL_INPUTS)
+
+$(BSTEP_EST)/10_eco.odb: $(BSTEP_STAMPS)/eco
+	BUILD=$(BSTEP_EST) BSTEP_START=build/pjc_estimator/11_final.odb \
+	  $(RUN) bstep_eco $(OPENROAD) flow/bstep_eco.tcl
+	python3 scripts/check_eco_spares.py $(BSTEP_EST)/reports/bstep_spares.txt
+
+$(BSTEP_EST)/11_final.odb $(BSTEP_EST)/pjc_estimator.gds &: $(BSTEP_STAMPS)/final
+	BUILD=$(BSTEP_EST) $(RUN) final $(OPENROAD) flow/final.tcl
+
+bstep-eco:   $(BSTEP_EST)/10_eco.odb
+bstep-final: $(BSTEP_EST)/11_final.odb
+
+.PHONY: bstep-eco bstep-final
