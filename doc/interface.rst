@@ -460,6 +460,28 @@ Where requests meet
      - The read returns the value held in cycle ``t+3``, so an update at
        edge ``t+3`` shows in the next read.
 
+B-step
+------
+
+The B-step keeps every pin, port budget and register address of the A-step.
+Two things differ, as the specification gives them (section Phase-step
+flags):
+
+- A block that carries its own step flag or the previous block's does not
+  commit its taps or its phase lanes. ``TAP``, the lanes and so the
+  estimate's loop state stay as they were over the block in which a strobe
+  arrives and the block after it. ``STATUS`` bits 2:0, the counters, the
+  history, ``ESTIMATE``, ``SLOPE`` and ``tr_estimate_valid`` update as in
+  the A-step.
+- ``STATUS`` bit 3 is the sticky saturation bit. Reset value 0; it is
+  cleared by the synchronous reset like the other status bits. It is set at
+  the edge of a tap commit that is applied (not frozen) and whose
+  saturation flag is 1. A read of ``STATUS`` accepted in cycle ``t``
+  returns the bit as held in cycle ``t+3`` and clears it at edge ``t+3``;
+  a set at that same edge wins, so the next read returns 1 again. A
+  saturating update of a frozen block leaves the bit as it was, while bit 0
+  still shows that update's flag. In the A-step bit 3 reads 0.
+
 Reset
 -----
 

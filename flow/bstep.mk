@@ -52,3 +52,30 @@ bstep-eco:   $(BSTEP_EST)/10_eco.odb
 bstep-final: $(BSTEP_EST)/11_final.odb
 
 .PHONY: bstep-eco bstep-final
+
+# SYNTHESIS OF THE PATCHED RTL
+# The reference netlist for sign-off's equivalence check: the estimator's
+# synthesis script on the patched copy of the RTL.
+BSTEP_SYNTH_INPUTS := $(BSTEP_RTL)/.stamp flow/synth.tcl $(LIBS)
+
+$(BSTEP_STAMPS)/synth: $(BSTEP_SYNTH_INPUTS)
+
+$(BSTEP_EST)/1_synth.v: $(BSTEP_STAMPS)/synth
+	BUILD=$(BSTEP_EST) RTL_FILES="$(subst rtl/,$(BSTEP_RTL)/,$(RTL_FILES))" \
+	  $(RUN) synth yosys -c flow/synth.tcl
+
+bstep-synth: $(BSTEP_EST)/1_synth.v
+
+.PHONY: bstep-synth
+
+# CHECKS OF THE B-STEP ESTIMATOR
+# The base layers (front end through M1) of the A-step and B-step GDS must be
+# equal, and the B-step estimator gets its own sign-off run.
+bstep-xor: build/pjc_estimator/pjc_estimator.gds $(BSTEP_EST)/pjc_estimator.gds
+	$(PYTHON_EXE) scripts/xor_base.py build/pjc_estimator/pjc_estimator.gds \
+	  $(BSTEP_EST)/pjc_estimator.gds --threads 4 | tee $(BSTEP_EST)/reports/xor_base.txt
+
+bstep-signoff: $(BSTEP_EST)/1_synth.v $(BSTEP_EST)/11_final.odb bstep-rtl
+	signoff run signoff/pjc_estimator_b.toml --out $(SIGNOFF_OUT)/pjc_estimator_b -j $(SIGNOFF_THREADS_pjc_estimator)
+
+.PHONY: bstep-xor bstep-signoff

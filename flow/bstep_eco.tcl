@@ -169,6 +169,15 @@ proc reconnect {inst pin net} {
   touch $net
 }
 
+# The stitched chains are the A-step's: the final stage compares its traced
+# chains with them.
+file copy -force [file dirname $::env(BSTEP_START)]/reports/chains.txt $reports/chains.txt
+
+# Incremental global routing starts before any edit, so that it sees the new
+# nets and the changed ones.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+global_route -start_incremental
+
 # CHANGE 1: FREEZE
 lassign [center $tap_or] x y
 set freeze [gate freeze NAND2xp5 $x $y [list A $own_n B $prev_n]]
@@ -250,8 +259,6 @@ puts "nets left with one pin and deleted: $dangling"
 # ROUTING
 # Every net whose pins changed loses its wiring and is routed again from M2
 # up; the rest of the wiring stays where the router leaves it.
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-global_route -start_incremental
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -267,4 +274,15 @@ foreach net $changed_nets {
 }
 close $file
 puts "changed nets: [llength $changed_nets]"
+
+# Every changed net must have its wiring now.
+set unrouted {}
+foreach net $changed_nets {
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] changed nets without wires: [lrange $unrouted 0 4]"
+}
 write_db $build/10_eco.odb
