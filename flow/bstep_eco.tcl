@@ -188,29 +188,36 @@ reconnect $tap_or B $tap_applied
 reconnect $lane_or B $lane_applied
 
 # CHANGE 2: STICKY SATURATION BIT
-# The spare flop stores the inverse of the bit, so that QN is the bit itself:
-# D = reset | ~(set | keep), with set = applied & saturated and
-# keep = sticky & ~clear.
+# The saturation flag comes late in the cycle (it ends the demixer's
+# clipping logic), so it enters the last gate before the flop, and that gate
+# and the flop are taken near the flag's driver. The spare flop stores the
+# inverse of the bit, so that QN is the bit itself:
+#   D = ~(saturated & applied & ~reset | keep & ~reset),  keep = sticky & ~clear
 lassign [center $response3] x y
 set x1 [gate sticky NAND2xp5 $x $y [list A $addr_n(4) B $addr_n(3)]]
 set x2 [gate sticky NAND2xp5 $x $y [list A $addr_n(2) B $addr_n(1)]]
-set x3 [gate sticky NAND2xp5 $x $y [list A $addr_n(0) B $write_n]]
 set y1 [gate sticky NOR2xp33 $x $y [list A $x1 B $x2]]
-set y2 [gate sticky NOR2xp33 $x $y [list A $x3 B $valid_n]]
-set z [gate sticky NAND2xp5 $x $y [list A $y1 B $y2]]
-# clear: a read of STATUS (address 0x20) in the request register
-set clear [gate sticky NOR2xp33 $x $y [list A $z B $addr_n(5)]]
-set clear_n [gate sticky INVx1 $x $y [list A $clear]]
-set sticky_flop [take SDFHx1 $x $y]
-set sticky [[$sticky_flop findITerm QN] getNet]
-set u [gate sticky AOI22xp5 $x $y [list A1 $tap_applied A2 $saturated B1 $sticky B2 $clear_n]]
-set v [gate sticky NOR2xp33 $x $y [list A $reset B $u]]
-set d [gate sticky INVx1 $x $y [list A $v]]
-# The flop keeps its clock, scan enable and chain; only D changes.
+set w1 [gate sticky NAND2xp5 $x $y [list A $y1 B $addr_n(0)]]
+# status: the request register holds address 0x20, read or not, as the
+# read data register takes the STATUS word every cycle
+set status [gate sticky NOR2xp33 $x $y [list A $w1 B $addr_n(5)]]
+set w2 [gate sticky NAND2xp5 $x $y [list A $status B $write_n]]
+# clear: a read of STATUS in the request register
+set clear [gate sticky NOR2xp33 $x $y [list A $w2 B $valid_n]]
+lassign [center [driver $saturated]] sx sy
+set sticky_flop [take SDFHx1 $sx $sy]
 lappend ::log [list sticky [$sticky_flop getName] [[$sticky_flop getMaster] getName]]
+set sticky [[$sticky_flop findITerm QN] getNet]
+set sticky_n [gate sticky INVx1 $sx $sy [list A $sticky]]
+set keep [gate sticky NOR2xp33 $sx $sy [list A $sticky_n B $clear]]
+set running [gate sticky INVx1 $sx $sy [list A $reset]]
+set applied_n [gate sticky INVx1 $sx $sy [list A $tap_applied]]
+set applied [gate sticky NOR2xp33 $sx $sy [list A $applied_n B $reset]]
+set d [gate sticky AOI22xp5 $sx $sy [list A1 $saturated A2 $applied B1 $keep B2 $running]]
+# The flop keeps its clock, scan enable and chain; only D changes.
 reconnect $sticky_flop D $d
-# STATUS bit 3 = read_value[3] | (clear & sticky)
-set c [gate sticky NAND2xp5 $x $y [list A $clear B $sticky]]
+# STATUS bit 3 = read_value[3] | (address is STATUS & sticky)
+set c [gate sticky NAND2xp5 $x $y [list A $status B $sticky]]
 set old_n [gate sticky INVx1 $x $y [list A $read3]]
 set bit3 [gate sticky NAND2xp5 $x $y [list A $old_n B $c]]
 reconnect $response3 D $bit3

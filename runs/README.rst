@@ -261,3 +261,6 @@ Records:
 - ``18_clean_rerun.rst``: the same clean ``make signoff`` in 1 h 32 min at
   commit ``42fd6cc``; the held ECO route's recheck finds a real short
   against a held clock net at the top and falls back to a whole-die route.
+- ``19_bstep_eco.rst``: the first B-step metal-only ECO on run 18's
+  estimator (3 and 17 spares, equiv and rtl pass); setup at SS misses by
+  36 ps, and M1 differs where new VIA12s land on pins.

@@ -106,9 +106,13 @@ Open (each failing item is a row in `signoff/pending`):
   `make bstep-rtl`), its tests (`tests/cases_b`, bench 15 of 15 and
   mutants pass under the B-step), its sign-off configuration
   (`signoff/pjc_estimator_b.toml`), the base-layer XOR script,
-  `make handoff` and the integration notes exist. The spare-cell ECO on
-  the routed estimator, the B-step sign-off, the B-step top, the XOR of
-  real A and B GDS and release 1.0 are not built.
+  `make handoff` and the integration notes exist. The spare-cell ECO
+  (`make bstep-final`, run 19 on run 18's estimator) takes 3 spares for
+  the freeze and 17 for the sticky bit, routes clean and passes sign-off's
+  equiv and rtl, but misses setup at SS by 36 ps on the read decode, and
+  M1 differs (164 new VIA12 on pins, XOR of M1 175 polygons), so the
+  B-step estimator fails sign-off (slack, frozen). The B-step top, its
+  hand-off and release 1.0 are not built.
 
 ## Use
 
