@@ -59,6 +59,11 @@ Sign-off of the B-step estimator (run 3)
    FAIL  frozen       7 of 8 items passed
            fail layer/M1: 164 changes: _00000_ (VIA12 new at 71.577 36.837), _00021_ (VIA12 new at 70.929 50.139), ...
 
+The verdict line: ``SIGNOFF FAIL pjc_estimator_b (not signed off): 27
+passed; failed: frozen, slack, record``. Goals (0 cells added, removed and
+moved), DRC, routing, power, IR and mutants pass. The three failures stand
+in ``signoff/pending``.
+
 The final stage's own timing: SS setup -36.1 ps (one endpoint), hold
 +26.5 ps; FF setup +122.8 ps, hold +6.7 ps. Run 2's sign-off, for the
 checks that run 3 repeats: goals (0 cells added, removed, moved) pass,
