@@ -117,8 +117,8 @@ $(STAMPS)/route:  $(BUILD)/9_groute.odb $(TOP_CORNER_INPUTS) flow/droute.tcl flo
 $(STAMPS)/eco:    $(BUILD)/10_route.odb $(TOP_CORNER_INPUTS) flow/eco.tcl flow/eco_route.tcl \
   scripts/eco_wires.py flow/pjc_top/eco.tcl flow/pjc_top/trim.tcl \
   $(foreach partition,$(PARTITIONS),build/$(partition)/11_final.v)
-$(STAMPS)/final:  $(BUILD)/10_eco.odb $(TOP_CORNER_INPUTS) $(TOP_GDS) flow/pjc_top/final.tcl flow/eco.tcl \
-  scripts/picture.py
+$(STAMPS)/final:  $(BUILD)/10_eco.odb $(TOP_CORNER_INPUTS) $(TOP_GDS) flow/pjc_top/final.tcl flow/pjc_top/gds.tcl \
+  flow/eco.tcl scripts/picture.py
 
 $(BUILD)/7_stitch.odb: $(STAMPS)/stitch
 	$(RUN) stitch $(OPENROAD) flow/pjc_top/stitch.tcl
