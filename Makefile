@@ -270,6 +270,7 @@ clean:
 -include flow/top.mk
 -include flow/handoff.mk
 -include flow/bstep.mk
+-include flow/bstep_top.mk
 
 FORCE:
 

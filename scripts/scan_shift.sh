@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 level=${1:-}
 builds=${2:-build}  # holds one folder per level, as build/ does
-out=build/verify/scan/$level
+out=${SCAN_OUT:-build/verify/scan/$level}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 fail() {
@@ -29,11 +29,14 @@ rm -f "$out"/*.v "$out"/chains.expect "$out"/scan.vvp
 
 # NETLISTS
 # Cells of other threshold voltages are simulated with the RVT models, the
-# only ones the kit ships, and scan flops with the delayed wrappers.
+# only ones the kit ships, and scan flops with the delayed wrappers. A
+# B-step level has no routing stage of its own, so its final database is
+# simulated.
 for part in "${parts[@]}"; do
   odb=$builds/$part/10_route.odb
+  [[ -f $odb ]] || odb=$builds/$part/11_final.odb
   [[ -f $odb ]] || odb=$builds/$part/7_place.odb
-  [[ -f $odb ]] || fail "neither 10_route.odb nor 7_place.odb in $builds/$part"
+  [[ -f $odb ]] || fail "none of 10_route.odb, 11_final.odb and 7_place.odb in $builds/$part"
   [[ -f $builds/$part/reports/chains.txt ]] || fail "$builds/$part/reports/chains.txt missing"
   echo "$part: $odb"
 
