@@ -8,6 +8,14 @@ REVISION ?= a
 HANDOFF_SOURCE_a  := $(CURDIR)/build
 HANDOFF_SIGNOFF_a := $(CURDIR)/$(SIGNOFF_OUT)
 
+# Revision b is the B-step: the slice of revision a, and the estimator and
+# top of the B-step, linked side by side in build/bstep/levels by make
+# bstep-top. The B-step levels are judged by sign-off runs of their own names.
+HANDOFF_SOURCE_b  := $(CURDIR)/build/bstep/levels
+HANDOFF_SIGNOFF_b := $(CURDIR)/$(SIGNOFF_OUT)
+HANDOFF_RUN_b_pjc_estimator := pjc_estimator_b
+HANDOFF_RUN_b_pjc_top       := pjc_top_b
+
 HANDOFF_SOURCE  ?= $(HANDOFF_SOURCE_$(REVISION))
 HANDOFF_SIGNOFF ?= $(HANDOFF_SIGNOFF_$(REVISION))
 
@@ -25,6 +33,7 @@ HANDOFF_MODES  := func shift
 # The top is timed with the partitions' models of the same revision.
 HANDOFF_BLOCKS_pjc_top := $(PARTITIONS)
 
+handoff_run = $(or $(HANDOFF_RUN_$(REVISION)_$(1)),$(1))
 handoff_block_libs = $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block).$(2).lib)
 handoff_corner_libs = $(call corner_libs,$(VIEW_CORNER_$(2))) $(MACRO_LIBS) $(call handoff_block_libs,$(1),$(2))
 handoff_corner_env = $(foreach corner,$(VIEW_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_corner_libs,$(1),$(corner))" \
@@ -84,10 +93,11 @@ $(addprefix $(HANDOFF)/$(1)/$(1),.v $(HANDOFF_MODES:%=.%.sdc)): $(HANDOFF)/$(1)/
 	cp $$< $$@
 
 # The sign-off report must be the run on this GDS and database.
-$(addprefix $(HANDOFF)/$(1)/$(1),.signoff.json .signoff.txt .equiv.txt) &: $(HANDOFF_SIGNOFF)/$(1)/report.json \
-    $$(HANDOFF_GDS_$(1)) $$(HANDOFF_DB_$(1)) scripts/handoff_report.py
-	python3 scripts/handoff_report.py --level $(1) --report $$< --gds $$(HANDOFF_GDS_$(1)) \
-	  --odb $$(HANDOFF_DB_$(1)) --out $$(@D)
+$(addprefix $(HANDOFF)/$(1)/$(1),.signoff.json .signoff.txt .equiv.txt) &: \
+    $(HANDOFF_SIGNOFF)/$(call handoff_run,$(1))/report.json $$(HANDOFF_GDS_$(1)) $$(HANDOFF_DB_$(1)) \
+    scripts/handoff_report.py
+	python3 scripts/handoff_report.py --level $(1) --run $(call handoff_run,$(1)) --report $$< \
+	  --gds $$(HANDOFF_GDS_$(1)) --odb $$(HANDOFF_DB_$(1)) --out $$(@D)
 
 $(HANDOFF)/$(1)/SHA256SUMS: $$(HANDOFF_COPIES_$(1))
 	cd $$(@D) && sha256sum $$(notdir $$^) > $$(@F).tmp && mv $$(@F).tmp $$(@F)
@@ -95,6 +105,26 @@ $(HANDOFF)/$(1)/SHA256SUMS: $$(HANDOFF_COPIES_$(1))
 handoff-$(1): $(HANDOFF)/$(1)/SHA256SUMS
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# ABSTRACTS
+# A later revision changes metal inside its partitions only, so every level
+# must keep revision a's abstract. Revision a's is made by a make of that
+# revision, which leaves an existing one as it is.
+ifneq ($(REVISION),a)
+build/handoff/a/%.lef: FORCE
+	$(MAKE) REVISION=a $@
+
+define handoff_abstract
+handoff-$(1): handoff-abstract-$(1)
+
+handoff-abstract-$(1): $(HANDOFF)/$(1)/$(1).lef build/handoff/a/$(1)/$(1).lef
+	diff build/handoff/a/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	@echo "$(1): the abstract of revision $(REVISION) equals revision a's"
+
+.PHONY: handoff-abstract-$(1)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_abstract,$(level))))
+endif
 
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 

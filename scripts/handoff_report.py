@@ -51,6 +51,7 @@ def summary_lines(report):
 def main():
     parser = argparse.ArgumentParser(description="copy a level's sign-off report beside its hand-off views")
     parser.add_argument("--level", required=True)
+    parser.add_argument("--run", help="the name of the level's sign-off run, by default the level's")
     parser.add_argument("--report", required=True, help="the level's report.json")
     parser.add_argument("--gds", required=True, help="the GDS that is handed off")
     parser.add_argument("--odb", required=True, help="the database the views were written from")
@@ -63,8 +64,9 @@ def main():
     except (OSError, ValueError) as error:
         fail(f"{options.report} can't be read: {error}")
         sys.exit(1)
-    if report.get("name") != options.level:
-        fail(f"{options.report} is the report of {report.get('name')}, not {options.level}")
+    run = options.run or options.level
+    if report.get("name") != run:
+        fail(f"{options.report} is the report of {report.get('name')}, not {run}")
     verdict = report.get("verdict")
     if verdict not in HANDED_OFF:
         fail(f"{options.report} says {verdict}, and only {' or '.join(HANDED_OFF)} is handed off")
