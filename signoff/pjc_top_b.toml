@@ -76,8 +76,11 @@ reason = "bits 27:24 of a configuration packet are unused (interface, Configurat
 # METAL-ONLY CHANGE OF A PARTITION
 # Only the estimator's inside changes. Its pins and abstract are the A-step's,
 # so the top's own database is taken unchanged, every routing layer included.
+# The start is the DEF that the A-step's final stage wrote with its database,
+# because sign-off refuses a start equal to the final database, and the B-step
+# top's is a copy.
 [frozen]
-start = "build/pjc_top/11_final.odb"
+start = "build/pjc_top/11_final.def"
 keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 
