@@ -221,6 +221,36 @@ are given from the stage that measures them on.
      - 0
      - 0
      - 3,597, 6,596, 1,986
+   * - 18
+     - ``42fd6cc``
+     - every level, one ``make signoff`` from an empty build folder
+     - as run 17, 1 h 32 min
+     - +24.8, +7.0, +8.9 (flat +6.4)
+     - 0
+     - +3.1 FF, +6.9 FF, +4.5 FF (flat +3.1 FF)
+     - 0
+     - 0
+     - 3,597, 6,596, 1,978
+   * - 19
+     - ``cedad3b``
+     - ``pjc_estimator`` B-step (spare-cell ECO on run 18's database)
+     - GDS and B-step sign-off run (FAIL on slack, frozen and record)
+     - -36.1
+     - -0.04
+     - +26.5 SS, +6.7 FF
+     - 0
+     - 0
+     - not read
+   * - 20
+     - ``74ad6d0``
+     - every level, one ``make signoff`` from an empty build folder
+     - as run 17, 1 h 43 min, figures equal to run 18's
+     - +24.8, +7.0, +8.9 (flat +6.4)
+     - 0
+     - +3.1 FF, +6.9 FF, +4.5 FF (flat +3.1 FF)
+     - 0
+     - 0
+     - 3,597, 6,596, 1,978
 
 Records:
 
@@ -264,3 +294,6 @@ Records:
 - ``19_bstep_eco.rst``: the first B-step metal-only ECO on run 18's
   estimator (3 and 17 spares, equiv and rtl pass); setup at SS misses by
   36 ps, and M1 differs where new VIA12s land on pins.
+- ``20_clean_run.rst``: the same clean ``make signoff`` at ``74ad6d0`` on a
+  new machine in 1 h 43 min with its stage table; every figure equals run
+  18's.
