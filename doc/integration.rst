@@ -332,6 +332,65 @@ A-step's (``scripts/xor_base.py``). Its timing models, netlists, SPEF and
 SDC files are its own, and its port budgets, clock and supplies are as
 above.
 
+B-step top
+~~~~~~~~~~
+
+The B-step top is the A-step top's final database, unchanged. The
+estimator changes inside its abstract only, so the top keeps its pins,
+placement, clock tree and wires, and revision b has the same pins and the
+same LEF as revision a. Two things are written again:
+
+- the estimator's abstract, GDS and timing models at SS, TT and FF, from
+  its B-step database (``build/bstep/pjc_estimator/views/``),
+- the top's GDS, merged by the A-step's own merge from the A-step's DEF,
+  with the B-step estimator's GDS in place of the A-step's
+  (``build/bstep/pjc_top/pjc_top.gds``).
+
+The top was routed against the A-step estimator's abstract, so the B-step
+abstract must be the same file. The view rule fails on any difference, and
+the hand-off of revision b compares every level's LEF with revision a's in
+the same way.
+
+The B-step top is signed off as ``pjc_top_b`` under the A-step top's
+limits. Its frozen table holds the ports, netlist, placement, base layers,
+pins, pin order, outline, clock tree and every layer from M1 to M7 against
+the A-step's layout, and allows no cell to be added, removed or moved. The
+start is the A-step's DEF, because sign-off refuses a start that equals the
+final database. The levels check reads the estimator's B-step run
+(``pjc_estimator_b``), so the top can only be signed off once that run
+passes.
+
+The B-step top has not been signed off yet, since the B-step estimator's
+database was not ready. We tried the rules with the A-step estimator
+standing in for the B-step's, on run 20's databases (``74ad6d0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - With the A-step estimator
+   * - ``make bstep-top``
+     - views, LEF against the A-step's, merged GDS
+     - views and LEF equal the A-step's, GDS identical in layout
+   * - ``make bstep-top-xor``
+     - base layers of the top against the A-step's GDS
+     - XOR PASS
+   * - ``make bstep-top-flat``
+     - both modes at SS and FF, B-step estimator netlist and SPEF
+     - pass, every slack equal to run 20's
+   * - ``make bstep-top-scan``
+     - every chain through the three levels' netlists
+     - SCAN PASS, 24 chains
+   * - ``make bstep-top-signoff``
+     - ``signoff/pjc_top_b.toml``
+     - 27 passed, IR open on its ``tool:`` row, levels and record failed
+
+Levels failed because the stand-in estimator's run judged the A-step
+netlist against the B-step RTL, and record because ``runs/signoff.csv`` has
+no row for ``pjc_top_b`` yet. The first run on the real B-step estimator
+must be made with ``--record`` once the rest passes.
+
 Rebuilding
 ----------
 
@@ -343,9 +402,21 @@ missing or when a report belongs to another GDS or database. On run 16's
 databases it took 20 minutes at 2 threads, the estimator 11 minutes of
 them.
 
-Not yet built: the B-step targets are ``make bstep`` steps that start from
-the A-step's final databases, make the metal-only change, sign off each
-changed level, and compare its base layers with the A-step's GDS. The
-B-step's hand-off is ``make handoff REVISION=b``, with
-``HANDOFF_SOURCE_b`` and ``HANDOFF_SIGNOFF_b`` naming its databases and
-sign-off reports.
+Revision b starts from the A-step's final databases, GDS and views under
+``build/``, which must exist:
+
+.. code-block:: text
+
+   make LEVEL=pjc_estimator bstep-synth
+   make LEVEL=pjc_estimator bstep-final
+   make bstep-checks
+   make handoff REVISION=b
+
+``make bstep-checks`` takes the ECO's outputs as they stand and never
+starts the ECO. It runs the estimator's sign-off and XOR, the top's views,
+GDS and XOR, flat timing and the scan shift side by side on at most 13
+threads, then the top's sign-off on 13. Every step runs even when another
+fails, and the target fails at the end, naming the failed steps. The
+hand-off of revision b reads the levels from ``build/bstep/levels/``, which
+``make bstep-top`` links (the slice to ``build/pjc_slice``), and the
+reports of ``pjc_slice``, ``pjc_estimator_b`` and ``pjc_top_b``.
