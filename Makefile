@@ -179,9 +179,9 @@ ci-early-%:
 .PHONY: ci ci-model ci-fourstate ci-slice-flow
 
 # SIGN-OFF
-# Every level from RTL to GDS and its whole sign-off run, with the own scan
-# shift simulation, the target checks, the four-state simulation and the
-# flat timing of the whole top. The steps form one graph, so each starts as
+# Every level of both revisions from RTL to GDS and its whole sign-off run,
+# with the own scan shift simulation, the target checks, the four-state
+# simulation and the flat timing of the whole top. The steps form one graph, so each starts as
 # soon as its inputs exist: the slice and the estimator side by side, each
 # partition's sign-off beside the next build, the top on the partitions'
 # views, and the top's sign-off beside its flat timing. Every step runs even
@@ -202,7 +202,8 @@ signoff:
 	$(MAKE) libs $(FAST_CELL_LIBS)
 	$(MAKE) -k -j 8 --output-sync=target signoff-steps
 
-signoff-steps: $(addprefix signoff-,$(LEVELS_BY_ORDER)) signoff-targets signoff-fourstate signoff-flat
+signoff-steps: $(addprefix signoff-,$(LEVELS_BY_ORDER)) signoff-targets signoff-fourstate signoff-flat \
+  signoff-bstep
 
 build-%:
 	$(MAKE) LEVEL=$* gds
@@ -235,8 +236,17 @@ signoff-flat: build-pjc_top
 level-signoff:
 	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)/$(LEVEL) -j $(SIGNOFF_THREADS)
 
+# B-STEP
+# The metal-only ECO and the B-step checks run after the A-step top's
+# sign-off and flat timing. The ECO's whole-die recheck holds about 35 GB,
+# which leaves no room for another level's run beside it.
+signoff-bstep: signoff-pjc_top signoff-flat
+	$(MAKE) LEVEL=pjc_estimator NUM_THREADS=8 bstep-synth bstep-final
+	$(MAKE) bstep-checks
+
 # The pattern steps stay off .PHONY, where make would not match them.
-.PHONY: signoff signoff-steps level-signoff signoff-targets signoff-fourstate signoff-flat build-pjc_top
+.PHONY: signoff signoff-steps level-signoff signoff-targets signoff-fourstate signoff-flat build-pjc_top \
+  signoff-bstep
 
 # FLAT TIMING
 # The whole top with every partition's netlist and parasitics, one session

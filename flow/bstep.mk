@@ -29,7 +29,7 @@ ci-mutants-bstep: bstep-rtl
 # B-step database and GDS. Stamps hold the inputs' hashes, as for the A-step.
 BSTEP_EST        := $(BSTEP)/pjc_estimator
 BSTEP_STAMPS     := $(BSTEP_EST)/stamps
-BSTEP_ECO_INPUTS := build/pjc_estimator/11_final.odb flow/setup.tcl flow/bstep_eco.tcl
+BSTEP_ECO_INPUTS := build/pjc_estimator/11_final.odb flow/setup.tcl flow/bstep_eco.tcl flow/bstep_route.tcl flow/eco_route.tcl
 BSTEP_FINAL_INPUTS := $(BSTEP_EST)/10_eco.odb flow/setup.tcl flow/final.tcl $(SDC_FILE) \
   $(FAST_CELL_LIBS) scripts/picture.py
 
@@ -73,7 +73,8 @@ bstep-synth: $(BSTEP_EST)/1_synth.v
 # equal, and the B-step estimator gets its own sign-off run.
 bstep-xor: build/pjc_estimator/pjc_estimator.gds $(BSTEP_EST)/pjc_estimator.gds
 	$(PYTHON_EXE) scripts/xor_base.py build/pjc_estimator/pjc_estimator.gds \
-	  $(BSTEP_EST)/pjc_estimator.gds --threads 4 | tee $(BSTEP_EST)/reports/xor_base.txt
+	  $(BSTEP_EST)/pjc_estimator.gds --threads 4 > $(BSTEP_EST)/reports/xor_base.txt; \
+	  status=$$?; cat $(BSTEP_EST)/reports/xor_base.txt; exit $$status
 
 bstep-signoff: $(BSTEP_EST)/1_synth.v $(BSTEP_EST)/11_final.odb bstep-rtl
 	signoff run signoff/pjc_estimator_b.toml --out $(SIGNOFF_OUT)/pjc_estimator_b -j $(SIGNOFF_THREADS_pjc_estimator)

@@ -1,19 +1,20 @@
 source flow/setup.tcl
+source flow/eco_route.tcl
 
 # B-STEP METAL-ONLY ECO
 # Starts from the A-step estimator's final database (BSTEP_START) and makes
 # the two changes of the B-step with spare cells only: no cell is added,
-# moved or removed. Each spare gives up its tie to the cluster's tie cell and
-# is wired into the change. The changed nets are then routed from M2 up, so
-# the base layers and M1 stay those of the A-step. The gate-level patch
-# follows the RTL patch in eco/bstep_rtl.patch:
+# moved or removed. The gate-level patch follows the RTL patch in
+# eco/bstep_rtl.patch:
 #
 #   freeze      = block_step_own | block_step_prev
 #   tap commit  = stage 35 & ~freeze     (demixer tap gate enable)
 #   lane commit = stage 36 & ~freeze     (phase-lane gate enable)
 #   sticky      <= reset ? 0 : applied & saturated ? 1 : read of STATUS ? 0 : sticky
-#   STATUS bit 3 = sticky
+#   STATUS bit 3 = read_value[3] | (address is STATUS & sticky)
 #
+# Every pin of a changed net keeps the VIA12 that the A-step put on it, and
+# a spare's output gets one that lies inside its M1 pin, so M1 is unchanged.
 # The names below are the A-step netlist's. Each one is checked, so a
 # netlist of another structure stops the script instead of patching it
 # wrongly.
@@ -22,7 +23,14 @@ read_libraries
 read_db $::env(BSTEP_START)
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+# Track offsets and margins below are in nanometres.
 set dbu [$block getDbUnitsPerMicron]
+if {$dbu != 1000} {
+  error "the database has $dbu units per micron, not 1000"
+}
+set logs $build/logs
+file mkdir $logs
 
 proc net {name} {
   set net [$::block findNet $name]
@@ -48,7 +56,6 @@ proc pin_net {inst_name pin} {
   return $net
 }
 
-# The driver of a net, as its instance.
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -64,64 +71,420 @@ proc center {inst} {
 }
 
 # START POINTS
-# Registers give their inverted output QN. The flags' registers each drive an
-# inverter whose output is the flag itself.
+# Registers give their inverted output QN.
 set own_n      [pin_net {u_blocks.block_step_own$_SDFFE_PN0P_} QN]
 set prev_n     [pin_net {u_blocks.block_step_prev$_SDFFE_PN0P_} QN]
 set stage35_n  [pin_net {tap_commit$_SDFF_PN0_} QN]
-set stage36_n  [pin_net {lane_commit$_SDFF_PN0_} QN]
 set reset      [pin_net {srst_n_q$_DFF_P_} QN]
 set valid_n    [pin_net {u_registers.request_valid$_SDFF_PN0_} QN]
 set write_n    [pin_net {u_registers.request_write$_DFF_P_} QN]
+set request_x 0
+set request_y 0
 for {set bit 0} {$bit < 6} {incr bit} {
-  set addr_n($bit) [pin_net "u_registers.request_addr\\\[$bit\\\]\$_DFF_P_" QN]
+  set flop "u_registers.request_addr\\\[$bit\\\]\$_DFF_P_"
+  set addr_n($bit) [pin_net $flop QN]
+  lassign [center [inst $flop]] x y
+  incr request_x $x
+  incr request_y $y
 }
+set request_x [expr {$request_x / 6}]
+set request_y [expr {$request_y / 6}]
 set saturated  [net tap_saturated]
 set response3  [inst {u_registers.response_value\[3\]$_DFF_P_}]
 set read3      [[$response3 findITerm D] getNet]
 
-# The two gate enables: an OR2 of the reset side (A) and the commit (B).
+# The two gate enables: an OR2 of the reset side (A) and the commit (B). B
+# must come from the commit register through buffers and an odd number of
+# inverters, since the register gives QN.
 set tap_or [driver [net u_demixer.u_tap_gate.enable]]
 set lane_or [driver [net u_lanes.u_lane_gate.enable]]
 foreach {or commit_flop} [list $tap_or {tap_commit$_SDFF_PN0_} $lane_or {lane_commit$_SDFF_PN0_}] {
   if {![string match OR2* [[$or getMaster] getName]]} {
     error "[$or getName] is [[$or getMaster] getName], not an OR2"
   }
-  # B must come from the commit register through inverters and buffers only.
   set net [[$or findITerm B] getNet]
   set flop [inst $commit_flop]
+  set inversions 0
   while {[driver $net] ne $flop} {
     set gate [driver $net]
     if {![regexp {^(BUF|INV)} [[$gate getMaster] getName]]} {
       error "[$or getName]/B is not fed by $commit_flop through buffers"
     }
+    if {[string match INV* [[$gate getMaster] getName]]} {
+      incr inversions
+    }
     set net [[$gate findITerm A] getNet]
+  }
+  if {$inversions % 2 == 0} {
+    error "[$or getName]/B is the inverse of $commit_flop"
+  }
+}
+set stage36 [[$lane_or findITerm B] getNet]
+
+set spots {}
+
+# SPARES
+# A function is made by the nearest free spare that can make it, with each
+# pin on the input that the list gives. AOI22 and OAI22 also serve as NAND2
+# and NOR2, with inputs paired or left on the tie, at a cost of 2 um.
+set used {}
+set functions {
+  inv   {{INVx1 {A 0} 0} {NAND2xp5 {A 0 B 0} 3000} {NOR2xp33 {A 0 B 0} 3000}}
+  nand  {{NAND2xp5 {A 0 B 1} 0} {OAI22xp5 {A1 0 A2 0 B1 1 B2 1} 2000} {OAI22xp5 {A1 0 B1 1} 2000}
+         {AOI22xp5 {A1 0 A2 1} 2000}}
+  nor   {{NOR2xp33 {A 0 B 1} 0} {AOI22xp5 {A1 0 A2 0 B1 1 B2 1} 2000}}
+  aoi21 {{AOI22xp5 {A1 0 A2 1 B1 2 B2 2} 0}}
+  flop  {{SDFHx1 {} 0}}
+}
+
+proc m1_boxes {iterm} {
+  set boxes {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    if {[$layer getName] eq "M1"} {
+      lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+# TIE PADS
+# The A-step wired every input of a cluster to its tie, so the VIA12 pads of
+# neighbouring inputs may stand 54 nm apart on one M2 track. Those must stay
+# on one net: two inputs whose pads share a track closer than 72 nm are
+# never put on different nets.
+set via12 [$tech findVia VIA12]
+set m1 [$tech findLayer M1]
+foreach box [$via12 getBoxes] {
+  if {[$box getTechLayer] eq $m1} {
+    set enclosure [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+lassign $enclosure ex1 ey1 ex2 ey2
+set pin_pads {}
+set pad_owner {}
+foreach net [$block getNets] {
+  if {![regexp {^spare_\d+_tie_net$} [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set pads {}
+  foreach shape [shape_list [$net getWire]] {
+    if {[llength $shape] == 3 && [lindex $shape 0] eq "VIA12"} {
+      lappend pads [lrange $shape 1 2]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    foreach pad $pads {
+      lassign $pad x y
+      set box [list [expr {$x + $ex1}] [expr {$y + $ey1}] [expr {$x + $ex2}] [expr {$y + $ey2}]]
+      foreach pin_box [m1_boxes $iterm] {
+        if {[overlaps $box $pin_box]} {
+          dict lappend pin_pads $key $pad
+          dict set pad_owner $pad [list [$net getName] $key]
+          break
+        }
+      }
+    }
   }
 }
 
-# SPARES
-set used {}
-proc take {type x y} {
-  set best {}
-  set distance inf
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![regexp "^spare_\\d+_[string tolower $type]\$" $name] || $name in $::used} {
+# The pads that the inputs of INST would give to other nets, checked against
+# the pads around them.
+proc pads_clear {inst labels} {
+  set name [$inst getName]
+  set changed {}
+  foreach iterm [$inst getITerms] {
+    set key "$name/[[$iterm getMTerm] getName]"
+    if {[dict exists $labels [[$iterm getMTerm] getName]] && [dict exists $::pin_pads $key]} {
+      foreach pad [dict get $::pin_pads $key] {
+        dict set changed $pad [dict get $labels [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  dict for {pad label} $changed {
+    lassign $pad x y
+    dict for {other owner} $::pad_owner {
+      lassign $other ox oy
+      if {$other eq $pad || abs($oy - $y) >= 36 || abs($ox - $x) >= 72} {
+        continue
+      }
+      set other_label [expr {[dict exists $changed $other] ? [dict get $changed $other] : [lindex $owner 0]}]
+      if {$other_label ne $label} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# NEW VIAS ON SPARE OUTPUTS
+# A spare's output has no via in the A-step. Its VIA12 goes on an M2 track
+# where the via's M1 enclosure lies inside the pin's bar, so the M1 layer
+# stays as it is, and away from other vias and M2 wires.
+set m2_tracks {45 81 117 153 189 225}
+set row_height 270
+set margin 400
+set regions {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_(invx1|nand2xp5|nor2xp33|aoi22xp5|oai22xp5)$} [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend regions [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set region_bins {}
+foreach region $regions {
+  lassign $region x1 y1 x2 y2
+  for {set i [expr {$x1 / 1000}]} {$i <= $x2 / 1000} {incr i} {
+    for {set j [expr {$y1 / 1000}]} {$j <= $y2 / 1000} {incr j} {
+      dict set region_bins $i,$j 1
+    }
+  }
+}
+proc near_regions {box} {
+  lassign $box x1 y1 x2 y2
+  for {set i [expr {$x1 / 1000}]} {$i <= $x2 / 1000} {incr i} {
+    for {set j [expr {$y1 / 1000}]} {$j <= $y2 / 1000} {incr j} {
+      if {[dict exists $::region_bins $i,$j]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set vias {}
+foreach via [concat [$tech getVias] [$block getVias]] {
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M2"} {
+      dict set vias [$via getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set cuts {}
+set m2_boxes {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set keep 1
+  foreach shape [shape_list $wire] {
+    if {[llength $shape] == 3} {
+      lassign $shape name x y
+      if {$name eq "VIA12"} {
+        lappend cuts [list $x $y]
+      }
+      if {($keep || $name eq "VIA12") && [dict exists $vias $name]} {
+        lassign [dict get $vias $name] x1 y1 x2 y2
+        set box [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        if {[near_regions $box]} {
+          lappend m2_boxes $box
+        }
+      }
+    } elseif {$keep && [lindex $shape 0] eq "M2" && [near_regions [lrange $shape 1 4]]} {
+      lappend m2_boxes [lrange $shape 1 4]
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach special_wire [$net getSWires] {
+    foreach box [$special_wire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[near_regions $rect]} {
+          lappend m2_boxes $rect
+        }
+      }
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![near_regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] eq "M2"} {
+        lappend m2_boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  # Obstructions (the scan flop's M2 wiring) in the cell's orientation
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ne "M2"} {
       continue
     }
-    lassign [center $inst] cx cy
-    set d [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set best $inst
+    set x1 [$obstruction xMin]
+    set x2 [$obstruction xMax]
+    set y1 [$obstruction yMin]
+    set y2 [$obstruction yMax]
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+    }
+    if {$orient ni {R0 MX MY R180}} {
+      error "[$inst getName] has orientation $orient"
+    }
+    lappend m2_boxes [list [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] \
+      [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]]
+  }
+}
+
+# M2 shapes in bins of 1 um, for the search below
+proc bin_keys {box} {
+  lassign $box x1 y1 x2 y2
+  set keys {}
+  for {set i [expr {$x1 / 1000}]} {$i <= $x2 / 1000} {incr i} {
+    for {set j [expr {$y1 / 1000}]} {$j <= $y2 / 1000} {incr j} {
+      lappend keys $i,$j
     }
   }
-  if {$best eq {}} {
-    error "no free spare $type"
+  return $keys
+}
+set cut_bins {}
+foreach cut $cuts {
+  lassign $cut x y
+  dict lappend cut_bins [expr {$x / 1000}],[expr {$y / 1000}] $cut
+}
+set m2_bins {}
+foreach box $m2_boxes {
+  foreach key [bin_keys $box] {
+    dict lappend m2_bins $key $box
   }
-  lappend ::used [$best getName]
-  $best setDoNotTouch 0
-  return $best
+}
+
+lassign [dict get $vias VIA12] px1 py1 px2 py2
+# A free spot for the VIA12 of a spare's output, reserved when found.
+proc output_spot {iterm} {
+  global cut_bins m2_bins m2_tracks row_height ex1 ey1 ex2 ey2 px1 py1 px2 py2
+  set candidates {}
+  foreach bar [m1_boxes $iterm] {
+    lassign $bar x1 y1 x2 y2
+    if {$x2 - $x1 != $ex2 - $ex1} {
+      continue
+    }
+    set x [expr {($x1 + $x2) / 2}]
+    set middle [expr {($y1 + $y2) / 2}]
+    for {set row [expr {$y1 / $row_height}]} {$row <= $y2 / $row_height} {incr row} {
+      foreach offset $m2_tracks {
+        set y [expr {$row * $row_height + $offset}]
+        if {$y + $ey1 < $y1 || $y + $ey2 > $y2} {
+          continue
+        }
+        lappend candidates [list [expr {abs($y - $middle)}] $x $y]
+      }
+    }
+  }
+  set chosen {}
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance x y
+    set clear 1
+    set nearby {}
+    foreach key [bin_keys [list [expr {$x - 100}] [expr {$y - 100}] [expr {$x + 100}] [expr {$y + 100}]]] {
+      if {[dict exists $cut_bins $key]} {
+        lappend nearby {*}[dict get $cut_bins $key]
+      }
+    }
+    foreach cut $nearby {
+      lassign $cut cx cy
+      if {(abs($cy - $y) < 36 && abs($cx - $x) < 90) || (abs($cy - $y) < 72 && abs($cx - $x) < 36)} {
+        set clear 0
+        break
+      }
+    }
+    set pad [list [expr {$x + $px1 - 45}] [expr {$y + $py1 - 18}] [expr {$x + $px2 + 45}] [expr {$y + $py2 + 18}]]
+    lassign [list [expr {$x + $px1}] [expr {$y + $py1}] [expr {$x + $px2}] [expr {$y + $py2}]] qx1 qy1 qx2 qy2
+    set nearby {}
+    foreach key [bin_keys [list [expr {$qx1 - 100}] [expr {$qy1 - 100}] [expr {$qx2 + 100}] [expr {$qy2 + 100}]]] {
+      if {[dict exists $m2_bins $key]} {
+        lappend nearby {*}[dict get $m2_bins $key]
+      }
+    }
+    foreach box $nearby {
+      lassign $box bx1 by1 bx2 by2
+      set dx [expr {max($bx1 - $qx2, $qx1 - $bx2)}]
+      set dy [expr {max($by1 - $qy2, $qy1 - $by2)}]
+      # corner spacing to a shape off both the pad's rows and columns
+      if {!$clear || [overlaps $pad $box] || ($dx > 0 && $dy > 0 && $dx < 36 && $dy < 36)} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set chosen [list $x $y]
+      break
+    }
+  }
+  if {$chosen ne {}} {
+    lassign $chosen x y
+    dict lappend cut_bins [expr {$x / 1000}],[expr {$y / 1000}] $chosen
+    set box [list [expr {$x + $px1}] [expr {$y + $py1}] [expr {$x + $px2}] [expr {$y + $py2}]]
+    foreach key [bin_keys $box] {
+      dict lappend m2_bins $key $box
+    }
+  }
+  return $chosen
+}
+
+proc take {function x y {inputs {}}} {
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_\d+_([a-z0-9]+)$} $name -> type] || $name in $::used} {
+      continue
+    }
+    foreach candidate [dict get $::functions $function] {
+      lassign $candidate master pins cost
+      if {[string tolower $master] ne $type} {
+        continue
+      }
+      lassign [center $inst] cx cy
+      lappend candidates [list [expr {abs($cx - $x) + abs($cy - $y) + $cost}] $inst $pins]
+    }
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate distance inst pins
+    set labels {}
+    foreach {pin index} $pins {
+      dict set labels $pin [[lindex $inputs $index] getName]
+    }
+    if {![pads_clear $inst $labels]} {
+      continue
+    }
+    if {$function ne "flop"} {
+      set spot [output_spot [$inst findITerm Y]]
+      if {$spot eq {}} {
+        continue
+      }
+      dict set ::spots [$inst getName] $spot
+    }
+    dict for {pin label} $labels {
+      foreach pad [dict get $::pin_pads "[$inst getName]/$pin"] {
+        dict set ::pad_owner $pad [list $label "[$inst getName]/$pin"]
+      }
+    }
+    lappend ::used [$inst getName]
+    $inst setDoNotTouch 0
+    return [list $inst $pins]
+  }
+  error "no free spare for $function near $x $y"
 }
 
 set changed_nets {}
@@ -132,41 +495,35 @@ proc touch {net} {
   }
 }
 
-# A gate of a change: a spare of TYPE near (x, y), its inputs on the given
-# nets, its output on a new net that is returned. Inputs that the gate does
-# not use stay on the tie net.
+proc reconnect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    touch [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# A gate of a change, near (x, y): its inputs on the given nets, its output
+# on a new net that is returned.
 set log {}
-proc gate {change type x y inputs {output {}}} {
-  set inst [take $type $x $y]
-  foreach {pin net} $inputs {
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-      touch [$iterm getNet]
-      $iterm disconnect
-    }
-    $iterm connect $net
-    touch $net
+set spare_outputs {}
+proc gate {change function x y inputs} {
+  lassign [take $function $x $y $inputs] inst pins
+  foreach {pin index} $pins {
+    reconnect $inst $pin [lindex $inputs $index]
   }
-  set out_pin [expr {$type eq "SDFHx1" ? "QN" : "Y"}]
-  set iterm [$inst findITerm $out_pin]
-  if {$output eq {}} {
-    set output [odb::dbNet_create $::block "bstep_[$inst getName]"]
-  }
+  set iterm [$inst findITerm Y]
   if {[$iterm getNet] ne "NULL"} {
     error "spare [$inst getName] already drives [[$iterm getNet] getName]"
   }
+  set output [odb::dbNet_create $::block "bstep_[$inst getName]"]
   $iterm connect $output
   touch $output
+  lappend ::spare_outputs $iterm
   lappend ::log [list $change [$inst getName] [[$inst getMaster] getName]]
   return $output
-}
-
-proc reconnect {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  touch [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  touch $net
 }
 
 # The stitched chains are the A-step's: the final stage compares its traced
@@ -179,47 +536,55 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 global_route -start_incremental
 
 # CHANGE 1: FREEZE
+# The lane gate's enable keeps its inverter, whose output feeds a spare
+# inverter, so that no net of the A-step is left without a load.
 lassign [center $tap_or] x y
-set freeze [gate freeze NAND2xp5 $x $y [list A $own_n B $prev_n]]
-set tap_applied [gate freeze NOR2xp33 $x $y [list A $stage35_n B $freeze]]
-lassign [center $lane_or] x y
-set lane_applied [gate freeze NOR2xp33 $x $y [list A $stage36_n B $freeze]]
+set freeze [gate freeze nand $x $y [list $own_n $prev_n]]
+set tap_applied [gate freeze nor $x $y [list $stage35_n $freeze]]
 reconnect $tap_or B $tap_applied
+lassign [center $lane_or] x y
+set lane_idle [gate freeze inv $x $y [list $stage36]]
+set lane_applied [gate freeze nor $x $y [list $lane_idle $freeze]]
 reconnect $lane_or B $lane_applied
 
 # CHANGE 2: STICKY SATURATION BIT
-# The saturation flag comes late in the cycle (it ends the demixer's
-# clipping logic), so it enters the last gate before the flop, and that gate
-# and the flop are taken near the flag's driver. The spare flop stores the
-# inverse of the bit, so that QN is the bit itself:
-#   D = ~(saturated & applied & ~reset | keep & ~reset),  keep = sticky & ~clear
-lassign [center $response3] x y
-set x1 [gate sticky NAND2xp5 $x $y [list A $addr_n(4) B $addr_n(3)]]
-set x2 [gate sticky NAND2xp5 $x $y [list A $addr_n(2) B $addr_n(1)]]
-set y1 [gate sticky NOR2xp33 $x $y [list A $x1 B $x2]]
-set w1 [gate sticky NAND2xp5 $x $y [list A $y1 B $addr_n(0)]]
+# The read decode is taken near the request register and drives the long
+# wire to the flop through an inverter. The saturation flag comes late in
+# the cycle, so it enters the last gate before the flop, and both are taken
+# near the flag's driver. The spare flop stores the inverse of the bit, so
+# that QN is the bit itself:
+#   D = ~(saturated & applied & ~reset | sticky & ~(reset | clear))
+set x $request_x
+set y $request_y
+set high [gate sticky nand $x $y [list $addr_n(4) $addr_n(3)]]
+set middle [gate sticky nand $x $y [list $addr_n(2) $addr_n(1)]]
+set upper_zero [gate sticky nor $x $y [list $high $middle]]
+set low_set [gate sticky nand $x $y [list $upper_zero $addr_n(0)]]
 # status: the request register holds address 0x20, read or not, as the
 # read data register takes the STATUS word every cycle
-set status [gate sticky NOR2xp33 $x $y [list A $w1 B $addr_n(5)]]
-set w2 [gate sticky NAND2xp5 $x $y [list A $status B $write_n]]
-# clear: a read of STATUS in the request register
-set clear [gate sticky NOR2xp33 $x $y [list A $w2 B $valid_n]]
-lassign [center [driver $saturated]] sx sy
-set sticky_flop [take SDFHx1 $sx $sy]
+set status [gate sticky nor $x $y [list $low_set $addr_n(5)]]
+set status_read_n [gate sticky nand $x $y [list $status $write_n]]
+set clear [gate sticky nor $x $y [list $status_read_n $valid_n]]
+set clear_n [gate sticky inv $x $y [list $clear]]
+
+lassign [center [driver $saturated]] x y
+lassign [take flop $x $y] sticky_flop
 lappend ::log [list sticky [$sticky_flop getName] [[$sticky_flop getMaster] getName]]
 set sticky [[$sticky_flop findITerm QN] getNet]
-set sticky_n [gate sticky INVx1 $sx $sy [list A $sticky]]
-set keep [gate sticky NOR2xp33 $sx $sy [list A $sticky_n B $clear]]
-set running [gate sticky INVx1 $sx $sy [list A $reset]]
-set applied_n [gate sticky INVx1 $sx $sy [list A $tap_applied]]
-set applied [gate sticky NOR2xp33 $sx $sy [list A $applied_n B $reset]]
-set d [gate sticky AOI22xp5 $sx $sy [list A1 $saturated A2 $applied B1 $keep B2 $running]]
+set sticky_n [gate sticky inv $x $y [list $sticky]]
+set running [gate sticky inv $x $y [list $reset]]
+set drop [gate sticky nand $x $y [list $running $clear_n]]
+set keep [gate sticky nor $x $y [list $sticky_n $drop]]
+set applied_n [gate sticky inv $x $y [list $tap_applied]]
+set applied [gate sticky nor $x $y [list $applied_n $reset]]
+set d [gate sticky aoi21 $x $y [list $saturated $applied $keep]]
 # The flop keeps its clock, scan enable and chain; only D changes.
 reconnect $sticky_flop D $d
-# STATUS bit 3 = read_value[3] | (address is STATUS & sticky)
-set c [gate sticky NAND2xp5 $x $y [list A $status B $sticky]]
-set old_n [gate sticky INVx1 $x $y [list A $read3]]
-set bit3 [gate sticky NAND2xp5 $x $y [list A $old_n B $c]]
+
+lassign [center $response3] x y
+set read_sticky_n [gate sticky nand $x $y [list $status $sticky]]
+set old_n [gate sticky inv $x $y [list $read3]]
+set bit3 [gate sticky nand $x $y [list $old_n $read_sticky_n]]
 reconnect $response3 D $bit3
 
 # REPORT
@@ -239,57 +604,288 @@ foreach change {freeze sticky} {
 close $file
 puts [exec cat $reports/bstep_spares.txt]
 
-# DANGLING NETS
-# A net left with its driver alone (the inverter that fed the lane gate's
-# enable, a tie whose spares were all taken) is taken off that pin and
-# deleted. The driving cell stays in place, unconnected at its output, as
-# every unused spare is.
-set kept {}
-set dangling {}
+# Every changed net must keep a driver and a load.
 foreach net $changed_nets {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend kept $net
-    continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    error "net [$net getName] is left with one pin"
   }
-  lappend dangling [$net getName]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-  }
-  odb::dbNet_destroy $net
 }
-set changed_nets $kept
-puts "nets left with one pin and deleted: $dangling"
+
+# LANDINGS
+# Each pin of a changed net is reached through the A-step's VIA12 on it,
+# which may have belonged to another net (a spare's input on its tie). Those
+# vias are the pool; every one of them must land a pin.
+# A pin with an M2 shape of its own (the scan flop's D) is reached on it.
+proc m2_pad {iterm} {
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    if {[$layer getName] eq "M2"} {
+      return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return {}
+}
+
+proc land {nets} {
+  lassign $::enclosure ex1 ey1 ex2 ey2
+  set pool {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    foreach shape [shape_list $wire] {
+      if {[llength $shape] == 3} {
+        if {[lindex $shape 0] eq "VIA12"} {
+          lappend pool [lrange $shape 1 2]
+        }
+      } elseif {[lindex $shape 0] eq "M1"} {
+        error "net [$net getName] has M1 wiring, which this ECO does not keep"
+      }
+    }
+  }
+  set landings {}
+  set landed {}
+  set bare {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set pin_boxes [m1_boxes $iterm]
+      set found 0
+      foreach via $pool {
+        lassign $via x y
+        set box [list [expr {$x + $ex1}] [expr {$y + $ey1}] [expr {$x + $ex2}] [expr {$y + $ey2}]]
+        foreach pin_box $pin_boxes {
+          if {[overlaps $box $pin_box]} {
+            lappend landings [list [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName] via $x $y]
+            dict set landed $via 1
+            set found 1
+            break
+          }
+        }
+      }
+      if {!$found && [m2_pad $iterm] ne {}} {
+        lappend landings [list [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName] pad]
+        set found 1
+      }
+      if {!$found} {
+        if {$iterm ni $::spare_outputs} {
+          error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no VIA12 in the A-step"
+        }
+        lappend bare $iterm
+      }
+    }
+  }
+  foreach via $pool {
+    if {![dict exists $landed $via]} {
+      error "the A-step's VIA12 at $via lands no pin of a routed net"
+    }
+  }
+  return [list $landings $bare [llength $pool]]
+}
+lassign [land $changed_nets] landings bare pool_size
+
+foreach iterm $bare {
+  set name [[$iterm getInst] getName]
+  lassign [dict get $spots $name] x y
+  lappend landings [list [[$iterm getNet] getName] $name [[$iterm getMTerm] getName] via $x $y]
+  puts "new VIA12 on $name/[[$iterm getMTerm] getName] at $x $y"
+}
+set file [open $reports/bstep_landings.txt w]
+puts $file "landings [llength $landings], A-step vias $pool_size, new vias on spare outputs [llength $bare]"
+puts $file [join $landings \n]
+close $file
+
+# The markers of a whole-die check that lie between a routed net and a held
+# one, as the held route of the ECO rounds counts them.
+proc recheck_session {names file_name} {
+  write_db $::build/bstep_recheck.odb
+  set ::env(BSTEP_RECHECK_DB) $::build/bstep_recheck.odb
+  set ::env(BSTEP_RECHECK_OUT) $file_name
+  file delete $file_name
+  set failed [catch {exec openroad -no_init -exit flow/bstep_route.tcl >& $::logs/bstep_recheck.log}]
+  unset ::env(BSTEP_RECHECK_DB) ::env(BSTEP_RECHECK_OUT)
+  file delete $::build/bstep_recheck.odb
+  if {$failed || ![file isfile $file_name]} {
+    error "the recheck failed, see $::logs/bstep_recheck.log"
+  }
+  set routed {}
+  foreach name $names {
+    dict set routed $name 1
+  }
+  set markers {}
+  set file [open $file_name]
+  set text [read $file]
+  close $file
+  foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    set sources [lmap {match name} [regexp -all -inline {net:(\S+)} $entry] {set name}]
+    set hit 0
+    set held 0
+    foreach name $sources {
+      if {[dict exists $routed $name]} {
+        set hit 1
+      } else {
+        set held 1
+      }
+    }
+    if {$hit && $held && [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $entry -> x1 y1 x2 y2]} {
+      lappend markers [list [string trim [lindex [split $entry \n] 0]] $sources $x1 $y1 $x2 $y2]
+    }
+  }
+  return $markers
+}
 
 # ROUTING
-# Every net whose pins changed loses its wiring and is routed again from M2
-# up; the rest of the wiring stays where the router leaves it.
-foreach net $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# The changed nets are routed in a session of their own, in which every
+# other net is held as special wiring and each landing is an M2 pin. A held
+# net near a remaining violation is freed, keeps the vias on its pins the
+# same way, and the session runs again, five attempts at most.
+# The landings are taken before incremental global routing ends, since that
+# removes the wiring of the nets whose pins changed.
+set changed_landings $landings
+global_route -end_incremental
+write_db $build/bstep_patched.odb
+set routed_nets $changed_nets
+set freed_nets {}
+set start [clock seconds]
+for {set attempt 1} {1} {incr attempt} {
+  set file [open $build/bstep_route.nets w]
+  puts $file [join [lmap net $routed_nets {$net getName}] \n]
+  close $file
+  set landings $changed_landings
+  if {[llength $freed_nets]} {
+    lappend landings {*}[lindex [land $freed_nets] 0]
+  }
+  set file [open $build/bstep_route.landings w]
+  puts $file [join $landings \n]
+  close $file
+
+  set ::env(BSTEP_ROUTE_DB) $build/bstep_patched.odb
+  set ::env(BSTEP_ROUTE_NETS) $build/bstep_route.nets
+  set ::env(BSTEP_ROUTE_LANDINGS) $build/bstep_route.landings
+  set ::env(BSTEP_ROUTE_OUT) $build/bstep_route.wires
+  set ::env(BSTEP_ROUTE_DRC) $reports/bstep_route_${attempt}_drc.rpt
+  set ::env(BSTEP_ROUTE_ITERATIONS) 20
+  file delete $build/bstep_route.wires
+  if {[catch {exec openroad -no_init -exit flow/bstep_route.tcl >& $logs/bstep_route_$attempt.log}]} {
+    error "the route of the changed nets failed, see $logs/bstep_route_$attempt.log"
+  }
+  set violations [lindex [regexp -inline -line {^violations (\d+)$} [exec cat $build/bstep_route.wires]] 1]
+  puts "route attempt $attempt: [llength $routed_nets] nets, $violations violations"
+  set names {}
+  set boxes {}
+  if {$violations eq "0"} {
+    # The routed wiring replaces the nets' wiring, and each landing's VIA12
+    # is added to the net of its pin.
+    set copied [copy_wiring $build/bstep_route.wires]
+    if {$copied != [llength $routed_nets]} {
+      error "wiring of $copied nets copied, [llength $routed_nets] routed"
+    }
+    foreach landing $landings {
+      lassign $landing name instance pin kind x y
+      if {$kind ne "via"} {
+        continue
+      }
+      set net [$block findNet $name]
+      set encoder [odb::dbWireEncoder]
+      $encoder append [$net getWire]
+      $encoder newPath $m1 ROUTED
+      $encoder addPoint $x $y
+      $encoder addITerm [[$block findInst $instance] findITerm $pin]
+      $encoder addTechVia $via12
+      $encoder end
+    }
+
+    # The session saw the other nets only as special wiring, which it does
+    # not hold to corner spacing, so the result is checked again with every
+    # net regular.
+    set markers [recheck_session [lmap net $routed_nets {$net getName}] $reports/bstep_recheck_$attempt.rpt]
+    puts "route attempt $attempt: the recheck marks [llength $markers] spots between routed and held nets"
+    if {![llength $markers]} {
+      break
+    }
+    set violations [llength $markers]
+    foreach marker $markers {
+      lassign $marker type sources x1 y1 x2 y2
+      lappend names {*}$sources
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+    set drc_file $reports/bstep_recheck_$attempt.rpt
+  } else {
+    set report [exec cat $reports/bstep_route_${attempt}_drc.rpt]
+    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $report] {set name}]
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $report] {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+    set drc_file $reports/bstep_route_${attempt}_drc.rpt
+  }
+  if {$attempt == 5} {
+    error "the route of the changed nets left $violations violations after $attempt attempts, see $drc_file"
+  }
+
+  # Held nets that a marker names, and those with a pin within 0.3 um of
+  # one
+  set near {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    lappend near [list [expr {round($x1 * $dbu) - 300}] [expr {round($y1 * $dbu) - 300}] \
+      [expr {round($x2 * $dbu) + 300}] [expr {round($y2 * $dbu) + 300}]]
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set inst_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach marker $near {
+      if {[overlaps $inst_box $marker]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+            lappend names [[$iterm getNet] getName]
+          }
+        }
+        break
+      }
+    }
+  }
+  set freed {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+        || $net in $routed_nets || $net in $freed} {
+      continue
+    }
+    lappend freed $net
+  }
+  if {![llength $freed]} {
+    error "the route of the changed nets left $violations violations and no held net to free, see $drc_file"
+  }
+  puts "freed: [lmap net $freed {$net getName}]"
+  lappend routed_nets {*}$freed
+  lappend freed_nets {*}$freed
+}
+puts "[llength $routed_nets] nets routed in [expr {[clock seconds] - $start}] s, [expr {$attempt - 1}] rounds of freed neighbours"
+
+# The routed nets' VIA12 are now the A-step's and the new ones, and nothing else.
+set after {}
+foreach net $routed_nets {
+  foreach shape [shape_list [$net getWire]] {
+    if {[llength $shape] == 3 && [lindex $shape 0] eq "VIA12"} {
+      lappend after [lrange $shape 1 2]
+    }
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $reports/bstep_route_drc.rpt -verbose 1
+set expected {}
+foreach landing $landings {
+  if {[lindex $landing 3] eq "via"} {
+    lappend expected [lrange $landing 4 5]
+  }
+}
+set expected [lsort -unique $expected]
+if {[lsort -unique $after] ne $expected} {
+  error "the changed nets' VIA12 differ from their landings"
+}
 global_connect
 
 set file [open $reports/bstep_nets.txt w]
-foreach net $changed_nets {
-  puts $file [$net getName]
-}
+puts $file [join [lmap net $routed_nets {$net getName}] \n]
 close $file
-puts "changed nets: [llength $changed_nets]"
-
-# Every changed net must have its wiring now.
-set unrouted {}
-foreach net $changed_nets {
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "[llength $unrouted] changed nets without wires: [lrange $unrouted 0 4]"
-}
+puts "changed nets: [llength $changed_nets], VIA12 kept $pool_size, new [llength $bare]"
+file delete $build/bstep_patched.odb
 write_db $build/10_eco.odb

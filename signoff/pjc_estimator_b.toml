@@ -50,11 +50,14 @@ reason = "flops are swapped for scan flops after the floorplan and the chains ar
 # METAL-ONLY CHANGE
 # The change uses spare cells only, so ports, placement, the base layers, the
 # pins and their order, the outline and the clock tree are those of the
-# A-step, and the wiring through M1 is unchanged.
+# A-step, and the wiring through M1 is unchanged but for the access vias
+# that the used spares' outputs need.
 [frozen]
 start = "build/pjc_estimator/11_final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1"]
+except = ["bstep_spare_*"]
+reason = "a spare's output has no VIA12 in the A-step, so each output that the change uses gets one, placed on an M2 track where its M1 enclosure lies inside the pin; the M1 mask stays as it was, which the base-layer XOR shows, and every other pin keeps its A-step via"
 
 [[goal]]
 figure = "cells_added"
