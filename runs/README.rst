@@ -251,6 +251,16 @@ are given from the stage that measures them on.
      - 0
      - 0
      - 3,597, 6,596, 1,978
+   * - 21
+     - ``d60367d``
+     - ``pjc_estimator`` B-step (spare-cell ECO keeping M1, on run 20's database)
+     - GDS and B-step sign-off run (FAIL on routing, electrical and slack)
+     - -263.8
+     - -0.26
+     - +27.1 SS, +6.3 FF
+     - 0
+     - 2 (M2 corner spacing, minimum area)
+     - not read
 
 Records:
 
@@ -297,3 +307,6 @@ Records:
 - ``20_clean_run.rst``: the same clean ``make signoff`` at ``74ad6d0`` on a
   new machine in 1 h 43 min with its stage table; every figure equals run
   18's.
+- ``21_bstep_m1.rst``: the B-step ECO lands every changed net on its
+  A-step vias and keeps M1 (XOR empty, frozen passes); setup at SS falls to
+  -263.8 ps through a decode spread over five clusters.

@@ -17,35 +17,41 @@ the estimator on top, staging registers in the west and east strips.*
 
 ## Targets and results
 
-The figures come from run 18: one call of `make signoff` in a fresh clone
-of commit `42fd6cc` with an empty build folder, on this machine (15 cores,
-48 GB), which built every level from RTL to GDS and ran every sign-off run
-and project script in 1 h 32 min. The partitions' figures equal run 17's
-(commit `f9100c5`, 4 h 10 min on the machine of that session). Timing is sign-off's, with extracted
+The A-step figures come from run 20: one call of `make signoff` in a fresh
+clone of commit `74ad6d0` with an empty build folder, on this machine (15
+cores, 48 GB), which built every level from RTL to GDS and ran every
+sign-off run and project script in 1 h 43 min. They equal run 18's
+(`42fd6cc`) to the last digit. Timing is sign-off's, with extracted
 parasitics, 5% OCV and 27 ps of setup uncertainty. The slice and the
-estimator give SIGNOFF PASS. The top gives SIGNOFF OPEN: 29 checks pass,
-every slack among them, and only the IR drop stays open, as a `tool:` row
-of `signoff/pending`. The call exited with status 2 because the project's
-IR check fails on its rule that adds the top grid's drop at each
-partition's pins (row `ir_split`, see Open).
+estimator give SIGNOFF PASS. The top gives SIGNOFF OPEN: every check
+passes but the IR drop, which stays open as a `tool:` row of
+`signoff/pending`. The call exited with status 2 because the project's IR
+check fails on its rule that adds the top grid's drop at each partition's
+pins (row `ir_split`, see Open). The B-step figures come from run 21 (the
+B-step ECO of commit `d60367d` on run 20's estimator); the B-step is not
+signed off and release 1.0 is not made.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | one block per 16 cycles | 16 cycles | testbench `workload`, `FIGURE block_cycles` |
 | Input-to-output latency | at most 56 cycles | 52 cycles | testbench `workload`, `FIGURE latency_cycles` |
-| `pjc_slice` sign-off | SIGNOFF PASS | PASS: setup +24.8 ps, hold +3.1 ps, IR drop 1.40%, 42.5 mW | `signoff run signoff/pjc_slice.toml`, run 18 |
-| `pjc_estimator` sign-off | SIGNOFF PASS | PASS: setup +7.0 ps, hold +6.9 ps, IR drop 0.69%, 18.3 mW | `signoff run signoff/pjc_estimator.toml`, run 18 |
-| `pjc_top` setup, `func` at SS | slack at least 0 | +8.9 ps (every mode and corner meets: `shift` +5,545 ps, FF +153 ps) | `signoff run signoff/pjc_top.toml`, run 18 |
+| `pjc_slice` sign-off | SIGNOFF PASS | PASS: setup +24.8 ps, hold +3.1 ps, IR drop 1.40%, 42.5 mW | `signoff run signoff/pjc_slice.toml`, run 20 |
+| `pjc_estimator` sign-off | SIGNOFF PASS | PASS: setup +7.0 ps, hold +6.9 ps, IR drop 0.69%, 18.3 mW | `signoff run signoff/pjc_estimator.toml`, run 20 |
+| `pjc_top` setup, `func` at SS | slack at least 0 | +8.9 ps (every mode and corner meets: `shift` +5,545 ps, FF +153 ps) | `signoff run signoff/pjc_top.toml`, run 20 |
 | `pjc_top` hold | slack at least 0 at SS and FF | +22.0 ps SS, +4.5 ps FF (both modes) | same run |
 | `pjc_top` clocks and electrical | clock slew at most 60 ps (TT), port registers within 44.4 ps, Liberty slew and load | pass: clock slew 47.8 ps, port skew 8.0 ps | same run |
 | `pjc_top` static IR drop | at most 1% in the top, 3% in all | open: sign-off reads 2.49% VDD, 2.90% VSS at the partitions' single nodes (`tool:` row); `scripts/check_ir.py` fails: those nodes plus each slice's own drop give 3.89% VDD and 3.82% VSS, and no node lies on the estimator's VDD pins (`ir_split` row) | same run, `make check-targets` |
 | `pjc_top` DRC, LVS | no error beyond a stock block's | pass, pass | same run |
 | `pjc_top` power | | 204.4 mW with the partitions (workload activity) | same run |
-| `make signoff` from an empty build folder | at most 4.5 hours | 1 h 32 min, every level to GDS and every sign-off run and script | run 18, `runs/18_clean_rerun.rst` |
-| Flat timing, whole top | slack at least 0 | pass: setup +6.4 ps; hold +19.3 ps SS, +3.1 ps FF; boundary paths +143.4 ps setup, +34.4 ps (SS) and +4.7 ps (FF) hold | `make flat-timing`, run 18 |
-| Cells, `pjc_slice` | about 24,000 | 26,022 (PHASE_WIDTH 10) | synthesis, run 18 |
-| Cells, `pjc_estimator` | about 48,000 | 47,816 | synthesis, run 18 |
-| Cells, `pjc_top` own | about 10,000 | 9,389 | synthesis, run 18 |
+| `make signoff` from an empty build folder | at most 4.5 hours | 1 h 43 min, every level to GDS and every sign-off run and script (A-step only; the B-step stages joined `make signoff` after this run) | run 20, `runs/20_clean_run.rst` |
+| Flat timing, whole top | slack at least 0 | pass: setup +6.4 ps; hold +19.3 ps SS, +3.1 ps FF; boundary paths +143.4 ps setup, +34.4 ps (SS) and +4.7 ps (FF) hold | `make flat-timing`, run 20 |
+| Cells, `pjc_slice` | about 24,000 | 26,022 (PHASE_WIDTH 10) | synthesis, run 20 |
+| Cells, `pjc_estimator` | about 48,000 | 47,816 | synthesis, run 20 |
+| Cells, `pjc_top` own | about 10,000 | 9,389 | synthesis, run 20 |
+| B-step estimator sign-off | SIGNOFF PASS | FAIL: setup at SS -263.8 ps on the sticky bit's read decode, 2 slews of 394 ps on spare inputs, 1 M2 corner spacing and 1 M2 minimum area; frozen (M1 and base layers, 0 cells added, removed or moved), equiv, rtl, bench, DRC and LVS pass | `signoff run signoff/pjc_estimator_b.toml`, run 21 |
+| B-step spares | at most 30 gates a change | freeze 4, sticky bit 19 (18 gates and one spare flop) | `scripts/check_eco_spares.py`, run 21 |
+| B-step base layers | XOR empty | estimator: equal on every layer through M1 | `scripts/xor_base.py`, run 21 |
+| B-step top | as the A-step top | flat timing fails on the estimator's path (-263.8 ps), scan shift passes | `make bstep-checks`, run 21 |
 | Starting utilization | slice 52%, estimator 56% | 51.8%, 55.9% on the frozen cores | floorplan stage, run 17 |
 | Channels between partitions | at most 12 um | 7.83 um (7.56 um to the core's edge) | `scripts/check_targets.tcl`, run 16; passed again in run 17, whose figures are not copied here |
 | SLVT share | at most 35% of cells | slice 1.84%, estimator 6.72%, top 2.88% | `scripts/check_targets.tcl`, run 16; passed again in run 17, whose figures are not copied here |
@@ -77,11 +83,16 @@ Closed:
 - Constraints for `func` and `shift` at every level, sign-off
   configurations, and the flow from RTL to GDS with an ECO stage that
   routes only the nets it changes, with every other wire held.
-- Runs 17 and 18: one call of `make signoff` from an empty build folder
-  (4 h 10 min and 1 h 32 min on two machines of the same size).
-  The slice and the estimator sign off (PASS), the top passes every check
-  but the IR item, flat timing passes in both modes at SS and FF, scan shift
-  passes at every level, and the four-state simulation passes.
+- Runs 17, 18 and 20: one call of `make signoff` from an empty build
+  folder (4 h 10 min, 1 h 32 min and 1 h 43 min on machines of the same
+  size). The slice and the estimator sign off (PASS), the top passes every
+  check but the IR item, flat timing passes in both modes at SS and FF,
+  scan shift passes at every level, and the four-state simulation passes.
+- The B-step's RTL patch, tests (bench 15 of 15 and mutants under the
+  B-step, in CI), and the spare-cell ECO as make stages. The ECO keeps M1:
+  the base-layer XOR of the A-step and B-step estimator is empty, and
+  sign-off's frozen check passes with 0 cells added, removed or moved
+  (run 21).
 
 Open (each failing item is a row in `signoff/pending`):
 
@@ -102,17 +113,14 @@ Open (each failing item is a row in `signoff/pending`):
   neighbour to free, so the round routed the whole die (772 s) and 72 of
   15,119 untouched nets moved.
 - Repeatability: a rebuild repeats the verdict, not the layout bit for bit.
-- The B-step: its RTL patch (`eco/bstep_rtl.patch`, applied by
-  `make bstep-rtl`), its tests (`tests/cases_b`, bench 15 of 15 and
-  mutants pass under the B-step), its sign-off configuration
-  (`signoff/pjc_estimator_b.toml`), the base-layer XOR script,
-  `make handoff` and the integration notes exist. The spare-cell ECO
-  (`make bstep-final`, run 19 on run 18's estimator) takes 3 spares for
-  the freeze and 17 for the sticky bit, routes clean and passes sign-off's
-  equiv and rtl, but misses setup at SS by 36 ps on the read decode, and
-  M1 differs (164 new VIA12 on pins, XOR of M1 175 polygons), so the
-  B-step estimator fails sign-off (slack, frozen). The B-step top, its
-  hand-off and release 1.0 are not built.
+- The B-step estimator (run 21) fails sign-off on setup at SS (-263.8 ps
+  through the sticky bit's read decode, whose spares lie up to 13 um from
+  the request register), two slews of 394 ps on spare inputs, one M2
+  corner spacing between two nets of the change and one M2 minimum area on
+  a freed neighbour. The B-step top's flat timing fails on the same path.
+  The B-step top's sign-off, `make handoff REVISION=b`, a `make signoff`
+  that builds both revisions from a clean checkout, and release 1.0 are
+  not done.
 
 ## Use
 
@@ -131,7 +139,7 @@ flow through global placement with the constraint and floorplan checks, and
 | `make place LEVEL=pjc_slice` | synthesis to detailed placement, `build/pjc_slice/7_place.odb` |
 | `make place LEVEL=pjc_estimator` | the same for the estimator |
 | `make place LEVEL=pjc_top` | partition views, then the top through placement |
-| `make signoff` | every level to GDS with its whole sign-off run and scan shift simulation, the target checks, the four-state simulation and flat timing, as one graph of steps (the two partitions side by side, each sign-off run as soon as its level's GDS exists) |
+| `make signoff` | every level to GDS with its whole sign-off run and scan shift simulation, the target checks, the four-state simulation and flat timing, as one graph of steps (the two partitions side by side, each sign-off run as soon as its level's GDS exists), then the B-step ECO and every B-step check (`make bstep-checks`) |
 | `make gds LEVEL=pjc_top` | the partitions' views, then the top from RTL to GDS, with its clock trim and ECO stage |
 | `make check-targets LEVEL=...` | the project's own target checks on a level's final database |
 | `make flat-timing` | the whole top timed flat in both modes at SS and FF |
