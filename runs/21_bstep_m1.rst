@@ -125,3 +125,15 @@ B-step top and scan
 
 Flat timing of the B-step top fails only on the estimator's own sticky-bit
 path; its boundary paths and hold pass.
+
+.. code-block:: text
+
+   XOR PASS pjc_top: base layers equal
+   SIGNOFF FAIL pjc_top_b (not signed off): 28 passed; failed: levels, record; open: ir; not applicable: antenna, rebuilt, faults
+           fail pjc_estimator: build/signoff/pjc_estimator_b/report.json says FAIL
+
+The B-step top passes every check of its own but the IR ``tool:`` row:
+frozen 21 of 21 (the top's layout unchanged on every layer), slack, DRC
+and LVS. It fails only on the levels check, which reads the B-step
+estimator's failing run, and on the missing record row. ``make handoff
+REVISION=b`` was not run on these databases.
