@@ -190,6 +190,9 @@ ci-early-%:
 PARTITIONS      := pjc_slice pjc_estimator
 LEVELS_BY_ORDER := $(PARTITIONS) pjc_top
 SIGNOFF_OUT     := build/signoff
+# Options for every sign-off run, such as --record once a change has moved
+# the figures that runs/signoff.csv holds.
+SIGNOFF_FLAGS   ?=
 
 # Sign-off threads by level. The top's run comes last, beside the flat
 # timing's two sessions.
@@ -234,15 +237,21 @@ signoff-flat: build-pjc_top
 	$(MAKE) flat-timing
 
 level-signoff:
-	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)/$(LEVEL) -j $(SIGNOFF_THREADS)
+	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)/$(LEVEL) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-# B-STEP
+# B-STEP AND HAND-OFF
 # The metal-only ECO and the B-step checks run after the A-step top's
 # sign-off and flat timing. The ECO's whole-die recheck holds about 35 GB,
-# which leaves no room for another level's run beside it.
+# which leaves no room for another level's run beside it. The hand-off of
+# both revisions comes last; each step runs even when an earlier one failed,
+# and the target then fails.
 signoff-bstep: signoff-pjc_top signoff-flat
-	$(MAKE) LEVEL=pjc_estimator NUM_THREADS=8 bstep-synth bstep-final
-	$(MAKE) bstep-checks
+	@status=0; \
+	$(MAKE) LEVEL=pjc_estimator NUM_THREADS=8 bstep-synth bstep-final || status=1; \
+	$(MAKE) bstep-checks || status=1; \
+	$(MAKE) -j 4 REVISION=a handoff || status=1; \
+	$(MAKE) -j 4 REVISION=b handoff || status=1; \
+	exit $$status
 
 # The pattern steps stay off .PHONY, where make would not match them.
 .PHONY: signoff signoff-steps level-signoff signoff-targets signoff-fourstate signoff-flat build-pjc_top \

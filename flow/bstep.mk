@@ -77,6 +77,6 @@ bstep-xor: build/pjc_estimator/pjc_estimator.gds $(BSTEP_EST)/pjc_estimator.gds
 	  status=$$?; cat $(BSTEP_EST)/reports/xor_base.txt; exit $$status
 
 bstep-signoff: $(BSTEP_EST)/1_synth.v $(BSTEP_EST)/11_final.odb bstep-rtl
-	signoff run signoff/pjc_estimator_b.toml --out $(SIGNOFF_OUT)/pjc_estimator_b -j $(SIGNOFF_THREADS_pjc_estimator)
+	signoff run signoff/pjc_estimator_b.toml --out $(SIGNOFF_OUT)/pjc_estimator_b -j $(SIGNOFF_THREADS_pjc_estimator) $(SIGNOFF_FLAGS)
 
 .PHONY: bstep-xor bstep-signoff

@@ -157,8 +157,10 @@ proc overlaps {a b} {
 # TIE PADS
 # The A-step wired every input of a cluster to its tie, so the VIA12 pads of
 # neighbouring inputs may stand 54 nm apart on one M2 track. Those must stay
-# on one net: two inputs whose pads share a track closer than 72 nm are
-# never put on different nets.
+# on one net: two inputs whose pads share a track closer than 90 nm are
+# never put on different nets. At 72 nm, the route had no room to reach
+# both pads and left a short between them (the flop's gate's A1 and A2 in
+# a trial of run 22).
 set via12 [$tech findVia VIA12]
 set m1 [$tech findLayer M1]
 foreach box [$via12 getBoxes] {
@@ -212,7 +214,7 @@ proc pads_clear {inst labels} {
     lassign $pad x y
     dict for {other owner} $::pad_owner {
       lassign $other ox oy
-      if {$other eq $pad || abs($oy - $y) >= 36 || abs($ox - $x) >= 72} {
+      if {$other eq $pad || abs($oy - $y) >= 36 || abs($ox - $x) >= 90} {
         continue
       }
       set other_label [expr {[dict exists $changed $other] ? [dict get $changed $other] : [lindex $owner 0]}]
@@ -463,7 +465,13 @@ proc take {function x y {inputs {}}} {
     lassign $candidate distance inst pins
     set labels {}
     foreach {pin index} $pins {
-      dict set labels $pin [[lindex $inputs $index] getName]
+      # An input is a net, or "label:NAME" for a net that is made later.
+      set input [lindex $inputs $index]
+      if {[string match label:* $input]} {
+        dict set labels $pin [string range $input 6 end]
+      } else {
+        dict set labels $pin [$input getName]
+      }
     }
     if {![pads_clear $inst $labels]} {
       continue
@@ -510,7 +518,12 @@ proc reconnect {inst pin net} {
 set log {}
 set spare_outputs {}
 proc gate {change function x y inputs} {
-  lassign [take $function $x $y $inputs] inst pins
+  return [wire_gate $change [take $function $x $y $inputs] $inputs]
+}
+
+# A spare that take returned earlier, wired to its inputs now.
+proc wire_gate {change taken inputs} {
+  lassign $taken inst pins
   foreach {pin index} $pins {
     reconnect $inst $pin [lindex $inputs $index]
   }
@@ -548,44 +561,75 @@ set lane_applied [gate freeze nor $x $y [list $lane_idle $freeze]]
 reconnect $lane_or B $lane_applied
 
 # CHANGE 2: STICKY SATURATION BIT
-# The read decode is taken near the request register and drives the long
-# wire to the flop through an inverter. The saturation flag comes late in
-# the cycle, so it enters the last gate before the flop, and both are taken
-# near the flag's driver. The spare flop stores the inverse of the bit, so
-# that QN is the bit itself:
-#   D = ~(saturated & applied & ~reset | sticky & ~(reset | clear))
+# The saturation flag comes last in the cycle (about 1,040 ps at SS), so it
+# enters the flop's own gate, and that gate and the spare flop are taken
+# first, next to the flag's driver. The spare flop stores the inverse of the
+# bit, so that QN is the bit itself:
+#   D = ~(saturated & applied | keep)
+#   applied = tap_applied & ~reset
+#   keep = sticky & ~reset & ~clear
+# The A-step wired the spares' inputs to their ties with VIA12 pads 54 nm
+# apart on one track, so the AOI22's B1 and B2 stay on one net (an AOI21);
+# the flag goes to A2, the faster of the two A inputs. Spares whose input
+# nets are made later are taken with those nets' labels and wired after.
+lassign [center [driver $saturated]] x y
+set d_gate [take aoi21 $x $y [list label:applied $saturated label:keep]]
+lassign [center [lindex $d_gate 0]] flop_x flop_y
+lassign [take flop $flop_x $flop_y] sticky_flop
+lappend ::log [list sticky [$sticky_flop getName] [[$sticky_flop getMaster] getName]]
+set sticky [[$sticky_flop findITerm QN] getNet]
+# The clear's last two gates, before the early ones take the spares there.
+set keep_n_gate [take nand $flop_x $flop_y [list label:sticky_kept label:clear_n]]
+set keep_gate [take inv $flop_x $flop_y [list label:keep_n]]
+
+# The clear is the read of STATUS (address 0x20): a balanced decode of its
+# eight terms next to the request register, then its last gates a sixth of
+# the way to the flop, where one inverter drives the long wire.
 set x $request_x
 set y $request_y
 set high [gate sticky nand $x $y [list $addr_n(4) $addr_n(3)]]
 set middle [gate sticky nand $x $y [list $addr_n(2) $addr_n(1)]]
+set low_read [gate sticky nand $x $y [list $addr_n(0) $write_n]]
 set upper_zero [gate sticky nor $x $y [list $high $middle]]
-set low_set [gate sticky nand $x $y [list $upper_zero $addr_n(0)]]
-# status: the request register holds address 0x20, read or not, as the
-# read data register takes the STATUS word every cycle
-set status [gate sticky nor $x $y [list $low_set $addr_n(5)]]
-set status_read_n [gate sticky nand $x $y [list $status $write_n]]
+set low_bits [gate sticky nor $x $y [list $low_read $addr_n(5)]]
+set x [expr {$request_x + ($flop_x - $request_x) / 6}]
+set y [expr {$request_y + ($flop_y - $request_y) / 6}]
+set status_read_n [gate sticky nand $x $y [list $upper_zero $low_bits]]
 set clear [gate sticky nor $x $y [list $status_read_n $valid_n]]
 set clear_n [gate sticky inv $x $y [list $clear]]
 
-lassign [center [driver $saturated]] x y
-lassign [take flop $x $y] sticky_flop
-lappend ::log [list sticky [$sticky_flop getName] [[$sticky_flop getMaster] getName]]
-set sticky [[$sticky_flop findITerm QN] getNet]
-set sticky_n [gate sticky inv $x $y [list $sticky]]
-set running [gate sticky inv $x $y [list $reset]]
-set drop [gate sticky nand $x $y [list $running $clear_n]]
-set keep [gate sticky nor $x $y [list $sticky_n $drop]]
-set applied_n [gate sticky inv $x $y [list $tap_applied]]
-set applied [gate sticky nor $x $y [list $applied_n $reset]]
-set d [gate sticky aoi21 $x $y [list $saturated $applied $keep]]
-# The flop keeps its clock, scan enable and chain; only D changes.
-reconnect $sticky_flop D $d
-
-lassign [center $response3] x y
+# STATUS bit 3: the request register holds address 0x20, read or not, as
+# the read data register takes the STATUS word every cycle. The decode's
+# first gate sits beside the gate that it shares with the clear, the next
+# one beside it, and the NAND with the bit half way to the read data
+# register, so that a NAND2 drives the longer part of the wire, not a
+# NOR2xp33.
+lassign [center [driver $upper_zero]] x y
+set status_n [gate sticky nand $x $y [list $upper_zero $addr_n(0)]]
+lassign [center [driver $status_n]] x y
+set status [gate sticky nor $x $y [list $status_n $addr_n(5)]]
+lassign [center $response3] response_x response_y
+set x [expr {($request_x + $response_x) / 2}]
+set y [expr {($request_y + $response_y) / 2}]
 set read_sticky_n [gate sticky nand $x $y [list $status $sticky]]
+set x $response_x
+set y $response_y
 set old_n [gate sticky inv $x $y [list $read3]]
 set bit3 [gate sticky nand $x $y [list $old_n $read_sticky_n]]
 reconnect $response3 D $bit3
+
+# Next to the flop: the early terms, then the gates taken first.
+set x $flop_x
+set y $flop_y
+set sticky_n [gate sticky inv $x $y [list $sticky]]
+set sticky_kept [gate sticky nor $x $y [list $sticky_n $reset]]
+set applied_n [gate sticky inv $x $y [list $tap_applied]]
+set applied [gate sticky nor $x $y [list $applied_n $reset]]
+set keep_n [wire_gate sticky $keep_n_gate [list $sticky_kept $clear_n]]
+set keep [wire_gate sticky $keep_gate [list $keep_n]]
+set d [wire_gate sticky $d_gate [list $applied $saturated $keep]]
+# The flop keeps its clock, scan enable and chain; only D changes.
+reconnect $sticky_flop D $d
 
 # REPORT
 set file [open $reports/bstep_spares.txt w]
@@ -695,8 +739,10 @@ puts $file "landings [llength $landings], A-step vias $pool_size, new vias on sp
 puts $file [join $landings \n]
 close $file
 
-# The markers of a whole-die check that lie between a routed net and a held
-# one, as the held route of the ECO rounds counts them.
+# The markers of a whole-die check that name a routed net: against a held
+# net, against another routed net (the session holds each landing's via as
+# special wiring, which it does not hold to corner spacing) or on the net
+# alone (minimum area).
 proc recheck_session {names file_name} {
   write_db $::build/bstep_recheck.odb
   set ::env(BSTEP_RECHECK_DB) $::build/bstep_recheck.odb
@@ -727,8 +773,8 @@ proc recheck_session {names file_name} {
         set held 1
       }
     }
-    if {$hit && $held && [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $entry -> x1 y1 x2 y2]} {
-      lappend markers [list [string trim [lindex [split $entry \n] 0]] $sources $x1 $y1 $x2 $y2]
+    if {$hit && [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $entry -> x1 y1 x2 y2 layer]} {
+      lappend markers [list [string trim [lindex [split $entry \n] 0]] $sources $x1 $y1 $x2 $y2 $layer]
     }
   }
   return $markers
@@ -742,6 +788,33 @@ proc recheck_session {names file_name} {
 # The landings are taken before incremental global routing ends, since that
 # removes the wiring of the nets whose pins changed.
 set changed_landings $landings
+set recheck_left {}
+set route_blocks {}
+# The M2 pads of every landing that a blockage must leave free.
+set m2 [$tech findLayer M2]
+foreach box [$via12 getBoxes] {
+  if {[$box getTechLayer] eq $m2} {
+    set via_m2 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc landing_pads {landings} {
+  lassign $::via_m2 vx1 vy1 vx2 vy2
+  set pads {}
+  foreach landing $landings {
+    lassign $landing name instance pin kind x y
+    if {$kind eq "via"} {
+      lappend pads [list [expr {$x + $vx1}] [expr {$y + $vy1}] [expr {$x + $vx2}] [expr {$y + $vy2}]]
+    } else {
+      foreach geometry [[[$::block findInst $instance] findITerm $pin] getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getName] eq "M2"} {
+          lappend pads [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+  }
+  return $pads
+}
 global_route -end_incremental
 write_db $build/bstep_patched.odb
 set routed_nets $changed_nets
@@ -755,6 +828,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {[llength $freed_nets]} {
     lappend landings {*}[lindex [land $freed_nets] 0]
   }
+  set landing_pads [landing_pads $landings]
   set file [open $build/bstep_route.landings w]
   puts $file [join $landings \n]
   close $file
@@ -765,6 +839,10 @@ for {set attempt 1} {1} {incr attempt} {
   set ::env(BSTEP_ROUTE_OUT) $build/bstep_route.wires
   set ::env(BSTEP_ROUTE_DRC) $reports/bstep_route_${attempt}_drc.rpt
   set ::env(BSTEP_ROUTE_ITERATIONS) 20
+  set file [open $build/bstep_route.blocks w]
+  puts $file [join $route_blocks \n]
+  close $file
+  set ::env(BSTEP_ROUTE_BLOCKS) $build/bstep_route.blocks
   file delete $build/bstep_route.wires
   if {[catch {exec openroad -no_init -exit flow/bstep_route.tcl >& $logs/bstep_route_$attempt.log}]} {
     error "the route of the changed nets failed, see $logs/bstep_route_$attempt.log"
@@ -799,17 +877,46 @@ for {set attempt 1} {1} {incr attempt} {
     # not hold to corner spacing, so the result is checked again with every
     # net regular.
     set markers [recheck_session [lmap net $routed_nets {$net getName}] $reports/bstep_recheck_$attempt.rpt]
-    puts "route attempt $attempt: the recheck marks [llength $markers] spots between routed and held nets"
+    puts "route attempt $attempt: the recheck marks [llength $markers] spots on routed nets"
     if {![llength $markers]} {
       break
     }
     set violations [llength $markers]
-    foreach marker $markers {
-      lassign $marker type sources x1 y1 x2 y2
-      lappend names {*}$sources
-      lappend boxes [list $x1 $y1 $x2 $y2]
-    }
     set drc_file $reports/bstep_recheck_$attempt.rpt
+    set from_recheck 1
+    # A marker of the recheck becomes a routing blockage of the next
+    # attempt, 45 nm around it: on its own layer, or for a minimum area on
+    # the layer above, so that the wire reaches its via along the track
+    # instead of straight up from a landing. Each attempt keeps the earlier
+    # blockages. A blockage that would cover a landing is left out, and
+    # that marker frees its neighbours as a route violation does.
+    set blocked 0
+    foreach marker $markers {
+      lassign $marker type sources x1 y1 x2 y2 layer
+      if {$type eq "Min Area"} {
+        set layer [[[$tech findLayer $layer] getUpperLayer] getUpperLayer]
+        set layer [$layer getName]
+      }
+      set box [list [expr {round($x1 * $dbu) - 45}] [expr {round($y1 * $dbu) - 45}] \
+        [expr {round($x2 * $dbu) + 45}] [expr {round($y2 * $dbu) + 45}]]
+      set clear 1
+      if {$layer eq "M2"} {
+        foreach pad $landing_pads {
+          if {[overlaps $box $pad]} {
+            set clear 0
+            break
+          }
+        }
+      }
+      if {$clear} {
+        lappend route_blocks [list $layer {*}$box]
+        incr blocked
+      } else {
+        lappend names {*}$sources
+        lappend boxes [list $x1 $y1 $x2 $y2]
+      }
+    }
+    puts "route attempt $attempt: $blocked blockages added, [llength $route_blocks] in all"
   } else {
     set report [exec cat $reports/bstep_route_${attempt}_drc.rpt]
     set names [lmap {match name} [regexp -all -inline {net:(\S+)} $report] {set name}]
@@ -817,9 +924,18 @@ for {set attempt 1} {1} {incr attempt} {
       lappend boxes [list $x1 $y1 $x2 $y2]
     }
     set drc_file $reports/bstep_route_${attempt}_drc.rpt
+    set from_recheck 0
   }
-  if {$attempt == 5} {
+  if {$attempt == 5 && !$from_recheck} {
     error "the route of the changed nets left $violations violations after $attempt attempts, see $drc_file"
+  }
+  # Markers that the recheck still finds after the last attempt, or where
+  # no held net is left to free, are written down and left to sign-off's
+  # DRC, which fails on them; the database is still written, so that the
+  # B-step's other checks run.
+  if {$attempt == 5} {
+    set recheck_left $markers
+    break
   }
 
   # Held nets that a marker names, and those with a pin within 0.3 um of
@@ -847,18 +963,37 @@ for {set attempt 1} {1} {incr attempt} {
   set freed {}
   foreach name [lsort -unique $names] {
     set net [$block findNet $name]
+    # A net of more than eight pins (a scan-enable or reset tree) stays
+    # held: in a trial of run 22 the router reached two SE pins of a freed
+    # scan-enable net from M1 through VIA12 of its own.
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
-        || $net in $routed_nets || $net in $freed} {
+        || $net in $routed_nets || $net in $freed || [llength [$net getITerms]] > 8} {
       continue
     }
     lappend freed $net
   }
   if {![llength $freed]} {
+    if {$from_recheck && $blocked} {
+      continue
+    }
+    if {$from_recheck} {
+      set recheck_left $markers
+      break
+    }
     error "the route of the changed nets left $violations violations and no held net to free, see $drc_file"
   }
   puts "freed: [lmap net $freed {$net getName}]"
   lappend routed_nets {*}$freed
   lappend freed_nets {*}$freed
+}
+set file [open $reports/bstep_recheck_left.txt w]
+puts $file "recheck markers left on routed nets: [llength $recheck_left]"
+foreach marker $recheck_left {
+  puts $file "  $marker"
+}
+close $file
+if {[llength $recheck_left]} {
+  puts "WARNING: [llength $recheck_left] recheck markers left on routed nets, see $reports/bstep_recheck_left.txt"
 }
 puts "[llength $routed_nets] nets routed in [expr {[clock seconds] - $start}] s, [expr {$attempt - 1}] rounds of freed neighbours"
 
@@ -879,7 +1014,9 @@ foreach landing $landings {
 }
 set expected [lsort -unique $expected]
 if {[lsort -unique $after] ne $expected} {
-  error "the changed nets' VIA12 differ from their landings"
+  set extra [lmap via [lsort -unique $after] {if {$via in $expected} continue; set via}]
+  set missing [lmap via $expected {if {$via in $after} continue; set via}]
+  error "the changed nets' VIA12 differ from their landings: not landings $extra, landings without a via $missing"
 }
 global_connect
 

@@ -128,7 +128,23 @@ dict for {name net} $routed {
     error "net $name has no global route guides"
   }
 }
-puts "[dict size $routed] nets to route, $index landings"
+# Blockages that the rechecks of earlier attempts asked for, one line each:
+# LAYER X1 Y1 X2 Y2 in database units.
+set blocks 0
+if {[info exists ::env(BSTEP_ROUTE_BLOCKS)]} {
+  foreach line [split [string trim [exec cat $::env(BSTEP_ROUTE_BLOCKS)]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 5} {
+      error "blockage line not understood: $line"
+    }
+    lassign $line name x1 y1 x2 y2
+    odb::dbObstruction_create $block [dict get $layers $name] $x1 $y1 $x2 $y2
+    incr blocks
+  }
+}
+puts "[dict size $routed] nets to route, $index landings, $blocks blockages"
 
 # ROUTE
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer

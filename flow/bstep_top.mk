@@ -77,7 +77,7 @@ bstep-top: $(BSTEP_ESTIMATOR_VIEWS) $(BSTEP_TOP_COPIES) $(BSTEP_TOP)/pjc_top.gds
 # The top's sign-off reads the estimator's B-step run for its levels check,
 # so that run must exist first.
 bstep-top-signoff: bstep-top bstep-rtl $(CURDIR)/$(SIGNOFF_OUT)/pjc_estimator_b/report.json
-	signoff run signoff/pjc_top_b.toml --out $(SIGNOFF_OUT)/pjc_top_b -j $(SIGNOFF_THREADS_pjc_top)
+	signoff run signoff/pjc_top_b.toml --out $(SIGNOFF_OUT)/pjc_top_b -j $(SIGNOFF_THREADS_pjc_top) $(SIGNOFF_FLAGS)
 
 bstep-top-flat: $(BSTEP_TOP)/11_final.v $(BSTEP_TOP)/11_final.spef \
     $(BSTEP_ESTIMATOR)/11_final.v $(BSTEP_ESTIMATOR)/11_final.spef $(LIBS) $(FAST_CELL_LIBS)
