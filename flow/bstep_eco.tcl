@@ -788,7 +788,6 @@ proc recheck_session {names file_name} {
 # The landings are taken before incremental global routing ends, since that
 # removes the wiring of the nets whose pins changed.
 set changed_landings $landings
-set recheck_left {}
 set route_blocks {}
 # The M2 pads of every landing that a blockage must leave free.
 set m2 [$tech findLayer M2]
@@ -820,6 +819,36 @@ write_db $build/bstep_patched.odb
 set routed_nets $changed_nets
 set freed_nets {}
 set start [clock seconds]
+# The routed wiring replaces the nets' wiring, and each landing's VIA12 is
+# added to the net of its pin.
+proc copy_route {landings routed_nets} {
+  set copied [copy_wiring $::build/bstep_route.wires]
+  if {$copied != [llength $routed_nets]} {
+    error "wiring of $copied nets copied, [llength $routed_nets] routed"
+  }
+  foreach landing $landings {
+    lassign $landing name instance pin kind x y
+    if {$kind ne "via"} {
+      continue
+    }
+    set net [$::block findNet $name]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath $::m1 ROUTED
+    $encoder addPoint $x $y
+    $encoder addITerm [[$::block findInst $instance] findITerm $pin]
+    $encoder addTechVia $::via12
+    $encoder end
+  }
+}
+
+# An attempt that cannot be bettered (the last one, or one with no held net
+# to free, no blockage to add and none to take away) keeps its wiring. What
+# it leaves is written down and left to sign-off's routing check, which
+# fails on it; the database is still written, so that the B-step's other
+# checks run.
+set attempts 6
+set left {}
 for {set attempt 1} {1} {incr attempt} {
   set file [open $build/bstep_route.nets w]
   puts $file [join [lmap net $routed_nets {$net getName}] \n]
@@ -851,27 +880,10 @@ for {set attempt 1} {1} {incr attempt} {
   puts "route attempt $attempt: [llength $routed_nets] nets, $violations violations"
   set names {}
   set boxes {}
+  set blocked 0
+  set unblocked 0
   if {$violations eq "0"} {
-    # The routed wiring replaces the nets' wiring, and each landing's VIA12
-    # is added to the net of its pin.
-    set copied [copy_wiring $build/bstep_route.wires]
-    if {$copied != [llength $routed_nets]} {
-      error "wiring of $copied nets copied, [llength $routed_nets] routed"
-    }
-    foreach landing $landings {
-      lassign $landing name instance pin kind x y
-      if {$kind ne "via"} {
-        continue
-      }
-      set net [$block findNet $name]
-      set encoder [odb::dbWireEncoder]
-      $encoder append [$net getWire]
-      $encoder newPath $m1 ROUTED
-      $encoder addPoint $x $y
-      $encoder addITerm [[$block findInst $instance] findITerm $pin]
-      $encoder addTechVia $via12
-      $encoder end
-    }
+    copy_route $landings $routed_nets
 
     # The session saw the other nets only as special wiring, which it does
     # not hold to corner spacing, so the result is checked again with every
@@ -890,7 +902,6 @@ for {set attempt 1} {1} {incr attempt} {
     # instead of straight up from a landing. Each attempt keeps the earlier
     # blockages. A blockage that would cover a landing is left out, and
     # that marker frees its neighbours as a route violation does.
-    set blocked 0
     foreach marker $markers {
       lassign $marker type sources x1 y1 x2 y2 layer
       if {$type eq "Min Area"} {
@@ -925,16 +936,35 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set drc_file $reports/bstep_route_${attempt}_drc.rpt
     set from_recheck 0
+    # A blockage of an earlier attempt within 0.5 um of a violation may
+    # have pushed the wire into it, and is taken away.
+    set kept {}
+    foreach route_block $route_blocks {
+      lassign $route_block layer bx1 by1 bx2 by2
+      set near_violation 0
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {[overlaps [list [expr {$bx1 - 500}] [expr {$by1 - 500}] [expr {$bx2 + 500}] [expr {$by2 + 500}]] \
+            [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]]} {
+          set near_violation 1
+        }
+      }
+      if {$near_violation} {
+        incr unblocked
+      } else {
+        lappend kept $route_block
+      }
+    }
+    set route_blocks $kept
+    if {$unblocked} {
+      puts "route attempt $attempt: $unblocked blockages taken away, [llength $route_blocks] left"
+    }
   }
-  if {$attempt == 5 && !$from_recheck} {
-    error "the route of the changed nets left $violations violations after $attempt attempts, see $drc_file"
-  }
-  # Markers that the recheck still finds after the last attempt, or where
-  # no held net is left to free, are written down and left to sign-off's
-  # DRC, which fails on them; the database is still written, so that the
-  # B-step's other checks run.
-  if {$attempt == 5} {
-    set recheck_left $markers
+  if {$attempt == $attempts} {
+    if {!$from_recheck} {
+      copy_route $landings $routed_nets
+    }
+    set left [list $drc_file $violations]
     break
   }
 
@@ -973,28 +1003,28 @@ for {set attempt 1} {1} {incr attempt} {
     lappend freed $net
   }
   if {![llength $freed]} {
-    if {$from_recheck && $blocked} {
+    if {($from_recheck && $blocked) || (!$from_recheck && $unblocked)} {
       continue
     }
-    if {$from_recheck} {
-      set recheck_left $markers
-      break
+    if {!$from_recheck} {
+      copy_route $landings $routed_nets
     }
-    error "the route of the changed nets left $violations violations and no held net to free, see $drc_file"
+    set left [list $drc_file $violations]
+    break
   }
   puts "freed: [lmap net $freed {$net getName}]"
   lappend routed_nets {*}$freed
   lappend freed_nets {*}$freed
 }
-set file [open $reports/bstep_recheck_left.txt w]
-puts $file "recheck markers left on routed nets: [llength $recheck_left]"
-foreach marker $recheck_left {
-  puts $file "  $marker"
+set file [open $reports/bstep_route_left.txt w]
+if {[llength $left]} {
+  lassign $left drc_file violations
+  puts $file "violations left: $violations, listed in $drc_file"
+  puts "WARNING: the route of the changed nets left $violations violations after $attempt attempts, see $drc_file"
+} else {
+  puts $file "violations left: 0"
 }
 close $file
-if {[llength $recheck_left]} {
-  puts "WARNING: [llength $recheck_left] recheck markers left on routed nets, see $reports/bstep_recheck_left.txt"
-}
 puts "[llength $routed_nets] nets routed in [expr {[clock seconds] - $start}] s, [expr {$attempt - 1}] rounds of freed neighbours"
 
 # The routed nets' VIA12 are now the A-step's and the new ones, and nothing else.
