@@ -360,50 +360,24 @@ final database. The levels check reads the estimator's B-step run
 (``pjc_estimator_b``), so the top can only be signed off once that run
 passes.
 
-The B-step top has not been signed off yet, since the B-step estimator's
-database was not ready. We tried the rules with the A-step estimator
-standing in for the B-step's, on run 20's databases (``74ad6d0``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Checks
-     - With the A-step estimator
-   * - ``make bstep-top``
-     - views, LEF against the A-step's, merged GDS
-     - views and LEF equal the A-step's, GDS identical in layout
-   * - ``make bstep-top-xor``
-     - base layers of the top against the A-step's GDS
-     - XOR PASS
-   * - ``make bstep-top-flat``
-     - both modes at SS and FF, B-step estimator netlist and SPEF
-     - pass, every slack equal to run 20's
-   * - ``make bstep-top-scan``
-     - every chain through the three levels' netlists
-     - SCAN PASS, 24 chains
-   * - ``make bstep-top-signoff``
-     - ``signoff/pjc_top_b.toml``
-     - 27 passed, IR open on its ``tool:`` row, levels and record failed
-
-Levels failed because the stand-in estimator's run judged the A-step
-netlist against the B-step RTL, and record because ``runs/signoff.csv`` has
-no row for ``pjc_top_b`` yet. The first run on the real B-step estimator
-must be made with ``--record`` once the rest passes.
+The B-step top's results are those of the release run (run 22), in the
+README's table and in the run's record.
 
 Rebuilding
 ----------
 
-``make signoff`` builds the A-step from RTL to GDS at every level and runs
-each level's sign-off, and ``make handoff`` then writes
-``build/handoff/a/``. The hand-off takes the final databases, GDS and
-sign-off reports under ``build/`` as they are, and fails when one is
-missing or when a report belongs to another GDS or database. On run 16's
-databases it took 20 minutes at 2 threads, the estimator 11 minutes of
-them.
+``make signoff`` builds both revisions from an empty build folder in one
+call: the A-step from RTL to GDS at every level with each level's sign-off
+and the project's scripts, then the B-step ECO and every B-step check,
+and last ``make handoff`` of revision a and of revision b, which write
+``build/handoff/a/`` and ``build/handoff/b/``. The hand-off takes the final
+databases, GDS and sign-off reports under ``build/`` as they are, and fails
+when one is missing, when a report belongs to another GDS or database, or
+when a report's verdict is neither PASS nor OPEN. On run 16's databases it
+took 20 minutes at 2 threads, the estimator 11 minutes of them.
 
-Revision b starts from the A-step's final databases, GDS and views under
-``build/``, which must exist:
+Revision b can also be rebuilt alone. It starts from the A-step's final
+databases, GDS and views under ``build/``, which must exist:
 
 .. code-block:: text
 

@@ -310,3 +310,7 @@ Records:
 - ``21_bstep_m1.rst``: the B-step ECO lands every changed net on its
   A-step vias and keeps M1 (XOR empty, frozen passes); setup at SS falls to
   -263.8 ps through a decode spread over five clusters.
+- ``22_release.rst``: the release run, one clean ``make signoff`` of both
+  revisions at ``3e31161`` in 2 h 34 min with its stage table; the B-step
+  estimator meets every slack and slew and fails only on three M2 corner
+  spacings of its ECO route; revision a handed off.

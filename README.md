@@ -12,46 +12,48 @@ SRAMs.
 
 <img src="doc/images/pjc_top_final.png" width="220" alt="pjc_top after routing and fill: four slices stacked north to south with the estimator above them, the top's cells in the west and east strips and the channels">
 
-*`pjc_top` after routing and fill (run 18): slices 0 to 3 from the south,
+*`pjc_top` after routing and fill (run 18, the same floorplan as run 22): slices 0 to 3 from the south,
 the estimator on top, staging registers in the west and east strips.*
 
 ## Targets and results
 
-The A-step figures come from run 20: one call of `make signoff` in a fresh
-clone of commit `74ad6d0` with an empty build folder, on this machine (15
-cores, 48 GB), which built every level from RTL to GDS and ran every
-sign-off run and project script in 1 h 43 min. They equal run 18's
-(`42fd6cc`) to the last digit. Timing is sign-off's, with extracted
-parasitics, 5% OCV and 27 ps of setup uncertainty. The slice and the
-estimator give SIGNOFF PASS. The top gives SIGNOFF OPEN: every check
-passes but the IR drop, which stays open as a `tool:` row of
-`signoff/pending`. The call exited with status 2 because the project's IR
-check fails on its rule that adds the top grid's drop at each partition's
-pins (row `ir_split`, see Open). The B-step figures come from run 21 (the
-B-step ECO of commit `d60367d` on run 20's estimator); the B-step is not
-signed off and release 1.0 is not made.
+Release 1.0 is commit `3e31161`. Its figures come from run 22, the release
+run: one call of `make signoff` (with `SIGNOFF_FLAGS=--record`) in a fresh
+clone of that commit with an empty build folder, on this machine (15 cores,
+48 GB), which built both revisions and ran every sign-off run and project
+script in 2 h 34 min. Timing is sign-off's, with extracted parasitics, 5%
+OCV and 27 ps of setup uncertainty. Revision a: the slice and the estimator
+give SIGNOFF PASS, the top SIGNOFF OPEN on its IR `tool:` row alone.
+Revision b: the B-step estimator meets every slack, slew, frozen, XOR and
+equivalence target but fails sign-off on three M2 corner spacings of its
+ECO route, so it is not signed off, and the B-step top, which passes all
+its own checks but the IR `tool:` row, fails levels on that run. Revision a
+is handed off; revision b is not (the hand-off refuses a FAIL report). The
+call exited with status 2 on the B-step runs and on the project's IR check
+(`ir_split`, see Open).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | one block per 16 cycles | 16 cycles | testbench `workload`, `FIGURE block_cycles` |
 | Input-to-output latency | at most 56 cycles | 52 cycles | testbench `workload`, `FIGURE latency_cycles` |
-| `pjc_slice` sign-off | SIGNOFF PASS | PASS: setup +24.8 ps, hold +3.1 ps, IR drop 1.40%, 42.5 mW | `signoff run signoff/pjc_slice.toml`, run 20 |
-| `pjc_estimator` sign-off | SIGNOFF PASS | PASS: setup +7.0 ps, hold +6.9 ps, IR drop 0.69%, 18.3 mW | `signoff run signoff/pjc_estimator.toml`, run 20 |
-| `pjc_top` setup, `func` at SS | slack at least 0 | +8.9 ps (every mode and corner meets: `shift` +5,545 ps, FF +153 ps) | `signoff run signoff/pjc_top.toml`, run 20 |
-| `pjc_top` hold | slack at least 0 at SS and FF | +22.0 ps SS, +4.5 ps FF (both modes) | same run |
-| `pjc_top` clocks and electrical | clock slew at most 60 ps (TT), port registers within 44.4 ps, Liberty slew and load | pass: clock slew 47.8 ps, port skew 8.0 ps | same run |
+| `pjc_slice` sign-off | SIGNOFF PASS | PASS: setup +28.3 ps, hold +2.6 ps, IR drop 1.40%, 42.5 mW | `signoff run signoff/pjc_slice.toml`, run 22 |
+| `pjc_estimator` sign-off | SIGNOFF PASS | PASS: setup +4.9 ps, hold +6.9 ps, IR drop 0.69%, 18.3 mW | `signoff run signoff/pjc_estimator.toml`, run 22 |
+| `pjc_top` setup, `func` at SS | slack at least 0 | +8.2 ps (every mode and corner meets: `shift` +5,538 ps, FF +152.5 ps) | `signoff run signoff/pjc_top.toml`, run 22 |
+| `pjc_top` hold | slack at least 0 at SS and FF | +36.6 ps SS, +7.5 ps FF (both modes) | same run |
+| `pjc_top` clocks and electrical | clock slew at most 60 ps (TT), port registers within 44.4 ps, Liberty slew and load | pass | same run |
 | `pjc_top` static IR drop | at most 1% in the top, 3% in all | open: sign-off reads 2.49% VDD, 2.90% VSS at the partitions' single nodes (`tool:` row); `scripts/check_ir.py` fails: those nodes plus each slice's own drop give 3.89% VDD and 3.82% VSS, and no node lies on the estimator's VDD pins (`ir_split` row) | same run, `make check-targets` |
 | `pjc_top` DRC, LVS | no error beyond a stock block's | pass, pass | same run |
 | `pjc_top` power | | 204.4 mW with the partitions (workload activity) | same run |
-| `make signoff` from an empty build folder | at most 4.5 hours | 1 h 43 min, every level to GDS and every sign-off run and script (A-step only; the B-step stages joined `make signoff` after this run) | run 20, `runs/20_clean_run.rst` |
-| Flat timing, whole top | slack at least 0 | pass: setup +6.4 ps; hold +19.3 ps SS, +3.1 ps FF; boundary paths +143.4 ps setup, +34.4 ps (SS) and +4.7 ps (FF) hold | `make flat-timing`, run 20 |
-| Cells, `pjc_slice` | about 24,000 | 26,022 (PHASE_WIDTH 10) | synthesis, run 20 |
-| Cells, `pjc_estimator` | about 48,000 | 47,816 | synthesis, run 20 |
-| Cells, `pjc_top` own | about 10,000 | 9,389 | synthesis, run 20 |
-| B-step estimator sign-off | SIGNOFF PASS | FAIL: setup at SS -263.8 ps on the sticky bit's read decode, 2 slews of 394 ps on spare inputs, 1 M2 corner spacing and 1 M2 minimum area; frozen (M1 and base layers, 0 cells added, removed or moved), equiv, rtl, bench, DRC and LVS pass | `signoff run signoff/pjc_estimator_b.toml`, run 21 |
-| B-step spares | at most 30 gates a change | freeze 4, sticky bit 19 (18 gates and one spare flop) | `scripts/check_eco_spares.py`, run 21 |
-| B-step base layers | XOR empty | estimator: equal on every layer through M1 | `scripts/xor_base.py`, run 21 |
-| B-step top | as the A-step top (open only on the IR `tool:` row) | FAIL on levels (the estimator's run) and record; frozen 21 of 21, slack, DRC, LVS pass; XOR of the top equal through M1; scan shift passes; flat timing fails on the estimator's path (-263.8 ps) | `signoff run signoff/pjc_top_b.toml`, `make bstep-checks`, run 21 |
+| `make signoff` from an empty build folder, both revisions | at most 5.5 hours | 2 h 34 min: A-step to its top's sign-off in 1 h 43 min, then the B-step ECO, every B-step check and both hand-offs | run 22, `runs/22_release.rst` |
+| Flat timing, whole top | slack at least 0 | pass: setup +6.9 ps; hold +19.2 ps SS, +2.6 ps FF; boundary paths +155.4 ps setup, +33.2 ps (SS) and +4.9 ps (FF) hold | `make flat-timing`, run 22 |
+| Cells, `pjc_slice` | about 24,000 | 26,022 (PHASE_WIDTH 10) | synthesis, run 22 |
+| Cells, `pjc_estimator` | about 48,000 | 47,816 | synthesis, run 22 |
+| Cells, `pjc_top` own | about 10,000 | 9,389 | synthesis, run 22 |
+| B-step estimator sign-off | SIGNOFF PASS | FAIL on 3 M2 corner spacings of the ECO route (`pjc_estimator_b:routing`); setup +9.8 ps SS, hold +26.6 ps SS and +6.9 ps FF, every slew met; frozen (M1 and base layers, 0 cells added, removed or moved), equiv, rtl, bench, gatesim, mutants, DRC and LVS pass | `signoff run signoff/pjc_estimator_b.toml`, run 22 |
+| B-step spares | at most 30 gates a change | freeze 4, sticky bit 21 (20 gates and one spare flop) | `scripts/check_eco_spares.py`, run 22 |
+| B-step base layers | XOR empty | estimator and top: equal on every layer through M1 | `scripts/xor_base.py`, run 22 |
+| B-step top | as the A-step top (open only on the IR `tool:` row) | every own check passes but the IR `tool:` row; levels fails on the estimator's run; frozen 21 of 21; scan shift passes; flat timing passes (setup +1.8 ps, a top path; hold +19.2 ps SS, +2.6 ps FF) | `signoff run signoff/pjc_top_b.toml`, `make bstep-checks`, run 22 |
+| Hand-off | both revisions | revision a: every view of the three levels; revision b: views written, sign-off reports refused (FAIL) | `make handoff`, run 22 |
 | Starting utilization | slice 52%, estimator 56% | 51.8%, 55.9% on the frozen cores | floorplan stage, run 17 |
 | Channels between partitions | at most 12 um | 7.83 um (7.56 um to the core's edge) | `scripts/check_targets.tcl`, run 16; passed again in run 17, whose figures are not copied here |
 | SLVT share | at most 35% of cells | slice 1.84%, estimator 6.72%, top 2.88% | `scripts/check_targets.tcl`, run 16; passed again in run 17, whose figures are not copied here |
@@ -83,45 +85,43 @@ Closed:
 - Constraints for `func` and `shift` at every level, sign-off
   configurations, and the flow from RTL to GDS with an ECO stage that
   routes only the nets it changes, with every other wire held.
-- Runs 17, 18 and 20: one call of `make signoff` from an empty build
-  folder (4 h 10 min, 1 h 32 min and 1 h 43 min on machines of the same
-  size). The slice and the estimator sign off (PASS), the top passes every
-  check but the IR item, flat timing passes in both modes at SS and FF,
-  scan shift passes at every level, and the four-state simulation passes.
+- Runs 17, 18, 20 and 22: one call of `make signoff` from an empty build
+  folder (4 h 10 min, 1 h 32 min and 1 h 43 min for the A-step alone; run
+  22, the release run, 2 h 34 min for both revisions). The slice and the
+  estimator sign off (PASS), the top passes every check but the IR item,
+  flat timing passes in both modes at SS and FF, scan shift passes at
+  every level, and the four-state simulation passes.
 - The B-step's RTL patch, tests (bench 15 of 15 and mutants under the
-  B-step, in CI), and the spare-cell ECO as make stages. The ECO keeps M1:
-  the base-layer XOR of the A-step and B-step estimator is empty, and
-  sign-off's frozen check passes with 0 cells added, removed or moved
-  (run 21).
+  B-step, in CI), and the spare-cell ECO as make stages inside `make
+  signoff`. The ECO keeps M1: the base-layer XOR of the A-step and B-step
+  estimator and top is empty, sign-off's frozen check passes with 0 cells
+  added, removed or moved, each change takes at most 30 spares (4 and 21),
+  and the B-step estimator meets every slack and slew (run 22).
+- Revision a handed off (`build/handoff/a/`, run 22).
 
 Open (each failing item is a row in `signoff/pending`):
 
 - Top IR drop in sign-off, a `tool:` row: sign-off puts each partition's
   current on one node and reads 2.49% VDD and 2.90% VSS there (runs 11 to
-  17, sign-off 1.6d).
-- `ir_split`: the project's IR check now adds the top grid's drop at each
+  22, sign-off 1.6d), at the A-step and the B-step top.
+- `ir_split`: the project's IR check adds the top grid's drop at each
   partition's supply pins to the partition's own drop. Sign-off's map holds
   only that one node per partition, which gives each slice 3.89% VDD and
-  3.82% VSS against 3%, and no node on the estimator's VDD pins (run 17).
-  A map of the top grid along the pins is needed. `make signoff` exits 2 on
-  this item alone.
-- The top's ECO round falls back to a whole-die route. In run 17 the
-  recheck kept two marks between routed nets; since commit `b7cbc9c` it
-  counts only marks against held nets, and in run 18 it found one real
-  short on M2 between a routed net and a held clock net
-  (`eco_split_net_115495`, `clknet_3_3__leaf_clknet_tap_east_4`) with no
-  neighbour to free, so the round routed the whole die (772 s) and 72 of
-  15,119 untouched nets moved.
-- Repeatability: a rebuild repeats the verdict, not the layout bit for bit.
-- The B-step estimator (run 21) fails sign-off on setup at SS (-263.8 ps
-  through the sticky bit's read decode, whose spares lie up to 13 um from
-  the request register), two slews of 394 ps on spare inputs, one M2
-  corner spacing between two nets of the change and one M2 minimum area on
-  a freed neighbour. The B-step top's flat timing fails on the same path.
-  The B-step top fails only on the levels check, which reads the
-  estimator's run. `make handoff REVISION=b` on these databases, a
-  `make signoff` that builds both revisions from a clean checkout, and
-  release 1.0 are not done.
+  3.82% VSS against 3%, and no node on the estimator's VDD pins (runs 17 to
+  22). A map of the top grid along the pins is needed.
+- The top's ECO round fell back to a whole-die route in runs 17, 18 and 20
+  (a short against a held clock net with no neighbour to free); in run 22
+  it routed only its 85 changed and freed nets. The fallback stays in the
+  script and has not been removed at its cause.
+- Repeatability: a rebuild repeats the verdicts, not the layout bit for
+  bit (run 22's slice setup +28.3 ps against run 20's +24.8 ps on the same
+  scripts and thread counts).
+- The B-step estimator fails sign-off on three M2 corner spacings of the
+  ECO route (`pjc_estimator_b:routing`): two at the new output via of a
+  spare inverter against a held net, one between two freed scan-in nets,
+  each on a landing pad where the ECO places no blockage. The B-step top
+  fails levels on that run (`pjc_top_b:levels`), and revision b is not
+  handed off. Release 1.0 therefore signs off revision a only.
 
 ## Use
 
@@ -140,7 +140,7 @@ flow through global placement with the constraint and floorplan checks, and
 | `make place LEVEL=pjc_slice` | synthesis to detailed placement, `build/pjc_slice/7_place.odb` |
 | `make place LEVEL=pjc_estimator` | the same for the estimator |
 | `make place LEVEL=pjc_top` | partition views, then the top through placement |
-| `make signoff` | every level to GDS with its whole sign-off run and scan shift simulation, the target checks, the four-state simulation and flat timing, as one graph of steps (the two partitions side by side, each sign-off run as soon as its level's GDS exists), then the B-step ECO and every B-step check (`make bstep-checks`) |
+| `make signoff` | every level to GDS with its whole sign-off run and scan shift simulation, the target checks, the four-state simulation and flat timing, as one graph of steps (the two partitions side by side, each sign-off run as soon as its level's GDS exists), then the B-step ECO, every B-step check (`make bstep-checks`) and `make handoff` of revisions a and b; `SIGNOFF_FLAGS=--record` records every run's figures |
 | `make gds LEVEL=pjc_top` | the partitions' views, then the top from RTL to GDS, with its clock trim and ECO stage |
 | `make check-targets LEVEL=...` | the project's own target checks on a level's final database |
 | `make flat-timing` | the whole top timed flat in both modes at SS and FF |
