@@ -277,3 +277,11 @@ and the estimator's and top's GDS, LEF, Liberty, netlists, SPEF and SDC
 files, and confirmed that each level's abstract equals revision a's, but
 refused the estimator's and the top's sign-off reports, whose verdict is
 FAIL: revision b is not handed off.
+
+Report excerpts
+---------------
+
+Copied unchanged from the run's build folder into ``runs/22_release/``:
+the stage table (``stage_times.txt``), the flat-timing summaries of the
+A-step and B-step tops, the ECO's spare report and sign-off's routing
+violations of the B-step estimator.

@@ -12,7 +12,7 @@ SRAMs.
 
 <img src="doc/images/pjc_top_final.png" width="220" alt="pjc_top after routing and fill: four slices stacked north to south with the estimator above them, the top's cells in the west and east strips and the channels">
 
-*`pjc_top` after routing and fill (run 18, the same floorplan as run 22): slices 0 to 3 from the south,
+*`pjc_top` after routing and fill (run 22, written by the top's final stage as `reports/final.png`): slices 0 to 3 from the south,
 the estimator on top, staging registers in the west and east strips.*
 
 ## Targets and results
