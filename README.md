@@ -17,8 +17,8 @@ the estimator on top, staging registers in the west and east strips.*
 
 ## Targets and results
 
-Release 1.0 is commit `3e31161`. Its figures come from run 22, the release
-run: one call of `make signoff` (with `SIGNOFF_FLAGS=--record`) in a fresh
+Release 1.0 is commit `3e31161`; the commits after it change records and
+documents only. Its figures come from run 22, the release run: one call of `make signoff` (with `SIGNOFF_FLAGS=--record`) in a fresh
 clone of that commit with an empty build folder, on this machine (15 cores,
 48 GB), which built both revisions and ran every sign-off run and project
 script in 2 h 34 min. Timing is sign-off's, with extracted parasitics, 5%
