@@ -318,6 +318,80 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
   -repair_clock_nets -no_obstruction_aware -clk_nets $tap_nets
 
+# SINGLE-REGISTER CLUSTERS
+# The tree builder gives a leaf cluster of one register no buffer and hangs
+# the register on the net above, so it is clocked one leaf stage early (36 ps
+# at SS and 20 ps at FF in west_1 of run 23). Whether that happens depends on
+# the placement: a band of 16 n + 1 registers leaves one over. Every register
+# that sits shallower than most registers of its tap joins the nearest leaf
+# net of the same tap at their depth.
+proc tree_registers {net depth} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend registers {*}[tree_registers $output [expr {$depth + 1}]]
+      }
+    } elseif {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master]} {
+      lappend registers [list $iterm $depth]
+    }
+  }
+  return $registers
+}
+
+set joined 0
+foreach tap_net $tap_nets {
+  if {![string match clknet_tap_* $tap_net]} {
+    continue
+  }
+  set registers [tree_registers [$block findNet $tap_net] 0]
+  if {![llength $registers]} {
+    continue
+  }
+  set counts_by_depth [dict create]
+  foreach entry $registers {
+    dict incr counts_by_depth [lindex $entry 1]
+  }
+  set depth [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts_by_depth] 0]
+  set leaf_nets [dict create]
+  foreach entry $registers {
+    lassign $entry iterm level
+    if {$level == $depth} {
+      dict set leaf_nets [[$iterm getNet] getName] 1
+    }
+  }
+  foreach entry $registers {
+    lassign $entry iterm level
+    if {$level >= $depth} {
+      continue
+    }
+    lassign [center [$iterm getInst]] x y
+    set best {}
+    foreach name [dict keys $leaf_nets] {
+      set net [$block findNet $name]
+      lassign [center [[$net getFirstOutput] getInst]] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+    lassign $best distance net
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "clock tree %s: %s moved from %s (depth %d) to %s (depth %d), %.1f um from its buffer" \
+      $tap_net [[$iterm getInst] getName] [$old_net getName] $level [$net getName] $depth [expr {$distance / double($dbu)}]]
+    incr joined
+  }
+}
+puts "$joined registers joined a leaf net of their tap"
+
 # INSERTION
 # Each partition's mean register latency at each corner, as its views were
 # written.
