@@ -86,14 +86,17 @@ if {$wires_loaded} {
 }
 
 # MARGINS
-# The stage passes when every slack reaches its margin, 0 unless the
-# environment sets one. Repair aims 5 ps beyond, because the nets it changes
-# are timed on their global route until they are extracted again.
+# The stage passes when every slack reaches its margin. Repair aims 5 ps
+# beyond, because the nets it changes are timed on their global route until
+# they are extracted again.
 set setup_margin 0.0
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
-set hold_margin 0.0
+# A partition keeps 5 ps of hold, because flat timing and sign-off read a
+# partition's hold a few ps worse than its own flow does (a clean build's
+# slice came out at +1.5 ps at FF with a margin of 0).
+set hold_margin [expr {$level eq "pjc_top" ? 0.0 : 5.0}]
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
@@ -391,10 +394,14 @@ while {[llength $reasons] && $round < $max_rounds} {
 # current time, because Tcl keeps the source's and make would then run the
 # stage every time.
 if {$round == 0 && ![llength $reasons]} {
-  file copy -force $build/10_route.odb $build/10_eco.odb
-  file mtime $build/10_eco.odb [clock seconds]
+  foreach extension {def lefs extras odb} {
+    file copy -force $build/10_route.$extension $build/10_eco.$extension
+    file mtime $build/10_eco.$extension [clock seconds]
+  }
 } elseif {![llength $reasons] && $router_violations == 0 && ![llength $wires_differ]} {
-  file rename -force $database $build/10_eco.odb
+  foreach extension {def lefs extras odb} {
+    file rename -force [file rootname $database].$extension $build/10_eco.$extension
+  }
 }
 
 # REPORT
