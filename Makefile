@@ -67,12 +67,12 @@ export RTL_FILES
 LEVEL_SCRIPTS := $(if $(filter pjc_top,$(LEVEL)),,$(sort $(wildcard flow/$(LEVEL)/*.tcl)))
 
 SYNTH_INPUTS     := $(RTL_FILES) flow/synth.tcl
-FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl $(LEVEL_SCRIPTS) $(SDC_FILE)
-PDN_INPUTS       := $(BUILD)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl $(SDC_FILE)
-SCAN_INPUTS      := $(BUILD)/3_pdn.odb flow/setup.tcl flow/scan.tcl $(SDC_FILE)
-GPLACE_INPUTS    := $(BUILD)/4_scan.odb flow/setup.tcl flow/gplace.tcl $(SDC_FILE)
-SPARES_INPUTS    := $(BUILD)/5_gplace.odb flow/setup.tcl flow/spares.tcl $(SDC_FILE)
-PLACE_INPUTS     := $(BUILD)/6_spares.odb flow/setup.tcl flow/place.tcl $(SDC_FILE) scripts/picture.py
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/setup.tcl flow/checkpoint.tcl flow/floorplan.tcl $(LEVEL_SCRIPTS) $(SDC_FILE)
+PDN_INPUTS       := $(BUILD)/2_floorplan.odb flow/setup.tcl flow/checkpoint.tcl flow/pdn.tcl $(SDC_FILE)
+SCAN_INPUTS      := $(BUILD)/3_pdn.odb flow/setup.tcl flow/checkpoint.tcl flow/scan.tcl $(SDC_FILE)
+GPLACE_INPUTS    := $(BUILD)/4_scan.odb flow/setup.tcl flow/checkpoint.tcl flow/gplace.tcl $(SDC_FILE)
+SPARES_INPUTS    := $(BUILD)/5_gplace.odb flow/setup.tcl flow/checkpoint.tcl flow/spares.tcl $(SDC_FILE)
+PLACE_INPUTS     := $(BUILD)/6_spares.odb flow/setup.tcl flow/checkpoint.tcl flow/place.tcl $(SDC_FILE) scripts/picture.py
 
 # Each stamp holds a hash of its stage's inputs and is rewritten only when
 # that hash changes, so a stage reruns on new content and never on a new date.
@@ -156,6 +156,12 @@ ci-model:
 	python3 scripts/check_eco_spares.py tests/eco/run_spares.txt
 	! python3 scripts/check_eco_spares.py tests/eco/too_many_spares.txt
 	! python3 scripts/check_eco_spares.py tests/eco/not_spare.txt
+	python3 scripts/compare_builds.py compare tests/builds/first.sums tests/builds/second.sums
+	! python3 scripts/compare_builds.py compare tests/builds/first.sums tests/builds/changed.sums
+	python3 scripts/take_release.py tests/release/good pjc_estimator/pjc_estimator.def $(CI)/release/good.def
+	! python3 scripts/take_release.py tests/release/changed pjc_estimator/pjc_estimator.def $(CI)/release/changed.def
+	printf 'GDS' > $(CI)/release/truncated.gds
+	! python3 scripts/gds_dates.py $(CI)/release/truncated.gds
 
 ci-fourstate:
 	scripts/fourstate.sh
@@ -240,16 +246,16 @@ level-signoff:
 	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)/$(LEVEL) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # B-STEP AND HAND-OFF
-# The metal-only ECO and the B-step checks run after the A-step top's
-# sign-off and flat timing. The ECO's whole-die recheck holds about 35 GB,
-# which leaves no room for another level's run beside it. The hand-off of
-# both revisions comes last; each step runs even when an earlier one failed,
-# and the target then fails.
-signoff-bstep: signoff-pjc_top signoff-flat
+# Revision a is handed off once every A-step level is signed off, and the
+# metal-only ECO and the B-step checks start from that hand-off. The ECO's
+# whole-die recheck holds about 35 GB, which leaves no room for another
+# level's run beside it. Each step runs even when an earlier one failed,
+# unless it needs that step's output, and the target then fails.
+signoff-bstep: $(addprefix signoff-,$(LEVELS_BY_ORDER)) signoff-flat
 	@status=0; \
+	$(MAKE) -j 4 REVISION=a handoff || exit 1; \
 	$(MAKE) LEVEL=pjc_estimator NUM_THREADS=8 bstep-synth bstep-final || status=1; \
 	$(MAKE) bstep-checks || status=1; \
-	$(MAKE) -j 4 REVISION=a handoff || status=1; \
 	$(MAKE) -j 4 REVISION=b handoff || status=1; \
 	exit $$status
 
@@ -270,13 +276,20 @@ flat-timing: $(LIBS) $(FAST_CELL_LIBS)
 # The IR check adds up the drops of every level's sign-off run.
 TARGETS_DB ?= $(BUILD)/11_final.odb
 
+# Each check's output is kept in the level's reports for the run record.
+TARGETS_REPORTS ?= $(dir $(TARGETS_DB))reports
+
 check-targets: $(LIBS) $(FAST_CELL_LIBS)
-	@status=0; \
-	CHECK_DB=$(TARGETS_DB) $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	@status=0; mkdir -p $(TARGETS_REPORTS); \
+	CHECK_DB=$(TARGETS_DB) $(OPENROAD) scripts/check_targets.tcl > $(TARGETS_REPORTS)/check_targets.txt 2>&1 || status=1; \
+	cat $(TARGETS_REPORTS)/check_targets.txt; \
 	for corner in ss ff; do \
-	  CHECK_DB=$(TARGETS_DB) CORNER=$$corner $(OPENROAD) scripts/check_clock.tcl || status=1; \
+	  CHECK_DB=$(TARGETS_DB) CORNER=$$corner $(OPENROAD) scripts/check_clock.tcl \
+	    > $(TARGETS_REPORTS)/check_clock_$$corner.txt 2>&1 || status=1; \
+	  cat $(TARGETS_REPORTS)/check_clock_$$corner.txt; \
 	done; \
-	python3 scripts/check_ir.py --out $(SIGNOFF_OUT) || status=1; \
+	python3 scripts/check_ir.py --out $(SIGNOFF_OUT) > $(TARGETS_REPORTS)/check_ir.txt 2>&1 || status=1; \
+	cat $(TARGETS_REPORTS)/check_ir.txt; \
 	exit $$status
 
 .PHONY: check-targets

@@ -19,13 +19,13 @@ export SLOW_LIBS FAST_LIBS
 
 ifneq ($(LEVEL),pjc_top)
 
-STITCH_INPUTS := $(BUILD)/7_place.odb flow/setup.tcl flow/stitch.tcl $(SDC_FILE)
-CTS_INPUTS    := $(BUILD)/7_stitch.odb flow/setup.tcl flow/cts.tcl $(SDC_FILE) $(FAST_CELL_LIBS)
-GROUTE_INPUTS := $(BUILD)/8_cts.odb flow/setup.tcl flow/groute.tcl $(SDC_FILE) $(FAST_CELL_LIBS)
-ROUTE_INPUTS  := $(BUILD)/9_groute.odb flow/setup.tcl flow/droute.tcl $(SDC_FILE) $(FAST_CELL_LIBS)
-ECO_INPUTS    := $(BUILD)/10_route.odb flow/setup.tcl flow/eco.tcl flow/eco_route.tcl \
+STITCH_INPUTS := $(BUILD)/7_place.odb flow/setup.tcl flow/checkpoint.tcl flow/stitch.tcl $(SDC_FILE)
+CTS_INPUTS    := $(BUILD)/7_stitch.odb flow/setup.tcl flow/checkpoint.tcl flow/cts.tcl $(SDC_FILE) $(FAST_CELL_LIBS)
+GROUTE_INPUTS := $(BUILD)/8_cts.odb flow/setup.tcl flow/checkpoint.tcl flow/groute.tcl $(SDC_FILE) $(FAST_CELL_LIBS)
+ROUTE_INPUTS  := $(BUILD)/9_groute.odb flow/setup.tcl flow/checkpoint.tcl flow/droute.tcl $(SDC_FILE) $(FAST_CELL_LIBS)
+ECO_INPUTS    := $(BUILD)/10_route.odb flow/setup.tcl flow/checkpoint.tcl flow/eco.tcl flow/eco_route.tcl \
   scripts/eco_wires.py $(SDC_FILE) $(FAST_CELL_LIBS)
-FINAL_INPUTS  := $(BUILD)/10_eco.odb flow/setup.tcl flow/final.tcl $(SDC_FILE) $(FAST_CELL_LIBS) \
+FINAL_INPUTS  := $(BUILD)/10_eco.odb flow/setup.tcl flow/checkpoint.tcl flow/final.tcl scripts/gds_dates.py $(SDC_FILE) $(FAST_CELL_LIBS) \
   scripts/picture.py
 
 $(STAMPS)/stitch: $(STITCH_INPUTS)

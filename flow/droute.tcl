@@ -28,6 +28,13 @@ set setup_floor -30.0
 set hold_floor -5.0
 set overflow_limit 10
 
+# PIN ACCESS
+# The database comes from the global route's DEF, which holds no access
+# points, and the global router places the pins at those points. Without
+# them the parasitic estimate misses the last piece of many nets.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+pin_access
+
 set property [odb::dbIntProperty_find $block global_route_overflow]
 if {$property eq "NULL"} {
   error "9_groute.odb holds no global route overflow"

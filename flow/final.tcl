@@ -211,6 +211,8 @@ if {[catch {exec klayout -zz -rd design_name=$level -rd in_def=$build/11_final.d
       -rd out_file=$build/$level.gds -rd tech_file=$build/klayout.lyt \
       -r $::env(FLOW_HOME)/util/def2stream.py >& $build/logs/gds.log}]} {
   lappend failures "GDS merge failed, see $build/logs/gds.log"
+} elseif {[catch {exec python3 scripts/gds_dates.py $build/$level.gds} message]} {
+  lappend failures "GDS dates: $message"
 }
 
 # PICTURE

@@ -61,7 +61,7 @@ ifeq ($(LEVEL),pjc_top)
 # scripts with the partitions' models read in.
 TOP_VIEWS  := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef \
   build/$(partition)/views/$(partition).ss.lib)
-TOP_INPUTS := flow/setup.tcl flow/pjc_top/setup.tcl $(SDC_FILE) $(TOP_VIEWS)
+TOP_INPUTS := flow/setup.tcl flow/checkpoint.tcl flow/pjc_top/setup.tcl $(SDC_FILE) $(TOP_VIEWS)
 
 $(STAMPS)/synth:     flow/top.mk
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v $(TOP_INPUTS) flow/pjc_top/floorplan.tcl flow/pjc_top/pins.tcl
@@ -117,7 +117,7 @@ $(STAMPS)/route:  $(BUILD)/9_groute.odb $(TOP_CORNER_INPUTS) flow/droute.tcl flo
 $(STAMPS)/eco:    $(BUILD)/10_route.odb $(TOP_CORNER_INPUTS) flow/eco.tcl flow/eco_route.tcl \
   scripts/eco_wires.py flow/pjc_top/eco.tcl flow/pjc_top/trim.tcl \
   $(foreach partition,$(PARTITIONS),build/$(partition)/11_final.v)
-$(STAMPS)/final:  $(BUILD)/10_eco.odb $(TOP_CORNER_INPUTS) $(TOP_GDS) flow/pjc_top/final.tcl flow/pjc_top/gds.tcl \
+$(STAMPS)/final:  $(BUILD)/10_eco.odb $(TOP_CORNER_INPUTS) $(TOP_GDS) flow/pjc_top/final.tcl flow/pjc_top/gds.tcl scripts/gds_dates.py \
   flow/eco.tcl scripts/picture.py
 
 $(BUILD)/7_stitch.odb: $(STAMPS)/stitch
