@@ -23,14 +23,26 @@ ci-mutants-bstep: bstep-rtl
 
 .PHONY: bstep-rtl ci-bench-bstep ci-mutants-bstep
 
+# A-STEP OF THE RELEASE
+# A B-step belongs to the A-step of its own release, so every B-step stage
+# reads the A-step from revision a's hand-off, never from build/. Each view
+# is checked against the hand-off's SHA256SUMS whenever a stage needs it, and
+# copied only when its content changed.
+ASTEP_RELEASE ?= $(CURDIR)/build/handoff/a
+BSTEP_ASTEP   := $(BSTEP)/astep
+
+$(BSTEP_ASTEP)/%: FORCE
+	python3 scripts/take_release.py $(ASTEP_RELEASE) $* $@
+
 # METAL-ONLY ECO
 # flow/bstep_eco.tcl patches the A-step estimator's final database with
 # spare cells (see that script), then the final stage fills and writes the
 # B-step database and GDS. Stamps hold the inputs' hashes, as for the A-step.
 BSTEP_EST        := $(BSTEP)/pjc_estimator
 BSTEP_STAMPS     := $(BSTEP_EST)/stamps
-BSTEP_ECO_INPUTS := build/pjc_estimator/11_final.odb flow/setup.tcl flow/bstep_eco.tcl flow/bstep_route.tcl flow/eco_route.tcl
-BSTEP_FINAL_INPUTS := $(BSTEP_EST)/10_eco.odb flow/setup.tcl flow/final.tcl $(SDC_FILE) \
+BSTEP_ECO_INPUTS := $(BSTEP_ASTEP)/pjc_estimator/pjc_estimator.odb $(BSTEP_ASTEP)/pjc_estimator/pjc_estimator.chains.txt \
+  flow/setup.tcl flow/checkpoint.tcl flow/bstep_eco.tcl flow/bstep_route.tcl flow/eco_route.tcl
+BSTEP_FINAL_INPUTS := $(BSTEP_EST)/10_eco.odb flow/setup.tcl flow/checkpoint.tcl flow/final.tcl scripts/gds_dates.py $(SDC_FILE) \
   $(FAST_CELL_LIBS) scripts/picture.py
 
 $(BSTEP_STAMPS)/%: FORCE
@@ -41,7 +53,8 @@ $(BSTEP_STAMPS)/eco:   $(BSTEP_ECO_INPUTS)
 $(BSTEP_STAMPS)/final: $(BSTEP_FINAL_INPUTS)
 
 $(BSTEP_EST)/10_eco.odb: $(BSTEP_STAMPS)/eco
-	BUILD=$(BSTEP_EST) BSTEP_START=build/pjc_estimator/11_final.odb \
+	BUILD=$(BSTEP_EST) BSTEP_START=$(BSTEP_ASTEP)/pjc_estimator/pjc_estimator.odb \
+	  BSTEP_CHAINS=$(BSTEP_ASTEP)/pjc_estimator/pjc_estimator.chains.txt \
 	  $(RUN) bstep_eco $(OPENROAD) flow/bstep_eco.tcl
 	python3 scripts/check_eco_spares.py $(BSTEP_EST)/reports/bstep_spares.txt
 
@@ -71,8 +84,8 @@ bstep-synth: $(BSTEP_EST)/1_synth.v
 # CHECKS OF THE B-STEP ESTIMATOR
 # The base layers (front end through M1) of the A-step and B-step GDS must be
 # equal, and the B-step estimator gets its own sign-off run.
-bstep-xor: build/pjc_estimator/pjc_estimator.gds $(BSTEP_EST)/pjc_estimator.gds
-	$(PYTHON_EXE) scripts/xor_base.py build/pjc_estimator/pjc_estimator.gds \
+bstep-xor: $(BSTEP_ASTEP)/pjc_estimator/pjc_estimator.gds $(BSTEP_EST)/pjc_estimator.gds
+	$(PYTHON_EXE) scripts/xor_base.py $(BSTEP_ASTEP)/pjc_estimator/pjc_estimator.gds \
 	  $(BSTEP_EST)/pjc_estimator.gds --threads 4 > $(BSTEP_EST)/reports/xor_base.txt; \
 	  status=$$?; cat $(BSTEP_EST)/reports/xor_base.txt; exit $$status
 

@@ -588,7 +588,7 @@ proc wire_gate {change taken inputs} {
 
 # The stitched chains are the A-step's: the final stage compares its traced
 # chains with them.
-file copy -force [file dirname $::env(BSTEP_START)]/reports/chains.txt $reports/chains.txt
+file copy -force $::env(BSTEP_CHAINS) $reports/chains.txt
 
 # Incremental global routing starts before any edit, so that it sees the new
 # nets and the changed ones.

@@ -5,7 +5,6 @@
 # GDS. Files of the A-step and of the estimator's ECO are named by absolute
 # paths, so that a missing one stops these rules instead of starting the
 # A-step's build or the ECO.
-ASTEP            := $(CURDIR)/build
 BSTEP_ESTIMATOR  := $(CURDIR)/$(BSTEP_EST)
 BSTEP_VIEWS      := $(BSTEP_EST)/views
 BSTEP_TOP        := $(BSTEP)/pjc_top
@@ -23,10 +22,10 @@ $(BSTEP_TOP_STAMPS)/%: FORCE
 $(BSTEP_VIEWS)/stamps/views: $(BSTEP_ESTIMATOR)/11_final.odb $(BSTEP_ESTIMATOR)/11_final.spef \
   sdc/pjc_estimator.func.sdc flow/setup.tcl flow/views.tcl $(CORNER_LIBS)
 
-$(BSTEP_VIEWS)/pjc_estimator.lef: $(BSTEP_VIEWS)/stamps/views $(ASTEP)/pjc_estimator/views/pjc_estimator.lef
+$(BSTEP_VIEWS)/pjc_estimator.lef: $(BSTEP_VIEWS)/stamps/views $(BSTEP_ASTEP)/pjc_estimator/pjc_estimator.lef
 	LEVEL=pjc_estimator BUILD=$(@D) VIEW=lef VIEW_SOURCE=$(BSTEP_ESTIMATOR)/11_final.odb \
 	  NUM_THREADS=$(BSTEP_THREADS) $(RUN) views_lef $(OPENROAD) flow/views.tcl
-	diff $(ASTEP)/pjc_estimator/views/pjc_estimator.lef $@
+	diff $(BSTEP_ASTEP)/pjc_estimator/pjc_estimator.lef $@
 
 $(BSTEP_VIEWS)/pjc_estimator.%.lib: $(BSTEP_VIEWS)/stamps/views
 	LEVEL=pjc_estimator BUILD=$(@D) VIEW=$* VIEW_SOURCE=$(BSTEP_ESTIMATOR)/11_final.odb \
@@ -40,18 +39,34 @@ $(BSTEP_VIEWS)/pjc_estimator.gds: $(BSTEP_ESTIMATOR)/pjc_estimator.gds
 BSTEP_ESTIMATOR_VIEWS := $(addprefix $(BSTEP_VIEWS)/pjc_estimator,.lef .gds $(VIEW_CORNERS:%=.%.lib))
 
 # TOP DATABASE
-# Copies of the A-step top's final files. Sign-off's frozen check compares
-# the copy with the A-step's database.
+# Copies of the released A-step top's views under the names of a build.
+# Sign-off's frozen check compares the copy with the A-step's DEF.
+BSTEP_TOP_SOURCE_11_final.odb       := pjc_top.odb
+BSTEP_TOP_SOURCE_11_final.def       := pjc_top.def
+BSTEP_TOP_SOURCE_11_final.v         := pjc_top.v
+BSTEP_TOP_SOURCE_11_final.spef      := pjc_top.ss.spef
+BSTEP_TOP_SOURCE_reports/chains.txt := pjc_top.chains.txt
 BSTEP_TOP_COPIES := $(addprefix $(BSTEP_TOP)/,11_final.odb 11_final.def 11_final.v 11_final.spef reports/chains.txt)
 
-$(BSTEP_TOP_COPIES): $(BSTEP_TOP)/%: $(ASTEP)/pjc_top/%
+.SECONDEXPANSION:
+$(BSTEP_TOP_COPIES): $(BSTEP_TOP)/%: $(BSTEP_ASTEP)/pjc_top/$$(BSTEP_TOP_SOURCE_$$*)
 	@mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
+
+# The slice of revision a, for the top's merge, sign-off and scan shift.
+BSTEP_SLICE_VIEWS := $(addprefix $(BSTEP_ASTEP)/pjc_slice/pjc_slice,.odb .def .gds .lef .v .chains.txt \
+  $(VIEW_CORNERS:%=.%.lib) .ss.spef)
 
 # The levels of revision b side by side, as build/ holds those of revision a.
-bstep-levels:
-	@mkdir -p $(BSTEP_LEVELS)
-	ln -sfn ../../pjc_slice $(BSTEP_LEVELS)/pjc_slice
+# The slice is revision a's hand-off under the names of a build.
+bstep-levels: $(BSTEP_SLICE_VIEWS)
+	@mkdir -p $(BSTEP_LEVELS)/pjc_slice/reports
+	ln -sfn ../../astep/pjc_slice/pjc_slice.odb $(BSTEP_LEVELS)/pjc_slice/11_final.odb
+	ln -sfn ../../astep/pjc_slice/pjc_slice.def $(BSTEP_LEVELS)/pjc_slice/11_final.def
+	ln -sfn ../../astep/pjc_slice/pjc_slice.v $(BSTEP_LEVELS)/pjc_slice/11_final.v
+	ln -sfn ../../astep/pjc_slice/pjc_slice.ss.spef $(BSTEP_LEVELS)/pjc_slice/11_final.spef
+	ln -sfn ../../astep/pjc_slice/pjc_slice.gds $(BSTEP_LEVELS)/pjc_slice/pjc_slice.gds
+	ln -sfn ../../../astep/pjc_slice/pjc_slice.chains.txt $(BSTEP_LEVELS)/pjc_slice/reports/chains.txt
 	ln -sfn ../pjc_estimator $(BSTEP_LEVELS)/pjc_estimator
 	ln -sfn ../pjc_top $(BSTEP_LEVELS)/pjc_top
 
@@ -59,14 +74,14 @@ bstep-levels:
 # The A-step's merge, with the B-step estimator's GDS in place of the
 # A-step's. KLayout reads the partitions' abstracts from links beside the DEF.
 $(BSTEP_TOP_STAMPS)/gds: $(BSTEP_TOP)/11_final.def $(BSTEP_VIEWS)/pjc_estimator.lef $(BSTEP_VIEWS)/pjc_estimator.gds \
-  $(ASTEP)/pjc_slice/views/pjc_slice.lef $(ASTEP)/pjc_slice/views/pjc_slice.gds \
-  flow/setup.tcl flow/pjc_top/gds.tcl flow/pjc_top/bstep_gds.tcl
+  $(BSTEP_ASTEP)/pjc_slice/pjc_slice.lef $(BSTEP_ASTEP)/pjc_slice/pjc_slice.gds \
+  flow/setup.tcl flow/pjc_top/gds.tcl flow/pjc_top/bstep_gds.tcl scripts/gds_dates.py
 
 $(BSTEP_TOP)/pjc_top.gds: $(BSTEP_TOP_STAMPS)/gds
-	ln -sf ../../pjc_slice/views/pjc_slice.lef $(BSTEP_TOP)/pjc_slice.lef
+	ln -sf ../astep/pjc_slice/pjc_slice.lef $(BSTEP_TOP)/pjc_slice.lef
 	ln -sf ../pjc_estimator/views/pjc_estimator.lef $(BSTEP_TOP)/pjc_estimator.lef
 	LEVEL=pjc_top BUILD=$(BSTEP_TOP) NUM_THREADS=$(BSTEP_THREADS) \
-	  TOP_GDS="build/pjc_slice/views/pjc_slice.gds $(BSTEP_VIEWS)/pjc_estimator.gds" \
+	  TOP_GDS="$(BSTEP_ASTEP)/pjc_slice/pjc_slice.gds $(BSTEP_VIEWS)/pjc_estimator.gds" \
 	  $(RUN) gds $(OPENROAD) flow/pjc_top/bstep_gds.tcl
 
 bstep-top: $(BSTEP_ESTIMATOR_VIEWS) $(BSTEP_TOP_COPIES) $(BSTEP_TOP)/pjc_top.gds bstep-levels
@@ -79,9 +94,10 @@ bstep-top: $(BSTEP_ESTIMATOR_VIEWS) $(BSTEP_TOP_COPIES) $(BSTEP_TOP)/pjc_top.gds
 bstep-top-signoff: bstep-top bstep-rtl $(CURDIR)/$(SIGNOFF_OUT)/pjc_estimator_b/report.json
 	signoff run signoff/pjc_top_b.toml --out $(SIGNOFF_OUT)/pjc_top_b -j $(SIGNOFF_THREADS_pjc_top) $(SIGNOFF_FLAGS)
 
-bstep-top-flat: $(BSTEP_TOP)/11_final.v $(BSTEP_TOP)/11_final.spef \
+bstep-top-flat: bstep-levels $(BSTEP_TOP)/11_final.v $(BSTEP_TOP)/11_final.spef \
     $(BSTEP_ESTIMATOR)/11_final.v $(BSTEP_ESTIMATOR)/11_final.spef $(LIBS) $(FAST_CELL_LIBS)
 	FLAT_OUT_DIR=$(BSTEP)/flat FLAT_JOBS=$(BSTEP_THREADS) \
+	  FLAT_SLICE_NETLIST=$(BSTEP_LEVELS)/pjc_slice/11_final.v FLAT_SLICE_SPEF=$(BSTEP_LEVELS)/pjc_slice/11_final.spef \
 	  FLAT_TOP_NETLIST=$(BSTEP_TOP)/11_final.v FLAT_TOP_SPEF=$(BSTEP_TOP)/11_final.spef \
 	  FLAT_ESTIMATOR_NETLIST=$(BSTEP_EST)/11_final.v FLAT_ESTIMATOR_SPEF=$(BSTEP_EST)/11_final.spef \
 	  scripts/flat_timing.sh
@@ -89,7 +105,7 @@ bstep-top-flat: $(BSTEP_TOP)/11_final.v $(BSTEP_TOP)/11_final.spef \
 bstep-top-scan: $(BSTEP_TOP_COPIES) $(BSTEP_ESTIMATOR)/11_final.odb bstep-levels
 	SCAN_OUT=$(BSTEP)/scan scripts/scan_shift.sh pjc_top $(BSTEP_LEVELS)
 
-bstep-top-xor: $(ASTEP)/pjc_top/pjc_top.gds $(BSTEP_TOP)/pjc_top.gds
+bstep-top-xor: $(BSTEP_ASTEP)/pjc_top/pjc_top.gds $(BSTEP_TOP)/pjc_top.gds
 	@mkdir -p $(BSTEP_TOP)/reports
 	$(PYTHON_EXE) scripts/xor_base.py $< $(BSTEP_TOP)/pjc_top.gds --threads $(BSTEP_THREADS) \
 	  > $(BSTEP_TOP)/reports/xor_base.txt; status=$$?; cat $(BSTEP_TOP)/reports/xor_base.txt; exit $$status
@@ -104,8 +120,7 @@ bstep-top-xor: $(ASTEP)/pjc_top/pjc_top.gds $(BSTEP_TOP)/pjc_top.gds
 # side, and the top's sign-off (13) runs alone after them. Every step runs
 # even when another fails, leaves a file in build/bstep/failed if it does,
 # and the target fails at the end if any did.
-BSTEP_GIVEN  := $(addprefix -o $(BSTEP_EST)/,1_synth.v 10_eco.odb 11_final.odb pjc_estimator.gds) \
-  -o build/pjc_estimator/pjc_estimator.gds
+BSTEP_GIVEN  := $(addprefix -o $(BSTEP_EST)/,1_synth.v 10_eco.odb 11_final.odb pjc_estimator.gds)
 BSTEP_FAILED := $(BSTEP)/failed
 
 bstep-checks:

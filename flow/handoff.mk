@@ -42,7 +42,7 @@ handoff_corner_env = $(foreach corner,$(VIEW_CORNERS),HANDOFF_LIBS_$(corner)="$(
 define handoff_level
 HANDOFF_DB_$(1) := $(HANDOFF_SOURCE)/$(1)/11_final.odb
 HANDOFF_GDS_$(1) := $(HANDOFF_SOURCE)/$(1)/$(1).gds
-HANDOFF_COPIES_$(1) := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
+HANDOFF_COPIES_$(1) := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .odb .chains.txt .lef .v \
   $(foreach corner,$(VIEW_CORNERS),.$(corner).lib .$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) .signoff.json .signoff.txt .equiv.txt)
 
@@ -80,7 +80,17 @@ $(HANDOFF_WORK)/$(1)/$(1).%.sdc: $$(HANDOFF_DB_$(1)) sdc/$(1).%.sdc flow/setup.t
 	  $$(RUN) sdc_$$* $$(OPENROAD) flow/handoff.tcl
 
 # COPIES
+# The routed DEF and database let a later metal-only change start from the
+# released layout, and the chain order serves test pattern generation.
 $(HANDOFF)/$(1)/$(1).gds: $$(HANDOFF_GDS_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).def $(HANDOFF)/$(1)/$(1).odb: $(HANDOFF)/$(1)/$(1).%: $(HANDOFF_SOURCE)/$(1)/11_final.%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).chains.txt: $(HANDOFF_SOURCE)/$(1)/reports/chains.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 

@@ -53,7 +53,7 @@ reason = "flops are swapped for scan flops after the floorplan and the chains ar
 # A-step, and the wiring through M1 is unchanged but for the access vias
 # that the used spares' outputs need.
 [frozen]
-start = "build/pjc_estimator/11_final.odb"
+start = "build/bstep/astep/pjc_estimator/pjc_estimator.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1"]
 except = ["bstep_spare_*"]

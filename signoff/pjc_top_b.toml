@@ -19,9 +19,9 @@ sdc = ["sdc/pjc_top.shift.sdc"]
 # HARDENED PARTITIONS
 [[macro]]
 name = "pjc_slice"
-lef = "build/pjc_slice/views/pjc_slice.lef"
-gds = "build/pjc_slice/views/pjc_slice.gds"
-lib = { slow = "build/pjc_slice/views/pjc_slice.ss.lib", typical = "build/pjc_slice/views/pjc_slice.tt.lib", fast = "build/pjc_slice/views/pjc_slice.ff.lib" }
+lef = "build/bstep/astep/pjc_slice/pjc_slice.lef"
+gds = "build/bstep/astep/pjc_slice/pjc_slice.gds"
+lib = { slow = "build/bstep/astep/pjc_slice/pjc_slice.ss.lib", typical = "build/bstep/astep/pjc_slice/pjc_slice.tt.lib", fast = "build/bstep/astep/pjc_slice/pjc_slice.ff.lib" }
 
 [[macro]]
 name = "pjc_estimator"
@@ -76,11 +76,11 @@ reason = "bits 27:24 of a configuration packet are unused (interface, Configurat
 # METAL-ONLY CHANGE OF A PARTITION
 # Only the estimator's inside changes. Its pins and abstract are the A-step's,
 # so the top's own database is taken unchanged, every routing layer included.
-# The start is the DEF that the A-step's final stage wrote with its database,
+# The start is the released A-step top's DEF from revision a's hand-off,
 # because sign-off refuses a start equal to the final database, and the B-step
 # top's is a copy.
 [frozen]
-start = "build/pjc_top/11_final.def"
+start = "build/bstep/astep/pjc_top/pjc_top.def"
 keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 

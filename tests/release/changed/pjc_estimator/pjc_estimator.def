@@ -1,0 +1,4 @@
+VERSION 5.8 ;
+DESIGN pjc_estimator ;
+COMPONENTS 1 ;
+END DESIGN
