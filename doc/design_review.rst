@@ -6,7 +6,10 @@ cases through it: ordinary operation, limits and mode changes, and the
 timing, area and power budgets. A second reading of the plan added R15 to
 R19. R1 to R16 were fixed in the plan before the RTL was written. R17 and
 R18 needed no change and are covered by a run of their own. R19 was fixed in
-the RTL after freeze, which is the reason for that change. Each finding
+the RTL after freeze, which is the reason for that change. A reading of the
+plan after release 1.0, with a clean sign-off build of that release, added
+R20 to R22, which concern the flow and the hand-off and are covered by
+release runs rather than testbench runs. Each finding
 names the testbench run or check that covers it. Runs are the ``+test=``
 names of the top-level testbench.
 
@@ -180,3 +183,33 @@ names of the top-level testbench.
        ``HIST_DATA0`` read meets the write of the same entry in one cycle,
        a part is read before any ``HIST_DATA0`` read after reset, and parts
        are read out of order
+   * - R20
+     - Any flow change, the repeatability fix included, routes a new
+       A-step. An ECO whose slack lands differently adds other cells, so
+       release 1.0's B-step does not belong to a rebuilt A-step.
+     - serious
+     - Release 1.0.1's A-step supersedes release 1.0's and is handed off
+       with its own B-step. Every revision a hand-off holds each level's
+       routed DEF and final database, and the integration notes say that a
+       B-step belongs to the A-step of its own release.
+     - Release run 24, with the SHA256 of every handed-off view
+   * - R21
+     - The B-step top copied the A-step top and the slices' GDS from
+       ``build/``, and the XOR, the LEF comparison and the ``[frozen]``
+       starts read ``build/`` too, so a B-step made after a rebuild was
+       checked against the rebuild and not against the handed-off A-step.
+     - serious
+     - Every B-step stage takes its A-step from revision a's hand-off of
+       the same release, each view checked against the hand-off's
+       ``SHA256SUMS`` before use (``scripts/take_release.py``).
+     - Run 24; a B-step ECO started against a changed A-step view stops on
+       that check
+   * - R22
+     - GDS carried library and structure dates, SPEF a ``*DATE`` line, and
+       the hand-off sums covered reports with run times, so two identical
+       layouts never gave equal sums.
+     - serious
+     - GDS dates are cleared (``scripts/gds_dates.py``) and the SPEF date
+       is fixed. Sign-off reports are left out of the comparison
+       (``scripts/compare_builds.py``).
+     - Runs 24 and 25, two clean builds of one commit with equal sums

@@ -5,48 +5,28 @@ Lofa-PJC integration notes
 1.125 GHz (888.9 ps). It holds four copies of the partition ``pjc_slice``
 and one ``pjc_estimator``, which the chip sees only through the top.
 
-The figures come from run 16, the last full ``make signoff``. Run 16 built
-the top and signed off all three levels. The partitions' databases in it
-were built in run 15 and signed off again in run 16, so their figures are
-quoted as run 16's. The block's function, packets and registers are in the
-interface document (Lofa-PJC interface).
+The block's function, packets and registers are in the interface document
+(Lofa-PJC interface). Every figure of these notes comes from the release
+run and is read from that run's build folder by
+``scripts/integration_figures.py`` (see Rebuilding).
+
+.. include:: integration_figures.rst
+   :start-after: .. figures release start
+   :end-before: .. figures release end
+
+.. include:: integration_figures.rst
+   :start-after: .. figures substitutions start
+   :end-before: .. figures substitutions end
 
 Ports
 -----
 
-Signal pins sit on the die edge, on M4 at the west and east edges
-(0.192 by 0.024 um) and on M5 at the north and south edges (0.024 by
-0.192 um). The positions are run 16's.
+Signal pins sit on the die edge, on M4 at the west and east edges and on
+M5 at the north and south edges.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Layer
-     - Ports
-     - Position (um)
-   * - west
-     - M4
-     - ``in_valid``, ``in_sob``, ``in_data[639:0]``
-     - y 10.76 to 223.31
-   * - east
-     - M4
-     - ``out_valid``, ``out_sob``, ``out_data[639:0]``
-     - y 10.76 to 223.31
-   * - north
-     - M5
-     - ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_data[31:0]``,
-       ``cfg_out_valid``, ``cfg_out_ready``, ``cfg_out_data[31:0]``
-     - x 19.69 to 76.91
-   * - north
-     - M5
-     - ``tr_step``, ``tr_estimate[15:0]``, ``tr_estimate_valid``
-     - x 85.69 to 97.98
-   * - south
-     - M5
-     - ``scan_in[23:0]``, ``rst_n``, ``clk``, ``scan_en``,
-       ``scan_out[23:0]``
-     - x 73.74 to 101.24, ``clk`` at 87.47
+.. include:: integration_figures.rst
+   :start-after: .. figures ports start
+   :end-before: .. figures ports end
 
 Each bit of ``in_data`` and ``out_data`` lies on the row of the slice pin
 it feeds or is fed by, so slice ``s`` takes bits ``160s`` to ``160s+159``
@@ -101,10 +81,13 @@ Every minimum input and output delay is 0 ps. Inputs are driven by
 sign-off run, and the design has a slew limit of 320 ps. ``scan_en`` is
 held at 0 by case analysis in func, so its func budget is not used.
 
-Run 16 signed off the top with +9.3 ps of setup at SS and +3.8 ps of hold
-at FF. The flat run of the whole hierarchy found +9.2 ps and +1.9 ps
-(``tr_step`` into ``u_timing.step_pin`` and ``cfg_in_data[28]`` into
-``u_config.count[1]``), both on input paths.
+The top's slack is taken from its sign-off runs and from the flat runs of
+the whole hierarchy (``make flat-timing`` for revision a and the B-step's
+flat run for revision b), which time every netlist with its own SPEF.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures timing start
+   :end-before: .. figures timing end
 
 Clock
 -----
@@ -115,37 +98,22 @@ derates of 5% each way. The tree is built and balanced inside the block,
 and the partitions' clock pins are reached early by each partition's own
 insertion delay, so every register of the block is clocked at one mean.
 
-.. list-table:: Clock at the registers, run 16
-   :header-rows: 1
-
-   * - Figure
-     - SS
-     - TT
-     - FF
-   * - Mean insertion delay from ``clk`` (ps)
-     - 515.6
-     - 389.2
-     - 320.0
-   * - Port registers against the mean (ps)
-     - -6.6 to +8.8
-     - not run
-     - -6.3 to +7.8
-   * - Partition boundaries against the mean (ps)
-     - -7.6 to +11.6
-     - not run
-     - -4.4 to -0.4
+.. include:: integration_figures.rst
+   :start-after: .. figures clock start
+   :end-before: .. figures clock end
 
 The insertion delays count from an ideal edge at the driver of ``clk``,
 a ``BUFx2_ASAP7_75t_R`` as in the constraints. SS and FF are from the
 final stage's port reference report (``final_port_reference.txt``), TT
 from the sign-off run. The port and boundary figures are the target
-checks' (``make check-targets``), with a limit of 27 ps. Sign-off gave a
-skew of 56.7 ps over the top's own registers, and a clock slew of 29.2 ps
-at TT.
+checks' (``make check-targets``, which keeps them in the top's reports as
+``check_clock_ss.txt`` and ``check_clock_ff.txt``), with a limit of 27 ps.
+A partition boundary is the partition's clock pin plus its own mean
+insertion delay at the same corner.
 
 The budgets count from the mean arrival, so the chip's registers that
 talk to these ports should be clocked at that mean. Its tree should reach
-``clk`` one insertion delay ahead of them, 515.6 ps at SS. Any offset
+``clk`` one insertion delay ahead of them, |insertion ss| at SS. Any offset
 between the chip's registers and the block's mean is taken from the
 outside share of the budget for setup, and from the 0 ps minimum delay for
 hold.
@@ -174,32 +142,16 @@ block has 24 chains, each from ``scan_in[i]`` to ``scan_out[i]``, shifted
 with ``scan_en`` high in mode ``shift``. Clock gates take ``scan_en`` as
 their test enable, so every gated register shifts.
 
-.. list-table:: Scan chains, run 16
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. figures scan start
+   :end-before: .. figures scan end
 
-   * - Chains
-     - Registers
-     - Flops
-     - Inverting
-   * - 0 to 3
-     - the top's own
-     - 667, 668, 667, 668
-     - 0 and 2
-   * - 4 to 7
-     - the estimator's, with one top flop at each end
-     - 942, 943, 942, 943
-     - 5 and 7
-   * - ``8+4s`` to ``11+4s``
-     - slice ``s``, with one top flop at each end
-     - 693, 693, 693, 694
-     - all but ``11+4s``
-
-The chains hold 17,532 flops, and the longest has 943. They are stitched
-in the layout, so the RTL's scan ports are tied off and unused. Test
-patterns must come from the hand-off netlist. In run 16 every chain
-shifted through the final netlists of all three levels with no bit wrong
-(``scripts/scan_shift.sh``), and the equivalence of netlist and RTL was
-proved with ``scan_en`` at 0 only.
+A chain's flop count includes the flops of the top that it passes, and a
+chain inverts when an odd number of its links invert. The chains are
+stitched in the layout, so the RTL's scan ports are tied off and unused.
+Test patterns must come from the hand-off netlist and the chain order in
+``LEVEL.chains.txt``. The equivalence of netlist and RTL is proved with
+``scan_en`` at 0 only.
 
 Supplies
 --------
@@ -218,41 +170,9 @@ partition's pins included. Whatever the
 chip's own grid loses up to those pins comes on top of the 3% and is the
 chip's to budget. Sign-off takes the pins as ideal supplies.
 
-.. list-table:: Static drop, run 23 (the release run)
-   :header-rows: 1
-
-   * - Part
-     - VDD
-     - VSS
-     - Limit
-   * - top's own cells
-     - 0.863%
-     - 0.857%
-     - 1%
-   * - top grid at each slice's supply pins
-     - 0.239%
-     - 0.201%
-     -
-   * - inside each slice
-     - 1.403%
-     - 0.924%
-     - 2%
-   * - each slice in all
-     - 1.642%
-     - 1.125%
-     - 3%
-   * - top grid at the estimator's supply pins
-     - 0.077%
-     - 0.060%
-     -
-   * - inside the estimator
-     - 0.690%
-     - 0.678%
-     - 2%
-   * - the estimator in all
-     - 0.768%
-     - 0.738%
-     - 3%
+.. include:: integration_figures.rst
+   :start-after: .. figures drop start
+   :end-before: .. figures drop end
 
 The partitions' own drops are their sign-off runs'. The top's own cells
 are read in the top's sign-off map. The drop of the top grid at a
@@ -263,11 +183,20 @@ and solves the top grid with the typical corner's power. That spreading
 stands for the partition's grid, which joins its pin stripes along their
 whole length; it is an estimate, not a map of the partition's currents.
 Sign-off's map of the top instead puts each partition's whole current on
-one node at its centre and reads 2.488% (VDD) and 2.897% (VSS) there at
-every slice; that item stays open as a ``tool:`` row and is not signed off.
-The partitions drew 188.4 mW in their own sign-off runs (workload
-activity), the whole block 204.4 mW in run 16's, with each SRAM taken at
-2 mW.
+one node at its centre and reads up to |node drop vdd| (VDD) and
+|node drop vss| (VSS) there at a slice. That item stays open as a
+``tool:`` row and is not signed off.
+
+Power
+~~~~~
+
+Power is each level's sign-off figure at TT, with the activity of the
+bench's workload test. The top's run counts each partition with the power
+of the partition's own run, so the top's own cells are the difference.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures power start
+   :end-before: .. figures power end
 
 Views
 -----
@@ -283,6 +212,12 @@ partitions' are there for flat timing and for review.
      - Contents
    * - ``LEVEL.gds``
      - layout
+   * - ``LEVEL.def``
+     - routed layout as DEF
+   * - ``LEVEL.odb``
+     - final database
+   * - ``LEVEL.chains.txt``
+     - scan chain order, one flop a line
    * - ``LEVEL.lef``
      - abstract, with every routing layer of the level obstructed over the
        die
@@ -299,21 +234,28 @@ partitions' are there for flat timing and for review.
    * - ``LEVEL.equiv.txt``
      - equivalence of the final netlist with the synthesised one
    * - ``SHA256SUMS``
-     - checksums of the files above
+     - checksums of every other file of the folder
 
 Each timing model is written in a session of its own corner, from the
 func SDC with the driving cell taken off ``clk``. The model therefore
-carries the insertion delay for an ideal edge at the pin. For run 16's top
-that is 502.3 ps (SS), 380.3 ps (TT) and 313.7 ps (FF), which is 13.3,
-8.9 and 6.3 ps less than the figures above with the driver. The SDCs hold
-plain commands only, with every variable and procedure resolved, and each
-refers its port delays to one register of the level, the one nearest the
-mean arrival at all three corners. Sign-off picks the reference at each
-corner alone, so the figures differ a little. Written from run 16's
-databases and read back in a session that had no project file, the
-estimator's func SDC gave +5.76 ps setup at SS and +9.00 ps hold at FF,
-against +5.84 and +10.34 ps in sign-off, and the top's gave +9.31 and
-+4.12 ps, against +9.31 and +3.80 ps.
+carries the clock tree path for an ideal edge at the pin, without the
+driver's delay that the figures under Clock include. It states that path
+as a minimum and a maximum over the level's clock pins, and the partitions'
+clock pins, which are reached early, set the minimum.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures views start
+   :end-before: .. figures views end
+
+The SDCs hold plain commands only, with every variable and procedure
+resolved, and each refers its port delays to one register of the level,
+the one nearest the mean arrival at all three corners. The hand-off writes
+them in a session that loads all three corners, while sign-off picks the
+reference at each corner alone, so the figures differ a little.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures handoff start
+   :end-before: .. figures handoff end
 
 These caveats hold for every view:
 
@@ -333,9 +275,20 @@ These caveats hold for every view:
   unclocked. The project's flat run and constraint check hold that pin at
   0 on every gate, and the chip's timing of the shift SDC must do the
   same.
-- Sign-off's DRC deck ran on 112 of the top's 558 windows. The kit has no
+- Sign-off's DRC deck ran on |drc windows|. The kit has no
   LVS deck (the GDS's metal and vias were traced to the cells' pins) and
   no antenna rules.
+
+Layout
+------
+
+.. figure:: images/pjc_slice_final.png
+
+   ``pjc_slice`` after its final stage in the release run (|release run|).
+
+.. figure:: images/pjc_estimator_final.png
+
+   ``pjc_estimator`` after its final stage in the release run (|release run|).
 
 B-step
 ------
@@ -357,18 +310,47 @@ A-step's (``scripts/xor_base.py``). Its timing models, netlists, SPEF and
 SDC files are its own, and its port budgets, clock and supplies are as
 above.
 
+A-step of the B-step
+~~~~~~~~~~~~~~~~~~~~
+
+Every B-step stage takes its A-step from revision a's hand-off,
+``build/handoff/a/`` or the folder named by ``ASTEP_RELEASE``, and never
+from the A-step's build folders. ``scripts/take_release.py`` checks each
+view against that hand-off's ``SHA256SUMS`` before a stage uses it and
+copies it to ``build/bstep/astep/LEVEL/``. This holds for:
+
+- the start of the estimator's ECO (``pjc_estimator.odb`` and its chain
+  order),
+- the top's GDS merge, which takes the slice's abstract and GDS from there,
+- the XOR of the base layers, against the released estimator's and top's
+  GDS,
+- the start of each B-step sign-off's frozen table (the estimator's
+  database and the top's DEF),
+- the comparison of the B-step estimator's abstract with the A-step's,
+- the slice of the B-step top, which ``make bstep-top`` links from the
+  released slice's views under the names of a build.
+
+``make signoff`` therefore hands off revision a as soon as every A-step
+level is signed off, then builds the B-step from that hand-off, and last
+hands off revision b.
+
+A B-step belongs to the A-step of its own release. Release 1.0.1's A-step
+supersedes release 1.0's: the two share their RTL but differ in layout.
+Release 1.0's B-step GDS must therefore never be paired with release
+1.0.1's A-step, and a B-step is built again from each new A-step hand-off.
+
 B-step top
 ~~~~~~~~~~
 
-The B-step top is the A-step top's final database, unchanged. The
+The B-step top is the released A-step top's final database, unchanged. The
 estimator changes inside its abstract only, so the top keeps its pins,
 placement, clock tree and wires, and revision b has the same pins and the
 same LEF as revision a. Two things are written again:
 
 - the estimator's abstract, GDS and timing models at SS, TT and FF, from
   its B-step database (``build/bstep/pjc_estimator/views/``),
-- the top's GDS, merged by the A-step's own merge from the A-step's DEF,
-  with the B-step estimator's GDS in place of the A-step's
+- the top's GDS, merged by the A-step's own merge from the released
+  A-step DEF, with the B-step estimator's GDS in place of the A-step's
   (``build/bstep/pjc_top/pjc_top.gds``).
 
 The top was routed against the A-step estimator's abstract, so the B-step
@@ -380,29 +362,28 @@ The B-step top is signed off as ``pjc_top_b`` under the A-step top's
 limits. Its frozen table holds the ports, netlist, placement, base layers,
 pins, pin order, outline, clock tree and every layer from M1 to M7 against
 the A-step's layout, and allows no cell to be added, removed or moved. The
-start is the A-step's DEF, because sign-off refuses a start that equals the
-final database. The levels check reads the estimator's B-step run
-(``pjc_estimator_b``), so the top can only be signed off once that run
-passes.
-
-The B-step top's results are those of the release run (run 23), in the
-README's table and in the run's record.
+start is the released A-step top's DEF, because sign-off refuses a start
+that equals the final database. The levels check reads the estimator's
+B-step run (``pjc_estimator_b``), so the top can only be signed off once
+that run passes. The B-step top's results are in the tables above, under
+revision b.
 
 Rebuilding
 ----------
 
 ``make signoff`` builds both revisions from an empty build folder in one
 call: the A-step from RTL to GDS at every level with each level's sign-off
-and the project's scripts, then the B-step ECO and every B-step check,
-and last ``make handoff`` of revision a and of revision b, which write
-``build/handoff/a/`` and ``build/handoff/b/``. The hand-off takes the final
-databases, GDS and sign-off reports under ``build/`` as they are, and fails
-when one is missing, when a report belongs to another GDS or database, or
-when a report's verdict is neither PASS nor OPEN. On run 16's databases it
-took 20 minutes at 2 threads, the estimator 11 minutes of them.
+and the project's scripts, then ``make handoff`` of revision a, which
+writes ``build/handoff/a/``, then the B-step ECO and every B-step check
+from that hand-off, and last ``make handoff`` of revision b into
+``build/handoff/b/``. The hand-off takes the final databases, GDS and
+sign-off reports under ``build/`` as they are, and fails when one is
+missing, when a report belongs to another GDS or database, or when a
+report's verdict is neither PASS nor OPEN.
 
-Revision b can also be rebuilt alone. It starts from the A-step's final
-databases, GDS and views under ``build/``, which must exist:
+Revision b can also be rebuilt alone. It starts from revision a's
+hand-off, ``build/handoff/a/`` unless ``ASTEP_RELEASE`` names another
+folder, which must exist:
 
 .. code-block:: text
 
@@ -417,5 +398,35 @@ GDS and XOR, flat timing and the scan shift side by side on at most 13
 threads, then the top's sign-off on 13. Every step runs even when another
 fails, and the target fails at the end, naming the failed steps. The
 hand-off of revision b reads the levels from ``build/bstep/levels/``, which
-``make bstep-top`` links (the slice to ``build/pjc_slice``), and the
-reports of ``pjc_slice``, ``pjc_estimator_b`` and ``pjc_top_b``.
+``make bstep-top`` links (the slice to the released slice in
+``build/bstep/astep/pjc_slice/``), and the reports of ``pjc_slice``,
+``pjc_estimator_b`` and ``pjc_top_b``.
+
+The figures of these notes are written again from a finished build folder
+in a few minutes. ``make check-targets`` must have run on the top's final
+database first, since the clock and IR checks' outputs are read from the
+top's reports:
+
+.. code-block:: text
+
+   make LEVEL=pjc_top check-targets
+   python3 scripts/integration_figures.py build "run NN"
+
+The layout pictures are copies of ``build/pjc_slice/reports/final.png`` and
+``build/pjc_estimator/reports/final.png``.
+
+Comparing a rebuild
+~~~~~~~~~~~~~~~~~~~
+
+A rebuild can be compared with the release file by file. The release's
+checksums are kept in ``runs/24_release/build_sums.txt``:
+
+.. code-block:: text
+
+   python3 scripts/compare_builds.py sums build > mine.sums
+   python3 scripts/compare_builds.py compare mine.sums runs/24_release/build_sums.txt
+
+The sums cover every level's final DEF, Verilog, GDS, database and SPEF of
+the A-step and the B-step, and every hand-off file except the reports that
+record run times (``*.signoff.json``, ``*.signoff.txt``, ``*.equiv.txt``
+and ``SHA256SUMS``).
