@@ -322,6 +322,24 @@ level's sign-off report is copied only when its verdict is ``PASS`` or
 ``OPEN``, its equivalence check passed, and the SHA-256 of the handed-off
 GDS and database are among its inputs.
 
+Release comparison
+------------------
+
+Two builds of one commit are compared by their SHA-256 sums.
+``scripts/compare_builds.py sums BUILD`` lists the sums of every level's
+final DEF, Verilog netlist, GDS, database and SPEF, of the B-step
+estimator's and B-step top's, and of every hand-off file but the sign-off
+reports, the equivalence results and ``SHA256SUMS``, which record run
+times. A file that is missing is listed as such and makes the script exit
+with 1. ``compare_builds.py compare FIRST SECOND`` counts the equal files,
+names every file that differs or is missing on one side, and ends with
+``BUILDS EQUAL`` or ``BUILDS DIFFER`` (exit 1).
+
+Every B-step stage reads the A-step through ``scripts/take_release.py``,
+which copies a view of revision a's hand-off only when its SHA-256 equals
+the one that the hand-off's ``SHA256SUMS`` records, and fails on a view
+that differs, is not listed, or is listed twice.
+
 Failing inputs
 --------------
 
@@ -360,6 +378,15 @@ purpose, and failed:
   13 lines fail, among them "source is no SDC command", "[at_mean_arrival]
   is no SDC object command" and "variable in create_clock -name clk
   -period $period".
+- ``compare_builds.py compare`` on a copy of a sums file with one sum
+  changed: "differs pjc_slice/11_final.v", ``BUILDS DIFFER``. This runs in
+  ``make ci``, beside the same comparison of two equal files, which passes.
+- ``take_release.py`` on a hand-off folder whose DEF was changed after its
+  ``SHA256SUMS`` was written: "RELEASE CHECK FAIL
+  pjc_estimator/pjc_estimator.def: SHA256 ..., the hand-off recorded ...".
+  This runs in ``make ci`` too, beside the unchanged folder, which passes.
+- ``gds_dates.py`` on a file that holds no GDS stream: "no ENDLIB record",
+  in ``make ci``.
 - ``handoff_report.py`` on the slice's report given as the estimator's:
   "is the report of pjc_slice, not pjc_estimator" and "SHA-256 not among
   its inputs" for the GDS and the database. A copy of the estimator's
