@@ -76,6 +76,71 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
+# HOLD BUFFER TRIM
+# Hold buffers from the clock tree stage and from the repair above are sized
+# on estimates and at FF, where a buffer costs a third of its SS delay. On
+# the estimator of run 24 two HB4xp67 left pw_data[104] at +76 ps of hold
+# (FF) and -45 ps of setup (SS). On every path that misses the setup margin,
+# the hold buffer whose FF delay the endpoint can best spare becomes a plain
+# BUFx2 (about 12 ps at FF), as long as the hold margin stays, one buffer an
+# endpoint a pass. The buffer keeps its nets, so the incremental route
+# stands. Each path is read out before the next search, which frees it.
+proc hold_buffer {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell ne "" && [string match HB* [get_property [get_property $cell liberty_cell] name]]} {
+    return [get_full_name $cell]
+  }
+  return {}
+}
+
+set plain_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set plain_delay 12.0
+set trimmed_buffers 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -corner ss -slack_max $setup_margin \
+                  -group_path_count 2000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      if {[hold_buffer [get_property $point pin]] ne {}} {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+        break
+      }
+    }
+  }
+  set remove {}
+  foreach endpoint $endpoints {
+    set path [lindex [find_timing_paths -path_delay min -corner ff -to [get_pins $endpoint] \
+                        -group_path_count 1 -endpoint_path_count 1] 0]
+    set spare [expr {[get_property $path slack] - $hold_margin}]
+    set previous {}
+    set choice {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set cell [hold_buffer $pin]
+      if {$cell ne {} && [get_property $pin direction] eq "output" && $previous ne {}} {
+        set delay [expr {$arrival - $previous - $plain_delay}]
+        if {$delay <= $spare && ($choice eq {} || $delay > [lindex $choice 1])} {
+          set choice [list $cell $delay]
+        }
+      }
+      set previous $arrival
+    }
+    if {$choice ne {}} {
+      dict set remove [lindex $choice 0] 1
+    }
+  }
+  if {![dict size $remove]} {
+    break
+  }
+  foreach name [dict keys $remove] {
+    [$block findInst $name] swapMaster $plain_buffer
+  }
+  incr trimmed_buffers [dict size $remove]
+  puts "hold buffer trim pass $pass: [dict size $remove] buffers made plain"
+}
+puts "hold buffers made plain on setup paths: $trimmed_buffers"
+
 # HOLD TOUCH-UP
 # Hold repair leaves the odd input register short (RSZ-0064) with plenty of
 # setup to spare. Such a pin gets a delay cell of its own in front of it. The
