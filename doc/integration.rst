@@ -247,6 +247,12 @@ clock pins, which are reached early, set the minimum.
    :start-after: .. figures views start
    :end-before: .. figures views end
 
+Note that the TT and FF maxima lie below the mean insertion delays of the
+Clock section (by about 100 ps at FF), while the SS maximum lies above
+them. We have not found the cause, so the TT and FF models' clock tree
+path must not be used to place the chip's registers. The insertion delays
+under Clock come from the timed layout and stand.
+
 The SDCs hold plain commands only, with every variable and procedure
 resolved, and each refers its port delays to one register of the level,
 the one nearest the mean arrival at all three corners. The hand-off writes
