@@ -192,7 +192,8 @@ names of the top-level testbench.
        with its own B-step. Every revision a hand-off holds each level's
        routed DEF and final database, and the integration notes say that a
        B-step belongs to the A-step of its own release.
-     - Release run 24, with the SHA256 of every handed-off view
+     - Runs 24 and 26 built the new A-step; neither reached the hand-off,
+       so release 1.0.1 and its sums are not made yet
    * - R21
      - The B-step top copied the A-step top and the slices' GDS from
        ``build/``, and the XOR, the LEF comparison and the ``[frozen]``
@@ -202,8 +203,9 @@ names of the top-level testbench.
      - Every B-step stage takes its A-step from revision a's hand-off of
        the same release, each view checked against the hand-off's
        ``SHA256SUMS`` before use (``scripts/take_release.py``).
-     - Run 24; a B-step ECO started against a changed A-step view stops on
-       that check
+     - Run 26's record: a B-step ECO started against a hand-off whose
+       database was changed stops on that check, and the unchanged
+       hand-off gives a B-step whose base layers equal the A-step's
    * - R22
      - GDS carried library and structure dates, SPEF a ``*DATE`` line, and
        the hand-off sums covered reports with run times, so two identical
@@ -212,4 +214,6 @@ names of the top-level testbench.
      - GDS dates are cleared (``scripts/gds_dates.py``) and the SPEF date
        is fixed. Sign-off reports are left out of the comparison
        (``scripts/compare_builds.py``).
-     - Runs 24 and 25, two clean builds of one commit with equal sums
+     - Runs 24 and 25, two clean builds of one commit: 45 of 45 files
+       equal, the slice from floorplan to GDS and the estimator through
+       global route

@@ -7,8 +7,10 @@ and one ``pjc_estimator``, which the chip sees only through the top.
 
 The block's function, packets and registers are in the interface document
 (Lofa-PJC interface). Every figure of these notes comes from the release
-run and is read from that run's build folder by
-``scripts/integration_figures.py`` (see Rebuilding).
+run of release 1.0 (run 23) and is read from that run's build folder by
+``scripts/integration_figures.py`` (see Rebuilding). The hand-off and
+B-step procedures below are those of the current flow, whose first
+release run has not completed yet.
 
 .. include:: integration_figures.rst
    :start-after: .. figures release start
@@ -424,13 +426,16 @@ The layout pictures are copies of ``build/pjc_slice/reports/final.png`` and
 Comparing a rebuild
 ~~~~~~~~~~~~~~~~~~~
 
-A rebuild can be compared with the release file by file. The release's
-checksums are kept in ``runs/24_release/build_sums.txt``:
+A rebuild can be compared with another build file by file:
 
 .. code-block:: text
 
    python3 scripts/compare_builds.py sums build > mine.sums
-   python3 scripts/compare_builds.py compare mine.sums runs/24_release/build_sums.txt
+   python3 scripts/compare_builds.py compare mine.sums theirs.sums
+
+Release 1.0 predates this comparison, and its layout does not repeat, so
+there are no release sums yet. They will be kept with the release run of
+release 1.0.1.
 
 The sums cover every level's final DEF, Verilog, GDS, database and SPEF of
 the A-step and the B-step, and every hand-off file except the reports that

@@ -261,6 +261,36 @@ are given from the stage that measures them on.
      - 0
      - 2 (M2 corner spacing, minimum area)
      - not read
+   * - 24
+     - ``311f538``
+     - every level, one ``make signoff`` from an empty build folder
+     - slice signed off; estimator stopped before detailed routing
+     - slice +3.4; estimator -44.3 at global route
+     - estimator -0.79 at global route
+     - slice +11.4 FF
+     - 0
+     - 0
+     - not read
+   * - 25
+     - ``311f538``
+     - slice to GDS, estimator to global route, from an empty build folder
+     - as run 24, every DEF, database, netlist, SPEF and GDS equal to run 24's
+     - as run 24
+     - as run 24
+     - as run 24
+     - 0
+     - 0
+     - not read
+   * - 26
+     - ``124e530``
+     - every level, one ``make signoff`` from an empty build folder
+     - A-step sign-off of every level (top FAIL on slack and slew)
+     - +3.4, +11.3, -52.6
+     - top -0.86
+     - +11.4 FF, +7.2 FF, +0.2 FF
+     - 0
+     - 0
+     - not read
 
 Records:
 
@@ -318,3 +348,11 @@ Records:
   revisions at ``1795358`` in 2 h 3.5 min with its stage table; every level
   of both revisions passes sign-off but the top's IR ``tool:`` row, the
   project's IR check passes, and both revisions are handed off.
+- ``24_release.rst``: the first release run with every database written
+  from its DEF; the estimator's input paths padded for hold at FF miss
+  setup at global route, and where two builds part.
+- ``25_repeat.rst``: a second clean build of run 24's commit equals it in
+  all 45 compared files.
+- ``26_release.rst``: the hold buffer trim closes the estimator; the top's
+  ECO reads +11.2 ps where its final stage reads -52.6 ps on one
+  database; the release-view check stops a B-step ECO on a changed view.

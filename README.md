@@ -17,10 +17,12 @@ the estimator on top, staging registers in the west and east strips.*
 
 ## Targets and results
 
-Release 1.0 is commit `1795358`; the commits after it change records and
-documents only. (Run 22, at `3e31161`, was an earlier release run that left
-the B-step estimator unsigned.) The figures come from run 23, the release
-run: one call of `make signoff` (with `SIGNOFF_FLAGS=--record`) in a fresh
+Release 1.0 is commit `1795358`, and it is still the latest release. The
+flow has changed since (see "Release 1.0.1, not made yet" below), so a
+rebuild of the current head gives another layout than release 1.0's.
+(Run 22, at `3e31161`, was an earlier release run that left the B-step
+estimator unsigned.) The figures in this table come from run 23, the
+release run of release 1.0: one call of `make signoff` (with `SIGNOFF_FLAGS=--record`) in a fresh
 clone of that commit with an empty build folder, on this machine (15 cores,
 48 GB), which built both revisions and ran every sign-off run and project
 script in 2 h 3.5 min and exited with status 0. Timing is sign-off's, with
@@ -63,9 +65,43 @@ revisions are handed off.
 | Mutants | signoff bars | every level passes; the survivors are answered in `tests/README.rst` | `signoff run`, run 16; passed again in runs 17 and 23, whose figures are not copied here |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff run`, run 16; passed again in runs 17 and 23, whose figures are not copied here |
 
-<img src="doc/images/pjc_slice_final.png" width="420" alt="pjc_slice after routing and fill: three SRAMs in a row on the west half, rotator lanes to the east">
+### Release 1.0.1, not made yet
 
-*`pjc_slice` after routing and fill (run 06), with the spare clusters marked.*
+Release 1.0.1 is to give a layout that repeats bit for bit and a B-step
+tied to its own A-step. What has landed for it:
+
+- Every database is written by a fresh session from its stage's DEF, with
+  the LEF list, guides, dont_touch marks and supply rules beside it
+  (`flow/checkpoint.tcl`), because global placement and detailed routing
+  follow a database's internal order. GDS dates are cleared and the SPEF
+  date fixed. Run 25, a second clean build of run 24's commit `311f538`,
+  equals run 24 in all 45 compared files: every DEF and database of the
+  slice from floorplan to its final netlist, SPEF and GDS, and of the
+  estimator through global route (`scripts/compare_builds.py`,
+  `runs/25_repeat.rst`).
+- The B-step takes its A-step from revision a's hand-off, each view checked
+  against the hand-off's `SHA256SUMS` (`scripts/take_release.py`), and the
+  hand-off adds each level's routed DEF, database and chain order. A B-step
+  ECO against a changed view stops on that check (`runs/26_release.rst`).
+- The top's clock tree joins a register left on the net above its leaf
+  stage (a cluster of one, clocked 36 ps early at SS) to a leaf net of its
+  tap. The partitions' ECO keeps 5 ps of hold.
+
+Run 26, the release run of commit `124e530`, did not finish:
+
+| Level | Verdict | Setup SS | Hold FF | Source |
+|---|---|---|---|---|
+| `pjc_slice` | SIGNOFF PASS | +3.4 ps | +11.4 ps | `signoff run`, run 26 |
+| `pjc_estimator` | SIGNOFF PASS | +11.3 ps | +7.2 ps | `signoff run`, run 26 |
+| `pjc_top` | SIGNOFF FAIL (slack, electrical; IR open) | -52.6 ps | +0.2 ps | `signoff run`, run 26 |
+| flat timing | fail | -52.6 ps | -2.9 ps | `make flat-timing`, run 26 |
+
+The top's ECO read +11.2 ps on the database that its final stage and
+sign-off read at -52.6 ps (`u_pilot_select.window_start` to `pw_data`).
+The two extractions hold equal capacitance on every net and differ in
+their resistive networks, and the cause is open. The B-step, the target
+checks and both hand-offs were not run in run 26, and no release 1.0.1
+sums exist yet.
 
 ## What is closed and what is open
 
@@ -116,9 +152,20 @@ Open (each failing item is a row in `signoff/pending`):
   (a short against a held clock net with no neighbour to free); in runs 22
   and 23 it routed only its changed and freed nets. The fallback stays in
   the script and has not been removed at its cause.
-- Repeatability: a rebuild repeats the verdicts, not the layout bit for
-  bit (run 23's slice setup +26.3 ps against run 22's +28.3 ps on the same
-  scripts and thread counts).
+- The current head does not pass `make signoff`: in run 26 the top fails
+  setup at SS by 52.6 ps and the FF slew limit on 24 pins by up to
+  11.4 ps, and flat timing fails the same path and reads FF hold 2.9 ps
+  short on `tr_step` (rows `pjc_top:slack`, `pjc_top:electrical` and
+  `flat_timing`). Release 1.0 stays the signed-off layout.
+- Release 1.0.1 is not made: no complete release run of the new flow, and
+  the comparison of two complete builds (both revisions and the
+  hand-offs) is not run. Runs 24 and 25 show equal builds for the slice to
+  GDS and the estimator through global route only.
+- The slice's setup at SS is +3.4 ps in the new flow's layout (runs 24 to
+  26), against +24.9 to +28.3 ps in run 23's flow.
+- The timing models of the top give a clock tree path at TT and FF below
+  the mean insertion delay (integration notes, Views); the cause is not
+  found.
 
 ## Use
 
@@ -137,7 +184,9 @@ flow through global placement with the constraint and floorplan checks, and
 | `make place LEVEL=pjc_slice` | synthesis to detailed placement, `build/pjc_slice/7_place.odb` |
 | `make place LEVEL=pjc_estimator` | the same for the estimator |
 | `make place LEVEL=pjc_top` | partition views, then the top through placement |
-| `make signoff` | every level to GDS with its whole sign-off run and scan shift simulation, the target checks, the four-state simulation and flat timing, as one graph of steps (the two partitions side by side, each sign-off run as soon as its level's GDS exists), then the B-step ECO, every B-step check (`make bstep-checks`) and `make handoff` of revisions a and b; `SIGNOFF_FLAGS=--record` records every run's figures |
+| `make signoff` | every level to GDS with its whole sign-off run and scan shift simulation, the target checks, the four-state simulation and flat timing, as one graph of steps (the two partitions side by side, each sign-off run as soon as its level's GDS exists), then `make handoff` of revision a, the B-step ECO from that hand-off, every B-step check (`make bstep-checks`) and `make handoff` of revision b; `SIGNOFF_FLAGS=--record` records every run's figures |
+| `python3 scripts/compare_builds.py sums build > mine.sums` | SHA-256 of every level's final DEF, netlist, GDS, database and SPEF of both revisions and of the hand-offs, without the reports that record run times; `compare_builds.py compare A B` compares two such files and fails on any difference |
+| `make bstep-eco ASTEP_RELEASE=PATH` | the B-step ECO from another revision a hand-off, each view checked against its `SHA256SUMS` |
 | `make gds LEVEL=pjc_top` | the partitions' views, then the top from RTL to GDS, with its clock trim and ECO stage |
 | `make check-targets LEVEL=...` | the project's own target checks on a level's final database |
 | `make flat-timing` | the whole top timed flat in both modes at SS and FF |
