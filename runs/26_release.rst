@@ -100,11 +100,36 @@ the 15,262 nets, and the final one is 26 MB against 16 MB, so they differ
 in the resistive networks. The data path from ``window_start[3]`` through
 the 123-load buffer ``place2147`` takes 71 ps longer with the final SPEF.
 Run 23's final SPEF was also 26 MB against 18 MB, and there the two read
-the same slack. The cause is not found yet. The final stage extracts in
-the session that placed the fillers, and the ECO in a session of its own
-on a database read from DEF; the next step is to extract the final
-database in a session of its own as well and compare the two nets' RC
-trees.
+the same slack. The extraction logs narrow it down:
+
+.. list-table:: Resistive segments written by the extraction of the top
+   :header-rows: 1
+
+   * - Database and session
+     - Run 23
+     - Run 26
+   * - ``10_eco.odb``, the ECO's own session for it
+     - 122,925
+     - 88,519
+   * - the final stage, in its session after fill
+     - 122,925
+     - 122,430
+   * - ``11_final.odb``, a bare session (read, extract, write)
+     - not run
+     - 88,519
+
+On the net of ``place2147`` the resistance adds up to 2,767 ohm in the
+ECO's SPEF and 8,834 ohm in the final one, with equal capacitance. The
+NETS sections of ``10_eco.def`` and ``11_final.def`` are identical. So
+the extraction of a database freshly read back from its DEF, as every
+stage's database now is, gives fewer and smaller resistive segments on
+the top than the same wiring in the session that wrote it, while run 23's
+databases gave one answer in both. The partitions' ECO figures still
+agree with sign-off (estimator +11.6 ps against +11.3 ps, slice +1.3 ps
+against +3.4 ps), so the difference shows on the top's wiring. It is not
+yet known which part of the wiring the DEF round trip changes for the
+extractor, and the top's ECO repairs on the optimistic figures until it
+is.
 
 The 24 slew violations at FF (up to 331.4 ps against 320 ps, on the same
 top cells) were not seen by the ECO either, which repairs on its own

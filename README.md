@@ -99,7 +99,10 @@ Run 26, the release run of commit `124e530`, did not finish:
 The top's ECO read +11.2 ps on the database that its final stage and
 sign-off read at -52.6 ps (`u_pilot_select.window_start` to `pw_data`).
 The two extractions hold equal capacitance on every net and differ in
-their resistive networks, and the cause is open. The B-step, the target
+their resistive networks: the extraction of a top database freshly read
+back from its DEF writes 88,519 resistive segments where the session that
+wrote the database writes 122,430 (run 23: 122,925 in both). Which part of
+the wiring the DEF round trip changes for the extractor is still open. The B-step, the target
 checks and both hand-offs were not run in run 26, and no release 1.0.1
 sums exist yet.
 
