@@ -60,6 +60,13 @@ proc net_wild_connected {name} {
   [$::block findNet $name] setWildConnected
 }
 
+proc layer_rc {name resistance capacitance edge_capacitance} {
+  set layer [$::tech findLayer $name]
+  $layer setResistance $resistance
+  $layer setCapacitance $capacitance
+  $layer setEdgeCapacitance $edge_capacitance
+}
+
 proc int_property {name value} {
   odb::dbIntProperty_create $::block $name $value
 }

@@ -41,9 +41,10 @@ proc read_physical {} {
 # Two builds whose DEFs were equal wrote databases with different internal
 # orders, and the detailed router follows that order (run 13). Every
 # database is therefore written by a fresh session from the stage's DEF,
-# with the LEFs, guides, dont_touch marks, supply connection rules and
-# block properties that a DEF does not hold beside it, so that equal DEFs
-# give equal databases.
+# with the LEFs, guides, dont_touch marks, supply connection rules, the
+# layers' resistance and capacitance (the platform's setRC values, which
+# the extractor reads) and block properties that a DEF does not hold beside
+# it, so that equal DEFs give equal databases.
 # The stage scripts source this file more than once, and the wrappers must
 # be made only once.
 if {[info commands write_db_session] eq ""} {
@@ -118,6 +119,10 @@ if {[info commands write_db_session] eq ""} {
       if {[$net isWildConnected]} {
         puts $file [list net_wild_connected [$net getName]]
       }
+    }
+    foreach layer [[ord::get_db_tech] getLayers] {
+      puts $file [list layer_rc [$layer getName] [$layer getResistance] \
+        [$layer getCapacitance] [$layer getEdgeCapacitance]]
     }
     set property [odb::dbIntProperty_find $block global_route_overflow]
     if {$property ne "NULL"} {
