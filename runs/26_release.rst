@@ -124,12 +124,25 @@ NETS sections of ``10_eco.def`` and ``11_final.def`` are identical. So
 the extraction of a database freshly read back from its DEF, as every
 stage's database now is, gives fewer and smaller resistive segments on
 the top than the same wiring in the session that wrote it, while run 23's
-databases gave one answer in both. The partitions' ECO figures still
-agree with sign-off (estimator +11.6 ps against +11.3 ps, slice +1.3 ps
-against +3.4 ps), so the difference shows on the top's wiring. It is not
-yet known which part of the wiring the DEF round trip changes for the
-extractor, and the top's ECO repairs on the optimistic figures until it
-is.
+databases gave one answer in both.
+
+The cause is the platform's ``setRC.tcl``. Its ``set_layer_rc`` commands
+write each layer's and each via's resistance into the database's
+technology, where the extractor reads them, and every stage sources it
+with its constraints. Run 23's databases carried those values from stage
+to stage. A database rebuilt from LEF and DEF carries the LEF's instead,
+and the ECO's extraction sessions, which read a database and extract
+without the constraints, used those. A bare session on ``10_eco.odb``
+writes 88,519 segments, and the same session after ``source setRC.tcl``
+writes 122,430, the final stage's count. The partitions' ECO figures
+agreed with sign-off all the same (estimator +11.6 ps against +11.3 ps,
+slice +1.3 ps against +3.4 ps); the top's long nets on M7 show the
+difference most.
+
+Commit ``e28b0a1`` writes every layer's resistance and capacitance beside
+the DEF and sets them again in the checkpoint session. A checkpoint of
+``10_eco.odb`` made so gives 122,430 segments in a bare session. The top
+was not built again with it in this session.
 
 The 24 slew violations at FF (up to 331.4 ps against 320 ps, on the same
 top cells) were not seen by the ECO either, which repairs on its own

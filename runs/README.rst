@@ -291,6 +291,16 @@ are given from the stage that measures them on.
      - 0
      - 0
      - not read
+   * - 27
+     - ``124e530``
+     - slice to GDS, estimator to global route, from an empty build folder
+     - as run 26, every compared DEF, database, netlist, SPEF and GDS equal
+     - as run 26
+     - as run 26
+     - as run 26
+     - 0
+     - 0
+     - not read
 
 Records:
 
@@ -356,3 +366,5 @@ Records:
 - ``26_release.rst``: the hold buffer trim closes the estimator; the top's
   ECO reads +11.2 ps where its final stage reads -52.6 ps on one
   database; the release-view check stops a B-step ECO on a changed view.
+- ``27_repeat.rst``: a second clean build of run 26's commit equals it in
+  all 45 compared files.

@@ -78,7 +78,8 @@ tied to its own A-step. What has landed for it:
   equals run 24 in all 45 compared files: every DEF and database of the
   slice from floorplan to its final netlist, SPEF and GDS, and of the
   estimator through global route (`scripts/compare_builds.py`,
-  `runs/25_repeat.rst`).
+  `runs/25_repeat.rst`). Run 27 did the same for run 26's commit
+  `124e530`, again 45 of 45 files equal (`runs/27_repeat.rst`).
 - The B-step takes its A-step from revision a's hand-off, each view checked
   against the hand-off's `SHA256SUMS` (`scripts/take_release.py`), and the
   hand-off adds each level's routed DEF, database and chain order. A B-step
@@ -99,10 +100,13 @@ Run 26, the release run of commit `124e530`, did not finish:
 The top's ECO read +11.2 ps on the database that its final stage and
 sign-off read at -52.6 ps (`u_pilot_select.window_start` to `pw_data`).
 The two extractions hold equal capacitance on every net and differ in
-their resistive networks: the extraction of a top database freshly read
-back from its DEF writes 88,519 resistive segments where the session that
-wrote the database writes 122,430 (run 23: 122,925 in both). Which part of
-the wiring the DEF round trip changes for the extractor is still open. The B-step, the target
+their resistive networks. The cause is the platform's layer and via
+resistances, which `setRC.tcl` writes into the database's technology:
+a database rebuilt from LEF and DEF lost them, and the ECO's own
+extraction sessions then read the LEF's values (88,519 resistive
+segments against the final stage's 122,430). Since commit `e28b0a1` the
+checkpoint keeps them, and a bare extraction of the checkpoint gives
+122,430. The top has not been rebuilt with that fix yet. The B-step, the target
 checks and both hand-offs were not run in run 26, and no release 1.0.1
 sums exist yet.
 
