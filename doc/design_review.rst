@@ -192,8 +192,9 @@ names of the top-level testbench.
        with its own B-step. Every revision a hand-off holds each level's
        routed DEF and final database, and the integration notes say that a
        B-step belongs to the A-step of its own release.
-     - Runs 24 and 26 built the new A-step; neither reached the hand-off,
-       so release 1.0.1 and its sums are not made yet
+     - Run 30 handed off revision a with each level's routed DEF, database
+       and chain order and built its B-step from that hand-off; the B-step
+       estimator did not sign off, so release 1.0.1 is not made yet
    * - R21
      - The B-step top copied the A-step top and the slices' GDS from
        ``build/``, and the XOR, the LEF comparison and the ``[frozen]``
@@ -205,7 +206,9 @@ names of the top-level testbench.
        ``SHA256SUMS`` before use (``scripts/take_release.py``).
      - Run 26's record: a B-step ECO started against a hand-off whose
        database was changed stops on that check, and the unchanged
-       hand-off gives a B-step whose base layers equal the A-step's
+       hand-off gives a B-step whose base layers equal the A-step's. In
+       run 30 the B-step took every A-step view from its own run's
+       hand-off, and both base-layer XORs passed
    * - R22
      - GDS carried library and structure dates, SPEF a ``*DATE`` line, and
        the hand-off sums covered reports with run times, so two identical
@@ -216,4 +219,6 @@ names of the top-level testbench.
        (``scripts/compare_builds.py``).
      - Runs 24 and 25, two clean builds of one commit: 45 of 45 files
        equal, the slice from floorplan to GDS and the estimator through
-       global route
+       global route. Runs 28 and 30, two clean builds of revision a's
+       inputs: 59 of 59 files that both hold equal, every level's final
+       views and the whole revision a hand-off

@@ -9,8 +9,8 @@ The block's function, packets and registers are in the interface document
 (Lofa-PJC interface). Every figure of these notes comes from the release
 run of release 1.0 (run 23) and is read from that run's build folder by
 ``scripts/integration_figures.py`` (see Rebuilding). The hand-off and
-B-step procedures below are those of the current flow, whose first
-release run has not completed yet.
+B-step procedures below are those of the current flow, whose release run
+(run 30) signed off revision a but not its B-step.
 
 .. include:: integration_figures.rst
    :start-after: .. figures release start
@@ -251,7 +251,7 @@ clock pins, which are reached early, set the minimum.
 
 Note that the TT and FF maxima lie below the mean insertion delays of the
 Clock section (by about 100 ps at FF), while the SS maximum lies above
-them. We have not found the cause, so the TT and FF models' clock tree
+them. The cause is not found, so the TT and FF models' clock tree
 path must not be used to place the chip's registers. The insertion delays
 under Clock come from the timed layout and stand.
 
@@ -433,9 +433,10 @@ A rebuild can be compared with another build file by file:
    python3 scripts/compare_builds.py sums build > mine.sums
    python3 scripts/compare_builds.py compare mine.sums theirs.sums
 
-Release 1.0 predates this comparison, and its layout does not repeat, so
-there are no release sums yet. They will be kept with the release run of
-release 1.0.1.
+Release 1.0 predates this comparison, and its layout does not repeat.
+The sums of run 30, the first complete release run of the current flow,
+are kept in its record (``runs/30_release/``) beside those of two other
+clean builds of the same revision a inputs (runs 28 and 31).
 
 The sums cover every level's final DEF, Verilog, GDS, database and SPEF of
 the A-step and the B-step, and every hand-off file except the reports that

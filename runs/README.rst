@@ -301,6 +301,29 @@ are given from the stage that measures them on.
      - 0
      - 0
      - not read
+   * - 28
+     - ``bb5d2bb``
+     - every level, one ``make signoff`` from an empty build folder
+     - A-step sign-off of every level (top FAIL on two stale pending rows
+       alone); its remaining steps then run on its build, B-step ECO stopped
+       for memory
+     - +3.4, +11.3, +2.8
+     - 0
+     - +11.4 FF, +10.8 FF, +6.2 FF
+     - 0
+     - 0
+     - not read
+   * - 30
+     - ``ab9195f``
+     - both revisions, one ``make signoff`` from an empty build folder
+     - revision a signed off and handed off, equal to run 28 in 59 files;
+       B-step estimator FAIL (rtl, routing, LVS)
+     - +3.4, +11.3, +2.8; B-step +6.9
+     - 0
+     - +11.4 FF, +10.8 FF, +6.2 FF
+     - 0
+     - B-step route: 3 M2 shorts
+     - not read
 
 Records:
 
@@ -368,3 +391,12 @@ Records:
   database; the release-view check stops a B-step ECO on a changed view.
 - ``27_repeat.rst``: a second clean build of run 26's commit equals it in
   all 45 compared files.
+- ``28_release.rst``: the release run of ``bb5d2bb``; with the layer
+  resistances kept, the top's ECO repairs -55.0 ps to +2.8 ps and every
+  level meets timing, but the top fails on two pending rows that no longer
+  fail, which stops the B-step.
+- ``30_release.rst``: the release run of ``ab9195f`` in 2 h 58 min;
+  revision a signs off (the top open on its IR ``tool:`` row alone) and
+  equals run 28 in all 59 files that both hold; the B-step ECO's route
+  leaves three M2 shorts and the B-step estimator's rtl check fails, so
+  release 1.0.1 is not made.

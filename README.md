@@ -68,18 +68,44 @@ revisions are handed off.
 ### Release 1.0.1, not made yet
 
 Release 1.0.1 is to give a layout that repeats bit for bit and a B-step
-tied to its own A-step. What has landed for it:
+tied to its own A-step. Its release run, run 30 (one `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit `ab9195f` with an empty
+build folder, 2 h 58 min, exit status 2), signed off revision a and
+handed it off, but not the B-step:
+
+| Level | Verdict | Setup SS | Hold FF | Source |
+|---|---|---|---|---|
+| `pjc_slice` | SIGNOFF PASS | +3.4 ps | +11.4 ps | `signoff run`, run 30 |
+| `pjc_estimator` | SIGNOFF PASS | +11.3 ps | +10.8 ps | `signoff run`, run 30 |
+| `pjc_top` | SIGNOFF OPEN (IR `tool:` row alone) | +2.8 ps | +6.2 ps | `signoff run`, run 30 |
+| flat timing, A-step and B-step top | pass | +2.8 ps | +6.2 ps | `make flat-timing`, run 30 |
+| `pjc_estimator_b` | SIGNOFF FAIL (rtl, routing, LVS) | +6.9 ps | +10.8 ps | `signoff run`, run 30 |
+| `pjc_top_b` | SIGNOFF FAIL (levels; IR open) | +2.8 ps | +6.2 ps | `signoff run`, run 30 |
+
+In run 30 every target check, clock check (top port registers -9.5 to
++6.3 ps off their mean at SS), the project's IR check, scan shift at
+every level, the four-state simulation and both base-layer XORs passed.
+The B-step ECO's route left three M2 shorts after six attempts: the
+recheck marked M2 minimum area on three landing pads that the router
+reached from M3, and the M3 blockages that answer such a marker pushed the
+wires into neighbours. Sign-off's rtl check of the B-step estimator also
+fails (460 of 3,941 registers), while its equiv check against the B-step's
+synthesised netlist passes; that cause is not found. Both are pending rows.
+The record is `runs/30_release.rst`.
+
+What has landed for release 1.0.1:
 
 - Every database is written by a fresh session from its stage's DEF, with
-  the LEF list, guides, dont_touch marks and supply rules beside it
-  (`flow/checkpoint.tcl`), because global placement and detailed routing
-  follow a database's internal order. GDS dates are cleared and the SPEF
-  date fixed. Run 25, a second clean build of run 24's commit `311f538`,
-  equals run 24 in all 45 compared files: every DEF and database of the
-  slice from floorplan to its final netlist, SPEF and GDS, and of the
-  estimator through global route (`scripts/compare_builds.py`,
-  `runs/25_repeat.rst`). Run 27 did the same for run 26's commit
-  `124e530`, again 45 of 45 files equal (`runs/27_repeat.rst`).
+  the LEF list, guides, dont_touch marks, supply rules and each layer's
+  resistance and capacitance beside it (`flow/checkpoint.tcl`), because
+  global placement and detailed routing follow a database's internal
+  order. GDS dates are cleared and the SPEF date fixed. Runs 28 and 30,
+  two clean builds of revision a's inputs (commits `bb5d2bb` and `ab9195f`,
+  which differ only in the pending list), agree in all 59 files that both
+  hold: every level's final DEF, netlist, GDS, database and SPEF and the
+  whole revision a hand-off (`scripts/compare_builds.py`,
+  `runs/28_release/compare_run30.txt`). Run 31, a second clean build of
+  `ab9195f`, is recorded in `runs/31_repeat.rst`.
 - The B-step takes its A-step from revision a's hand-off, each view checked
   against the hand-off's `SHA256SUMS` (`scripts/take_release.py`), and the
   hand-off adds each level's routed DEF, database and chain order. A B-step
@@ -87,28 +113,9 @@ tied to its own A-step. What has landed for it:
 - The top's clock tree joins a register left on the net above its leaf
   stage (a cluster of one, clocked 36 ps early at SS) to a leaf net of its
   tap. The partitions' ECO keeps 5 ps of hold.
-
-Run 26, the release run of commit `124e530`, did not finish:
-
-| Level | Verdict | Setup SS | Hold FF | Source |
-|---|---|---|---|---|
-| `pjc_slice` | SIGNOFF PASS | +3.4 ps | +11.4 ps | `signoff run`, run 26 |
-| `pjc_estimator` | SIGNOFF PASS | +11.3 ps | +7.2 ps | `signoff run`, run 26 |
-| `pjc_top` | SIGNOFF FAIL (slack, electrical; IR open) | -52.6 ps | +0.2 ps | `signoff run`, run 26 |
-| flat timing | fail | -52.6 ps | -2.9 ps | `make flat-timing`, run 26 |
-
-The top's ECO read +11.2 ps on the database that its final stage and
-sign-off read at -52.6 ps (`u_pilot_select.window_start` to `pw_data`).
-The two extractions hold equal capacitance on every net and differ in
-their resistive networks. The cause is the platform's layer and via
-resistances, which `setRC.tcl` writes into the database's technology:
-a database rebuilt from LEF and DEF lost them, and the ECO's own
-extraction sessions then read the LEF's values (88,519 resistive
-segments against the final stage's 122,430). Since commit `e28b0a1` the
-checkpoint keeps them, and a bare extraction of the checkpoint gives
-122,430. The top has not been rebuilt with that fix yet. The B-step, the target
-checks and both hand-offs were not run in run 26, and no release 1.0.1
-sums exist yet.
+- The top's ECO extracts with the platform's layer resistances (run 26
+  read +11.2 ps where sign-off read -52.6 ps); in runs 28 and 30 it read
+  -55.0 ps, repaired it to +2.8 ps, and sign-off read +2.8 ps.
 
 ## What is closed and what is open
 
@@ -159,17 +166,13 @@ Open (each failing item is a row in `signoff/pending`):
   (a short against a held clock net with no neighbour to free); in runs 22
   and 23 it routed only its changed and freed nets. The fallback stays in
   the script and has not been removed at its cause.
-- The current head does not pass `make signoff`: in run 26 the top fails
-  setup at SS by 52.6 ps and the FF slew limit on 24 pins by up to
-  11.4 ps, and flat timing fails the same path and reads FF hold 2.9 ps
-  short on `tr_step` (rows `pjc_top:slack`, `pjc_top:electrical` and
-  `flat_timing`). Release 1.0 stays the signed-off layout.
-- Release 1.0.1 is not made: no complete release run of the new flow, and
-  the comparison of two complete builds (both revisions and the
-  hand-offs) is not run. Runs 24 and 25 show equal builds for the slice to
-  GDS and the estimator through global route only.
+- Release 1.0.1 is not made. Its release run (run 30) signed off
+  revision a, but the B-step estimator fails sign-off on three M2 shorts
+  of its ECO route and on the rtl check (rows `pjc_estimator_b:routing`,
+  `:lvs`, `:rtl` and `pjc_top_b:levels`). Release 1.0 stays the latest
+  signed-off layout of both revisions.
 - The slice's setup at SS is +3.4 ps in the new flow's layout (runs 24 to
-  26), against +24.9 to +28.3 ps in run 23's flow.
+  30), against +24.9 to +28.3 ps in run 23's flow; the top's is +2.8 ps.
 - The timing models of the top give a clock tree path at TT and FF below
   the mean insertion delay (integration notes, Views); the cause is not
   found.
