@@ -220,5 +220,7 @@ names of the top-level testbench.
      - Runs 24 and 25, two clean builds of one commit: 45 of 45 files
        equal, the slice from floorplan to GDS and the estimator through
        global route. Runs 28 and 30, two clean builds of revision a's
-       inputs: 59 of 59 files that both hold equal, every level's final
-       views and the whole revision a hand-off
+       inputs: 71 of 71 files that both hold equal, every level's final
+       views and the whole revision a hand-off; run 31, a second clean
+       build of run 30's commit to its revision a hand-off: 57 of 57
+       files equal

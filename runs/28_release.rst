@@ -106,8 +106,9 @@ this build, beside run 30:
   registers lie -9.5 to +6.3 ps off their mean at SS (skew 15.8 ps) and
   -4.6 to +4.6 ps at FF.
 - The hand-off of revision a. Its files and every level's final views
-  equal run 30's (``28_release/compare_run30.txt``: 59 of 59 files that
-  both builds hold; ``28_release/run28_sums.txt``).
+  equal run 30's (``28_release/compare_run30.txt``: 71 of 71 files that
+  both builds hold, with the slice's revision b hand-off that this build
+  wrote before its B-step stopped; ``28_release/run28_sums.txt``).
 - The B-step ECO routed its 57 nets with no violation, and its whole-die
   recheck was then stopped by the kernel for memory (30 GB, beside run 30's
   estimator routing at 16 GB). That process had been marked to be stopped

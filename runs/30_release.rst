@@ -83,10 +83,12 @@ Revision a
 ----------
 
 Every A-step figure equals run 28's, and so does every A-step file: run
-28's and run 30's sums agree in all 59 files that both builds hold, every
-level's final DEF, netlist, GDS, database and SPEF and every file of the
-revision a hand-off (``28_release/compare_run30.txt``; the 18 others are
-B-step files that run 28 never finished). The SHA256 of every handed-off
+28's and run 30's sums agree in all 71 files that both builds hold, every
+level's final DEF, netlist, GDS, database and SPEF, every file of the
+revision a hand-off and the slice's revision b hand-off
+(``28_release/compare_run30.txt``; the 36 others are B-step files that
+run 28 never finished). Run 31, a second clean build of this commit,
+equals this run in all 57 files that it built (``31_repeat.rst``). The SHA256 of every handed-off
 view of revision a is in ``30_release/handoff_a_SHA256SUMS.txt``, and the
 sums of the whole build in ``30_release/run30_sums.txt``.
 

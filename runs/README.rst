@@ -316,13 +316,24 @@ are given from the stage that measures them on.
    * - 30
      - ``ab9195f``
      - both revisions, one ``make signoff`` from an empty build folder
-     - revision a signed off and handed off, equal to run 28 in 59 files;
+     - revision a signed off and handed off, equal to run 28 in 71 files;
        B-step estimator FAIL (rtl, routing, LVS)
      - +3.4, +11.3, +2.8; B-step +6.9
      - 0
      - +11.4 FF, +10.8 FF, +6.2 FF
      - 0
      - B-step route: 3 M2 shorts
+     - not read
+   * - 31
+     - ``ab9195f``
+     - revision a, ``make signoff`` from an empty build folder beside run
+       30, stopped where the B-step starts
+     - as run 30, all 57 compared files equal
+     - as run 30
+     - as run 30
+     - as run 30
+     - 0
+     - 0
      - not read
 
 Records:
@@ -397,6 +408,9 @@ Records:
   fail, which stops the B-step.
 - ``30_release.rst``: the release run of ``ab9195f`` in 2 h 58 min;
   revision a signs off (the top open on its IR ``tool:`` row alone) and
-  equals run 28 in all 59 files that both hold; the B-step ECO's route
+  equals run 28 in all 71 files that both hold; the B-step ECO's route
   leaves three M2 shorts and the B-step estimator's rtl check fails, so
   release 1.0.1 is not made.
+- ``31_repeat.rst``: a second clean build of ``ab9195f`` beside run 30,
+  stopped where the B-step starts; all 57 files that it built equal run
+  30's, every level's final views and the revision a hand-off.

@@ -101,11 +101,15 @@ What has landed for release 1.0.1:
   global placement and detailed routing follow a database's internal
   order. GDS dates are cleared and the SPEF date fixed. Runs 28 and 30,
   two clean builds of revision a's inputs (commits `bb5d2bb` and `ab9195f`,
-  which differ only in the pending list), agree in all 59 files that both
-  hold: every level's final DEF, netlist, GDS, database and SPEF and the
-  whole revision a hand-off (`scripts/compare_builds.py`,
-  `runs/28_release/compare_run30.txt`). Run 31, a second clean build of
-  `ab9195f`, is recorded in `runs/31_repeat.rst`.
+  which differ only in the pending list), agree in all 71 files that both
+  hold: every level's final DEF, netlist, GDS, database and SPEF, the
+  whole revision a hand-off and the slice's revision b hand-off
+  (`scripts/compare_builds.py`, `runs/28_release/compare_run30.txt`).
+  Run 31, a second clean build of `ab9195f`, equals run 30 in all 57
+  files that it built, every level's final views and the whole revision a
+  hand-off; it was stopped where the B-step starts
+  (`runs/31_repeat.rst`). No comparison of two complete builds of both
+  revisions exists yet.
 - The B-step takes its A-step from revision a's hand-off, each view checked
   against the hand-off's `SHA256SUMS` (`scripts/take_release.py`), and the
   hand-off adds each level's routed DEF, database and chain order. A B-step
