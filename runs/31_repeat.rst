@@ -49,8 +49,11 @@ Verdicts of this build, all equal to run 30's:
    SIGNOFF PASS pjc_estimator: 28 passed
    SIGNOFF OPEN pjc_top (not signed off): 28 passed; open: ir
 
-Scan shift, the four-state simulation, the target checks, the clock checks
-and the project's IR check passed, and flat timing passed.
+Scan shift at all three levels, the four-state simulation and flat timing
+passed. The target checks ran for the slice and the estimator (TARGETS
+CHECK PASS, CLOCK CHECK PASS at SS, and one IR CHECK PASS); the stop at the
+B-step ended the rest of them, so the estimator's FF clock check and the
+top's checks of this build were not run.
 
 What was not run
 ----------------
