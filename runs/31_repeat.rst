@@ -50,10 +50,10 @@ Verdicts of this build, all equal to run 30's:
    SIGNOFF OPEN pjc_top (not signed off): 28 passed; open: ir
 
 Scan shift at all three levels, the four-state simulation and flat timing
-passed. The target checks ran for the slice and the estimator (TARGETS
-CHECK PASS, CLOCK CHECK PASS at SS, and one IR CHECK PASS); the stop at the
-B-step ended the rest of them, so the estimator's FF clock check and the
-top's checks of this build were not run.
+passed. The slice's target, clock (SS and FF) and IR checks passed, and the
+estimator's target check passed; the stop at the B-step ended the rest, so
+the estimator's clock and IR checks and the top's checks of this build
+were not run.
 
 What was not run
 ----------------
