@@ -843,6 +843,11 @@ foreach box [$via12 getBoxes] {
     set via_m2 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+# M2's minimum area in square database units, and the landings that a
+# recheck marked for it (net, instance, pin).
+set m2_min_area [expr {[$m2 getArea] * $dbu * $dbu}]
+set min_area_landings {}
+
 proc landing_pads {landings} {
   lassign $::via_m2 vx1 vy1 vx2 vy2
   set pads {}
@@ -987,9 +992,41 @@ proc extend_landings {landings routed_nets} {
     set causes [lsort -unique [lmap cause $causes {expr {$cause eq "" ? "a cell's obstruction" : $cause}}]]
     if {!$mended} {
       lappend lines "not lengthened: $landing (corner of [join $causes {, }])"
-      lappend result $landing
+      set box [lrange $pad 2 5]
     } elseif {$box ne [lrange $pad 2 5]} {
       lappend lines "lengthened to $box: $landing (corner of [join $causes {, }])"
+    }
+    # MINIMUM AREA
+    # A pad that a recheck of an earlier attempt marked for M2's minimum
+    # area (the router came down onto the via from M3, so no M2 wire covers
+    # the pad) is lengthened along its track to that area, to the right or
+    # else to the left, where that brings no corner and no end of another
+    # net closer than the pad already had them.
+    set key [lrange $landing 0 2]
+    if {[dict exists $::min_area_landings $key]} {
+      lassign $box x1 y1 x2 y2
+      set need [expr {int(ceil($::m2_min_area / double($y2 - $y1)))}]
+      if {$x2 - $x1 < $need} {
+        set grown {}
+        foreach candidate [list [list $x1 $y1 [expr {$x1 + $need}] $y2] [list [expr {$x2 - $need}] $y1 $x2 $y2]] {
+          set candidate_shapes [fixed_shapes $candidate $routed_names $name $others]
+          lassign [landing_conflicts $candidate $candidate_shapes] c_left c_right c_close
+          lassign [landing_conflicts $box $candidate_shapes] b_left b_right b_close
+          if {[lsort -unique $c_left] eq [lsort -unique $b_left] && [lsort -unique $c_right] eq [lsort -unique $b_right] \
+              && [lsort -unique $c_close] eq [lsort -unique $b_close]} {
+            set grown $candidate
+            break
+          }
+        }
+        if {$grown ne {}} {
+          lappend lines "lengthened for minimum area to $grown: $landing"
+          set box $grown
+        } else {
+          lappend lines "not lengthened for minimum area: $landing"
+        }
+      }
+    }
+    if {$box ne [lrange $pad 2 5]} {
       lset pads $index [list $name 1 {*}$box]
       lappend result [list {*}[lrange $landing 0 5] $box]
     } else {
@@ -1097,6 +1134,7 @@ for {set attempt 1} {1} {incr attempt} {
   set boxes {}
   set blocked 0
   set unblocked 0
+  set min_area_new 0
   if {$violations eq "0"} {
     copy_route $landings $routed_nets
 
@@ -1119,6 +1157,30 @@ for {set attempt 1} {1} {incr attempt} {
     # that marker frees its neighbours as a route violation does.
     foreach marker $markers {
       lassign $marker type sources x1 y1 x2 y2 layer
+      # A minimum area on a via landing's own pad lengthens that pad in the
+      # next attempt, unless an earlier attempt did so already.
+      if {$type eq "Min Area" && $layer eq "M2"} {
+        set marker_box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+        set pad_key {}
+        foreach landing $landings {
+          lassign $landing name instance pin kind x y extension
+          if {$kind ne "via" || $name ni $sources} {
+            continue
+          }
+          lassign $via_m2 vx1 vy1 vx2 vy2
+          set pad [expr {$extension ne {} ? $extension : [list [expr {$x + $vx1}] [expr {$y + $vy1}] [expr {$x + $vx2}] [expr {$y + $vy2}]]}]
+          if {[overlaps $marker_box $pad]} {
+            set pad_key [list $name $instance $pin]
+            break
+          }
+        }
+        if {$pad_key ne {} && ![dict exists $min_area_landings $pad_key]} {
+          dict set min_area_landings $pad_key 1
+          puts "route attempt $attempt: minimum area on the pad of $pad_key, lengthened in the next attempt"
+          incr min_area_new
+          continue
+        }
+      }
       if {$type eq "Min Area"} {
         set layer [[[$tech findLayer $layer] getUpperLayer] getUpperLayer]
         set layer [$layer getName]
@@ -1218,7 +1280,7 @@ for {set attempt 1} {1} {incr attempt} {
     lappend freed $net
   }
   if {![llength $freed]} {
-    if {($from_recheck && $blocked) || (!$from_recheck && $unblocked)} {
+    if {($from_recheck && ($blocked || $min_area_new)) || (!$from_recheck && $unblocked)} {
       continue
     }
     if {!$from_recheck} {
