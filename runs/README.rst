@@ -335,6 +335,16 @@ are given from the stage that measures them on.
      - 0
      - 0
      - not read
+   * - 32
+     - ``cc1b82f``
+     - B-step estimator ECO and sign-off on run 30's revision a hand-off
+     - route clean in two attempts; sign-off FAIL on rtl alone
+     - B-step +6.9
+     - 0
+     - +10.8 FF
+     - 0
+     - 0
+     - not read
 
 Records:
 
@@ -414,3 +424,7 @@ Records:
 - ``31_repeat.rst``: a second clean build of ``ab9195f`` beside run 30,
   stopped where the B-step starts; all 57 files that it built equal run
   30's, every level's final views and the revision a hand-off.
+- ``32_bstep_trial.rst``: the B-step ECO lengthens a landing pad that the
+  recheck marks for M2's minimum area; on run 30's hand-off it routes clean
+  in two attempts, and the B-step estimator fails sign-off on the rtl check
+  alone.

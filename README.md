@@ -93,6 +93,13 @@ fails (460 of 3,941 registers), while its equiv check against the B-step's
 synthesised netlist passes; that cause is not found. Both are pending rows.
 The record is `runs/30_release.rst`.
 
+Since then (commit `cc1b82f`) the B-step ECO lengthens such a pad along its
+track to M2's minimum area instead of blocking M3. Run 32 ran that ECO on
+run 30's revision a hand-off: it routed clean in two attempts, and the
+B-step estimator's sign-off passed every check but rtl (routing, LVS, DRC,
+frozen, equiv, setup +6.9 ps, hold +10.8 ps; `runs/32_bstep_trial.rst`).
+No release run of that commit has been made.
+
 What has landed for release 1.0.1:
 
 - Every database is written by a fresh session from its stage's DEF, with
@@ -173,8 +180,14 @@ Open (each failing item is a row in `signoff/pending`):
 - Release 1.0.1 is not made. Its release run (run 30) signed off
   revision a, but the B-step estimator fails sign-off on three M2 shorts
   of its ECO route and on the rtl check (rows `pjc_estimator_b:routing`,
-  `:lvs`, `:rtl` and `pjc_top_b:levels`). Release 1.0 stays the latest
-  signed-off layout of both revisions.
+  `:lvs`, `:rtl` and `pjc_top_b:levels`). The route is mended in
+  `cc1b82f` (run 32, on run 30's hand-off, not in a release run); the rtl
+  check's failure (460 of 3,941 registers, while equiv against the B-step's
+  synthesised netlist passes) is not explained. Release 1.0 stays the
+  latest signed-off layout of both revisions.
+- No two complete builds of one commit have been compared for both
+  revisions: runs 30 and 31 agree in all 57 files of revision a, and run
+  31 stopped before the B-step.
 - The slice's setup at SS is +3.4 ps in the new flow's layout (runs 24 to
   30), against +24.9 to +28.3 ps in run 23's flow; the top's is +2.8 ps.
 - The timing models of the top give a clock tree path at TT and FF below
