@@ -59,7 +59,8 @@
       "+test=unequal",
       "+test=lane_slip",
       "+test=jitter",
-      "+test=review"
+      "+test=review",
+      "+test=history_reset"
     ],
     "files": [
       "tb/pjc_tb.sv"

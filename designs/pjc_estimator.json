@@ -46,7 +46,8 @@
       "+test=unequal",
       "+test=lane_slip",
       "+test=jitter",
-      "+test=review"
+      "+test=review",
+      "+test=history_reset"
     ],
     "files": [
       "rtl/pjc_sram_128x64.sv",

@@ -40,7 +40,8 @@
       "+test=unequal",
       "+test=lane_slip",
       "+test=jitter",
-      "+test=review"
+      "+test=review",
+      "+test=history_reset"
     ],
     "files": [
       "rtl/pjc_clock_gate.sv",

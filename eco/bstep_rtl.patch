@@ -31,7 +31,7 @@ diff -ru a/rtl/pjc_est_registers.sv b/rtl/pjc_est_registers.sv
    // TONE HISTORY
    logic [5:0]  history_pointer;
    logic [5:0]  history_address;
-@@ -220,7 +236,7 @@
+@@ -227,7 +243,7 @@
        read_value = tap[request_addr[2:0]];
      end
      case (request_addr)
@@ -40,6 +40,7 @@ diff -ru a/rtl/pjc_est_registers.sv b/rtl/pjc_est_registers.sv
        STEP_COUNT: read_value = step_count;
        CUT_COUNT: read_value = cut_count;
        BLOCK_COUNT: read_value = block_count;
+Only in b/rtl: pjc_est_registers.sv.orig
 diff -ru a/rtl/pjc_estimator.sv b/rtl/pjc_estimator.sv
 --- a/rtl/pjc_estimator.sv
 +++ b/rtl/pjc_estimator.sv

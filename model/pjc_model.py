@@ -715,7 +715,9 @@ class PjcTop:
         if c in self._sticky_clears:
             self._sticky_clears.discard(c)
             self.sticky = 0
-        if self._events:
+        # Updates due at an edge at which the estimator is reset are lost with it. Only the history word would
+        # otherwise outlive the reset, because the memory keeps its words.
+        if self._events and self._sync_previous:
             self._estimator_events(c)
         write = self._estimator_writes.pop(c, None)
         if write is not None:

@@ -176,7 +176,14 @@ module pjc_est_registers
   logic [63:0] history_read;
   logic        history_address_clk;
 
+  logic        history_commit;
+
   assign history_word = {mixed[3], mixed[2], mixed[1], mixed[0]};
+
+  // The schedule's write strobe is a register that still holds 1 at the
+  // first reset edge, while the pointer is cleared at that edge, so the
+  // macro's write enable takes the reset as the pointer does.
+  assign history_commit = history_write & srst_n;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -234,7 +241,7 @@ module pjc_est_registers
 
   pjc_sram_64x64 u_history (
     .clk           (clk),
-    .write_enable  (history_write),
+    .write_enable  (history_commit),
     .write_address (history_pointer),
     .write_data    (history_word),
     .read_enable   (read & read_history),
@@ -265,7 +272,7 @@ module pjc_est_registers
     response_part <= read_part;
     response_lane <= 2'(request_addr - HIST_DATA0);
     response_value <= read_value;
-    forward <= history_write && (history_pointer == history_address);
+    forward <= history_commit && (history_pointer == history_address);
   end
 
   assign response_word = forward ? history_word : history_read;
