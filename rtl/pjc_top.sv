@@ -43,12 +43,22 @@ module pjc_top
   assign scan_out[SCAN_CHAINS-1:TOP_CHAINS] = scan_out_stage;
 
   // RESET
+  // A second synchronizer beside the configuration pins gates the handshake
+  // outputs, so that the fall of rst_n reaches them over a short path. Both
+  // release in the same cycle, since rst_n comes from a register on clk.
   logic srst_n;
+  logic handshake_srst_n;
 
   pjc_reset_sync u_reset_sync (
     .clk    (clk),
     .rst_n  (rst_n),
     .srst_n (srst_n)
+  );
+
+  pjc_reset_sync u_handshake_reset_sync (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .srst_n (handshake_srst_n)
   );
 
   // INPUT STAGE
@@ -83,6 +93,7 @@ module pjc_top
   pjc_top_config u_config (
     .clk            (clk),
     .srst_n         (srst_n),
+    .handshake_srst_n (handshake_srst_n),
     .cfg_in_valid   (cfg_in_valid),
     .cfg_in_ready   (cfg_in_ready),
     .cfg_in_data    (cfg_in_data),

@@ -451,8 +451,8 @@ if {![llength $scan_flops]} {
 if {$plain_flops > 10} {
   fail "[expr {$plain_flops - 10}] more flops are not scan flops"
 }
-if {$level eq "pjc_top" && $synchronizer_flops != 2} {
-  fail "the reset synchronizer has $synchronizer_flops flops, not 2"
+if {$level eq "pjc_top" && $synchronizer_flops != 4} {
+  fail "the two reset synchronizers have $synchronizer_flops flops, not 4"
 }
 
 # SCAN CHAINS

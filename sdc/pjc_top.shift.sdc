@@ -37,8 +37,16 @@ set_output_delay {*}$outside -min 0 $outputs
 set_output_delay {*}$outside -max $budget $outputs
 
 # RESET
-# rst_n is asynchronous and reaches only the synchronizer's reset pins, so it gets a bound of one period in place
-# of a budget.
-set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
-# The synchronizer retimes the release, so the raw pin has no removal check.
+# The chip asserts rst_n from a register on clk, within the budget of the
+# other ports. Its fall clears both synchronizers at once, and the
+# handshake copy gates cfg_in_ready, cfg_out_valid and cfg_out_data. The
+# timer follows a flop's clear arc only when told, so it is told here.
+set ::sta_preset_clear_arcs_enabled 1
+set reset_outside $budget
+# rst_n has no clock of its own in the block, so every path from it gets what
+# the outside budget leaves of the period: the recovery at both synchronizers,
+# which must release in the same cycle, the configuration outputs beyond
+# their output delay, and the registers that take srst_n.
+set_max_delay -ignore_clock_latency [expr {$period - $reset_outside}] -from [get_ports rst_n]
+# The synchronizers retime the release, so the raw pin has no removal check.
 set_false_path -hold -from [get_ports rst_n]

@@ -43,7 +43,7 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pin, asserted at once and released by the two-flop synchronizer"
+reason = "reset pin, asserted at once and released by two two-flop synchronizers, one for the core and one for the configuration handshakes"
 
 [[crossing]]
 scheme = "reset"

@@ -181,6 +181,44 @@ foreach inst $synchronizer {
   incr sync_x [expr {$width + round(0.216 * $dbu)}]
 }
 
+# HANDSHAKE SYNCHRONIZER
+# The copy that gates cfg_in_ready and cfg_out_valid is fixed three rows
+# below the north edge of the core, beside the rst_n pin, so that the fall of
+# rst_n reaches those outputs within what its budget leaves.
+set reset_pin [lindex [[[$block findBTerm rst_n] getBPins] 0] getBBox]
+set handshake_x [expr {[$reset_pin xMin] + round(1.0 * $dbu)}]
+set handshake_x [expr {$handshake_x - $handshake_x % round(0.054 * $dbu)}]
+set handshake_y [expr {[[$block getCoreArea] yMax] - 4 * $row_height}]
+set handshake_y [expr {$handshake_y - ($handshake_y - [[$block getCoreArea] yMin]) % $row_height}]
+set handshake {}
+foreach inst [$block getInsts] {
+  if {[string match u_handshake_reset_sync.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend handshake $inst
+  }
+}
+if {[llength $handshake] != 2} {
+  error "expected the 2 flops of the handshake synchronizer, found [llength $handshake]"
+}
+set handshake_orient {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $handshake_y} {
+    set handshake_orient [$row getOrient]
+  }
+}
+if {$handshake_orient eq {}} {
+  error "no row starts at [expr {$handshake_y / double($dbu)}] um for the handshake synchronizer"
+}
+foreach inst $handshake {
+  set width [[$inst getMaster] getWidth]
+  while {[occupied $block $handshake_x $handshake_y $width]} {
+    incr handshake_x [expr {round(0.054 * $dbu)}]
+  }
+  $inst setOrient $handshake_orient
+  $inst setLocation $handshake_x $handshake_y
+  $inst setPlacementStatus FIRM
+  incr handshake_x [expr {$width + round(0.216 * $dbu)}]
+}
+
 # PARTITION CHAIN STAGES
 # The flops that start and end each partition chain are fixed beside the
 # south scan pins, two and three rows above the core's edge. Left to the

@@ -93,11 +93,15 @@ set to [expr {(0.6 * [$estimator_box xMin] + 0.4 * [$estimator_box xMax]) / doub
 spread_ports [concat cfg_in_valid cfg_in_ready [port_names cfg_in_data*] \
   cfg_out_valid cfg_out_ready [port_names cfg_out_data*]] north $from $to
 
-# CLOCK, RESET AND SCAN
+# RESET
+# rst_n stands just west of the configuration pins, since its fall must
+# reach cfg_in_ready, cfg_out_valid and cfg_out_data within the same cycle.
+place_port rst_n north [expr {$from - 1.0}]
+
+# CLOCK AND SCAN
 # The clock enters at the middle of the south edge, with the scan inputs
 # to its west and the outputs to its east.
 place_port clk south $middle
-place_port rst_n south [expr {$middle - 1.0}]
 place_port scan_en south [expr {$middle + 1.0}]
 spread_ports [port_names scan_in*] south [expr {$middle - 14.0}] [expr {$middle - 2.0}]
 spread_ports [port_names scan_out*] south [expr {$middle + 2.0}] [expr {$middle + 14.0}]
