@@ -103,7 +103,10 @@ bstep-top-flat: bstep-levels $(BSTEP_TOP)/11_final.v $(BSTEP_TOP)/11_final.spef 
 	  scripts/flat_timing.sh
 
 bstep-top-scan: $(BSTEP_TOP_COPIES) $(BSTEP_ESTIMATOR)/11_final.odb bstep-levels
-	SCAN_OUT=$(BSTEP)/scan scripts/scan_shift.sh pjc_top $(BSTEP_LEVELS)
+	@status=0; \
+	SCAN_OUT=$(BSTEP)/scan_estimator scripts/scan_shift.sh pjc_estimator $(BSTEP_LEVELS) || status=1; \
+	SCAN_OUT=$(BSTEP)/scan scripts/scan_shift.sh pjc_top $(BSTEP_LEVELS) || status=1; \
+	exit $$status
 
 bstep-top-xor: $(BSTEP_ASTEP)/pjc_top/pjc_top.gds $(BSTEP_TOP)/pjc_top.gds
 	@mkdir -p $(BSTEP_TOP)/reports

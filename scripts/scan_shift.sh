@@ -28,15 +28,13 @@ mkdir -p "$out"
 rm -f "$out"/*.v "$out"/chains.expect "$out"/scan.vvp
 
 # NETLISTS
-# Cells of other threshold voltages are simulated with the RVT models, the
-# only ones the kit ships, and scan flops with the delayed wrappers. A
-# B-step level has no routing stage of its own, so its final database is
-# simulated.
+# Each level is shifted on its final database, the netlist that is handed
+# off, with the ECO's hold cells in it. Cells of other threshold voltages are
+# simulated with the RVT models, the only ones the kit ships, and scan flops
+# with the delayed wrappers.
 for part in "${parts[@]}"; do
-  odb=$builds/$part/10_route.odb
-  [[ -f $odb ]] || odb=$builds/$part/11_final.odb
-  [[ -f $odb ]] || odb=$builds/$part/7_place.odb
-  [[ -f $odb ]] || fail "none of 10_route.odb, 11_final.odb and 7_place.odb in $builds/$part"
+  odb=$builds/$part/11_final.odb
+  [[ -f $odb ]] || fail "$odb missing"
   [[ -f $builds/$part/reports/chains.txt ]] || fail "$builds/$part/reports/chains.txt missing"
   echo "$part: $odb"
 
