@@ -72,7 +72,11 @@ rest is the block's, and it also covers the 27 ps setup uncertainty.
      - func
      - 355.6 (40%)
      - 533.3
-   * - every port but ``clk`` and ``rst_n``
+   * - ``rst_n``
+     - func
+     - 222
+     - 666.9
+   * - every port but ``clk``
      - shift
      - 4,000 (40% of 10 ns)
      - 6,000
@@ -123,18 +127,24 @@ hold.
 Reset
 -----
 
-``rst_n`` is asynchronous and active low. It passes a two-flop
-synchronizer in the top, which asserts at once and releases after two
-edges, and is then distributed as a synchronous reset, registered once
-more in each partition. With ``rst_n`` high from cycle ``r`` on, the top
-runs from edge ``r+2`` and the partitions from edge ``r+3``, and
-``cfg_in_ready`` can be high again from cycle ``r+2`` (Lofa-PJC interface,
-Reset). The chip need not synchronize ``rst_n``.
+``rst_n`` is active low and must be driven by a register clocked by
+``clk``, within 222 ps of the mean clock arrival, because its fall reaches
+``cfg_in_ready``, ``cfg_out_valid`` and ``cfg_out_data`` through gates in
+the same cycle. Its pin is on the north edge beside the configuration pins.
+It passes a two-flop synchronizer in the top, which asserts at once and
+releases after two edges, and is then distributed as a synchronous reset,
+registered once more in each partition. A second synchronizer beside the
+configuration pins gates the handshake outputs. With ``rst_n`` high from
+cycle ``r`` on, the top runs from edge ``r+2`` and the partitions from edge
+``r+3``, and ``cfg_in_ready`` can be high again from cycle ``r+2``
+(Lofa-PJC interface, Reset).
 
-``rst_n`` has no budget. The constraints bound its path from the pin to
-the synchronizer's reset pins to one period (888.9 ps), clock latency
-ignored, and have no removal check on it, since the synchronizer retimes
-the release.
+The constraints bound every path from ``rst_n`` to what its budget leaves
+of the period (666.9 ps), clock latency ignored: the recovery at both
+synchronizers, and through their clear arcs the registers that take the
+reset and the configuration outputs, which keep 222.9 ps beyond their
+444 ps output delay. There is no removal check on ``rst_n``, since the
+synchronizers retime the release.
 
 Scan
 ----

@@ -27,8 +27,8 @@ Ports of the top
    * - ``rst_n``
      - in
      - 1
-     - south
-     - asynchronous reset, active low
+     - north
+     - reset, active low, driven by a register on ``clk``
    * - ``in_valid``, ``in_sob``
      - in
      - 1, 1
@@ -43,7 +43,8 @@ Ports of the top
      - out
      - 1, 1
      - east
-     - ``in_valid``, ``in_sob`` delayed by ``L``
+     - ``in_valid``, ``in_sob`` delayed by ``L``. ``out_sob`` is high only
+       with ``out_valid``.
    * - ``out_data``
      - out
      - 640
@@ -95,8 +96,8 @@ Scan chains 0 to 3 are the top's own, 4 to 7 the estimator's and
 in one flop of the top behind its ``scan_in`` pin (``scan_in_stage``) and
 ends in one ahead of its ``scan_out`` pin (``scan_out_stage``), so it is two
 flops longer than inside the partition and has the same parity. In
-the RTL the top's own scan outputs are tied low and its scan inputs are
-unused, and every chain is stitched in the layout.
+the RTL every ``scan_out`` bit is 0 from the first clock edge on, and
+``scan_in`` is unused. Every chain is stitched in the layout.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -252,7 +253,8 @@ at the next block start after a commit.
      - ``CONTROL``
      - write, read
      - 0
-     - write 1 to bit 0 to commit the shadow settings; bit 0 reads as commit pending
+     - write 1 to bit 0 to commit the shadow settings, a write of 0 changes
+       nothing; bit 0 reads as commit pending
    * - 0x02
      - ``WINDOW_START``
      - shadow
@@ -382,8 +384,8 @@ For a packet taken in cycle ``t``:
      - returns the holding register as loaded by every earlier ``HIST_DATA0``
        read, including one taken in cycle ``t-1``
 
-A read that follows a write to the same register, in the next cycle or
-later, returns the written value.
+A read of a shadow register or ``HIST_ADDR`` that follows a write to the
+same register, in the next cycle or later, returns the written value.
 
 Estimator status changes at these edges, counted from cycle 0 of the block
 (its beat 0 at the input pins):
@@ -494,10 +496,12 @@ the partitions, which register it once more, at every edge ``c`` at which it
 was low in cycle ``c-1``. With ``rst_n`` high from cycle ``r`` on, the top's
 logic runs from edge ``r+2`` and the partitions' from edge ``r+3``.
 
-``cfg_in_ready`` and ``cfg_out_valid`` are gated by the synchronizer's
-output, so neither handshake completes in a cycle in which ``rst_n`` is low,
-and ``cfg_out_data`` is zero with them. ``cfg_in_ready`` can be high again
-from cycle ``r+2``. A packet taken then reaches the estimator at edge
+The chip drives ``rst_n`` from a register clocked by ``clk``, at most
+222 ps after the mean clock arrival. ``cfg_in_ready`` and ``cfg_out_valid``
+are gated by a second synchronizer beside the configuration pins, which
+equals the first in every cycle, so neither handshake completes in a cycle
+in which ``rst_n`` is low, and ``cfg_out_data`` is zero with them.
+``cfg_in_ready`` can be high again from cycle ``r+2``. A packet taken then reaches the estimator at edge
 ``r+4``, after the estimator's reset has ended. ``out_valid``, ``out_sob``,
 ``out_data``, ``tr_estimate`` and ``tr_estimate_valid`` are registers of the
 top and go to zero at the first reset edge.

@@ -106,7 +106,7 @@ bin index is ``k`` for ``k < 128`` and ``k - 256`` otherwise, so beats 8 to
 
 The output stream is the input stream delayed by exactly ``L`` cycles, with
 ``out_valid`` and ``out_sob`` delayed unchanged and ``out_data`` zero
-whenever ``out_valid`` is low.
+whenever ``out_valid`` is low. ``out_sob`` is high only with ``out_valid``.
 
 Blocks
 ~~~~~~
@@ -298,7 +298,7 @@ Loop performance
 
 The algorithm check (``python3 model/check_loop.py``) runs the bit-exact
 model on spectra with a pilot at bin 24 of amplitude 0.5 in both
-polarizations, data of RMS 0.06 in every bin, noise of 0.01, a fixed
+polarizations, data of RMS 0.06 in every bin but the pilot's, noise of 0.01, a fixed
 unitary polarization rotation and 10-bit quantization. A timing offset of
 ``tau`` samples multiplies bin ``k`` by ``exp(-j 2 pi k tau / 256)``. The
 settings are those a user would choose for that pilot: ``WINDOW_START`` 21,
@@ -379,7 +379,8 @@ since reset.
 Phase-step flags
 ----------------
 
-A strobe on ``tr_step`` in cycle ``t`` belongs to the block in progress in
+Every cycle in which ``tr_step`` is high is one strobe. A strobe on
+``tr_step`` in cycle ``t`` belongs to the block in progress in
 that cycle, that is, a block whose beat 0 came in cycle ``t`` or earlier and
 whose last beat (beat 15, or the last beat before it was cut short) comes in
 cycle ``t`` or later. A strobe in a cycle with no block in progress belongs
@@ -389,7 +390,8 @@ Every block carries two flags from its start: its own (a strobe belongs to
 it) and the previous block's own flag, whether that block was complete or
 cut short. The flags of each complete block travel with it to the tap
 commit, where they are written into the status register beside the
-saturation flag. The first block after reset has a previous flag of 0.
+saturation flag. The first block after reset has a previous flag of 0,
+and a strobe from before the reset belongs to no block.
 
 In the A-step the flags are read and counted but freeze nothing. The B-step
 gates the tap commit and the phase-lane commit of a block with the OR of its
@@ -518,7 +520,7 @@ Floorplan
 
 .. code-block:: text
 
-                     north: cfg_*, tr_*
+                     north: cfg_*, tr_*, rst_n
       +---+---------------------------------------+---+
       |   | top: config decoder, TR registers      |   |
       | W +---------------------------------------+ E |
@@ -532,7 +534,7 @@ Floorplan
       | g +---------------------------------------+ g |
       | e | u_slice0                              | e |
       +---+---------------------------------------+---+
-                     south: clk, rst_n, scan_*
+                     south: clk, scan_*
 
 - The slices are stacked north to south with slice 0 at the south, so each
   slice's 160-bit share enters at its own west edge and leaves at its own
@@ -669,9 +671,12 @@ both sides of every boundary are clocked at the common mean. Partition ports
 are registered on the driving side, and each input reaches its first flop
 within 40% of the period.
 
-``rst_n`` is asynchronous. It passes a two-flop synchronizer in the top,
-which asserts at once and releases after two edges, and is then distributed
-as the synchronous ``srst_n``, registered once more inside each partition.
+``rst_n`` comes from a register on ``clk`` in the chip. It passes a
+two-flop synchronizer in the top, which asserts at once and releases after
+two edges, and is then distributed as the synchronous ``srst_n``, registered
+once more inside each partition. A second synchronizer beside the
+configuration pins gates ``cfg_in_ready`` and ``cfg_out_valid``, so the
+fall of ``rst_n`` reaches them over a short path.
 Control state and the estimator's feedback registers are reset, datapath
 registers are not.
 

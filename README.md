@@ -48,7 +48,7 @@ revisions are handed off.
 | `make signoff` from an empty build folder, both revisions | at most 5.5 hours | 2 h 3.5 min: A-step to its top's sign-off in 1 h 19 min, then the B-step ECO, every B-step check and both hand-offs | run 23, `runs/23_release.rst` |
 | Flat timing, whole top | slack at least 0 | pass: setup +5.1 ps; hold +13.2 ps SS, +3.4 ps FF; boundary paths +145.4 ps setup, +37.8 ps (SS) and +3.4 ps (FF) hold | `make flat-timing`, run 23 |
 | Cells, `pjc_slice` | about 24,000 | 26,022 (PHASE_WIDTH 10) | synthesis, run 23 |
-| Cells, `pjc_estimator` | about 48,000 | 47,816 | synthesis, run 23 |
+| Cells, `pjc_estimator` | about 20,000 (requirements), plan corrected to 48,000 (Lofa-PJC specification) | 47,816 | synthesis, run 23 |
 | Cells, `pjc_top` own | about 10,000 | 9,389 | synthesis, run 23 |
 | B-step estimator sign-off | SIGNOFF PASS | PASS: setup +2.6 ps SS, hold +27.2 ps SS and +5.4 ps FF; frozen (M1 and base layers, 0 cells added, removed, resized or moved), equiv, rtl, bench, gatesim, mutants, routing, DRC and LVS pass | `signoff run signoff/pjc_estimator_b.toml`, run 23 |
 | B-step spares | at most 30 gates a change | freeze 4, sticky bit 21 (20 gates and one spare flop) | `scripts/check_eco_spares.py`, run 23 |
