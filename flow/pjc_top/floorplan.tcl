@@ -185,7 +185,7 @@ foreach inst $synchronizer {
 # The copy that gates cfg_in_ready and cfg_out_valid is fixed three rows
 # below the north edge of the core, beside the rst_n pin, so that the fall of
 # rst_n reaches those outputs within what its budget leaves.
-set reset_pin [lindex [[[$block findBTerm rst_n] getBPins] 0] getBBox]
+set reset_pin [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
 set handshake_x [expr {[$reset_pin xMin] + round(1.0 * $dbu)}]
 set handshake_x [expr {$handshake_x - $handshake_x % round(0.054 * $dbu)}]
 set handshake_y [expr {[[$block getCoreArea] yMax] - 4 * $row_height}]
