@@ -146,7 +146,7 @@ LEVELS := pjc_slice pjc_estimator pjc_top
 CI     := build/ci
 
 ci:
-	$(MAKE) -j 4 ci-model ci-fourstate $(addprefix ci-bench-,$(LEVELS)) ci-slice-flow
+	$(MAKE) -j 4 ci-model ci-fourstate ci-history $(addprefix ci-bench-,$(LEVELS)) ci-slice-flow
 	$(MAKE) -j 3 $(addprefix ci-mutants-,$(LEVELS)) ci-early-pjc_estimator ci-early-pjc_top
 	$(MAKE) -j 2 ci-bench-bstep ci-mutants-bstep
 
@@ -166,6 +166,12 @@ ci-model:
 ci-fourstate:
 	scripts/fourstate.sh
 
+# The bench may have twelve runs in sign-off, which the main set fills, so
+# sign-off counts this one for coverage and mutants only and it is judged
+# here.
+ci-history:
+	tests/run_bench.sh history_reset
+
 ci-bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage --out $(CI)/$* -j 4
 
@@ -182,7 +188,7 @@ ci-early-%:
 	$(MAKE) LEVEL=$* synth
 	signoff run signoff/$*.toml --early build/$*/1_synth.v --out $(CI)/$*.early -j 4
 
-.PHONY: ci ci-model ci-fourstate ci-slice-flow
+.PHONY: ci ci-model ci-fourstate ci-history ci-slice-flow
 
 # SIGN-OFF
 # Every level of both revisions from RTL to GDS and its whole sign-off run,
@@ -211,8 +217,8 @@ signoff:
 	$(MAKE) libs $(FAST_CELL_LIBS)
 	$(MAKE) -k -j 8 --output-sync=target signoff-steps
 
-signoff-steps: $(addprefix signoff-,$(LEVELS_BY_ORDER)) signoff-targets signoff-fourstate signoff-flat \
-  signoff-bstep
+signoff-steps: $(addprefix signoff-,$(LEVELS_BY_ORDER)) signoff-targets signoff-fourstate signoff-history \
+  signoff-flat signoff-bstep
 
 build-%:
 	$(MAKE) LEVEL=$* gds
@@ -239,6 +245,9 @@ signoff-targets: $(addprefix signoff-,$(LEVELS_BY_ORDER))
 signoff-fourstate:
 	scripts/fourstate.sh
 
+signoff-history:
+	tests/run_bench.sh history_reset
+
 signoff-flat: build-pjc_top
 	$(MAKE) flat-timing
 
@@ -260,7 +269,7 @@ signoff-bstep: $(addprefix signoff-,$(LEVELS_BY_ORDER)) signoff-flat
 	exit $$status
 
 # The pattern steps stay off .PHONY, where make would not match them.
-.PHONY: signoff signoff-steps level-signoff signoff-targets signoff-fourstate signoff-flat build-pjc_top \
+.PHONY: signoff signoff-steps level-signoff signoff-targets signoff-fourstate signoff-history signoff-flat build-pjc_top \
   signoff-bstep
 
 # FLAT TIMING

@@ -59,8 +59,7 @@
       "+test=unequal",
       "+test=lane_slip",
       "+test=jitter",
-      "+test=review",
-      "+test=history_reset"
+      "+test=review"
     ],
     "files": [
       "tb/pjc_tb.sv"

@@ -46,8 +46,7 @@
       "+test=unequal",
       "+test=lane_slip",
       "+test=jitter",
-      "+test=review",
-      "+test=history_reset"
+      "+test=review"
     ],
     "files": [
       "rtl/pjc_sram_128x64.sv",

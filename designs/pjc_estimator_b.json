@@ -46,8 +46,7 @@
       "+test=unequal +cases=cases_b",
       "+test=lane_slip +cases=cases_b",
       "+test=jitter +cases=cases_b",
-      "+test=review +cases=cases_b",
-      "+test=history_reset +cases=cases_b"
+      "+test=review +cases=cases_b"
     ],
     "files": [
       "build/bstep/rtl/pjc_sram_128x64.sv",

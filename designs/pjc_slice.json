@@ -40,8 +40,7 @@
       "+test=unequal",
       "+test=lane_slip",
       "+test=jitter",
-      "+test=review",
-      "+test=history_reset"
+      "+test=review"
     ],
     "files": [
       "rtl/pjc_clock_gate.sv",

@@ -59,8 +59,7 @@
       "+test=unequal +cases=cases_b",
       "+test=lane_slip +cases=cases_b",
       "+test=jitter +cases=cases_b",
-      "+test=review +cases=cases_b",
-      "+test=history_reset +cases=cases_b"
+      "+test=review +cases=cases_b"
     ],
     "files": [
       "tb/pjc_tb.sv"

@@ -42,3 +42,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains are stitched in the layout"
+
+# HISTORY AT RESET
+# The main bench holds the twelve runs it may have, so the run that resets the
+# estimator at edges 25 to 27 of a block is a second call of the same bench.
+[[extra_bench]]
+top = "pjc_tb"
+files = ["tb/pjc_tb.sv"]
+plusargs = ["+test=history_reset"]

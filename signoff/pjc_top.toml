@@ -70,3 +70,11 @@ reason = "fixed fields of the response word: 0 in bits 27:24 and 28, 30 and 31 o
 what = "unread_input"
 names = ["cfg_in_data[24]", "cfg_in_data[25]", "cfg_in_data[26]", "cfg_in_data[27]"]
 reason = "bits 27:24 of a configuration packet are unused (interface, Configuration packets)"
+
+# HISTORY AT RESET
+# The main bench holds the twelve runs it may have, so the run that resets the
+# estimator at edges 25 to 27 of a block is a second call of the same bench.
+[[extra_bench]]
+top = "pjc_tb"
+files = ["tb/pjc_tb.sv"]
+plusargs = ["+test=history_reset"]

@@ -95,3 +95,11 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# HISTORY AT RESET
+# The main bench holds the twelve runs it may have, so the run that resets the
+# estimator at edges 25 to 27 of a block is a second call of the same bench.
+[[extra_bench]]
+top = "pjc_tb"
+files = ["tb/pjc_tb.sv"]
+plusargs = ["+test=history_reset +cases=cases_b"]
