@@ -74,8 +74,8 @@ rest is the block's, and it also covers the 27 ps setup uncertainty.
      - 533.3
    * - ``rst_n``
      - func
-     - 222
-     - 666.9
+     - 111
+     - 777.9
    * - every port but ``clk``
      - shift
      - 4,000 (40% of 10 ns)
@@ -128,9 +128,10 @@ Reset
 -----
 
 ``rst_n`` is active low and must be driven by a register clocked by
-``clk``, within 222 ps of the mean clock arrival, because its fall reaches
+``clk``, within 111 ps of the mean clock arrival, because its fall reaches
 ``cfg_in_ready``, ``cfg_out_valid`` and ``cfg_out_data`` through gates in
-the same cycle. Its pin is on the north edge beside the configuration pins.
+the same cycle. Its pin is on the north edge beside the configuration pins,
+and the register must stand close to it.
 It passes a two-flop synchronizer in the top, which asserts at once and
 releases after two edges, and is then distributed as a synchronous reset,
 registered once more in each partition. A second synchronizer beside the
@@ -140,9 +141,9 @@ cycle ``r`` on, the top runs from edge ``r+2`` and the partitions from edge
 (Lofa-PJC interface, Reset).
 
 The constraints bound every path from ``rst_n`` to what its budget leaves
-of the period (666.9 ps), clock latency ignored: the recovery at both
+of the period (777.9 ps), clock latency ignored: the recovery at both
 synchronizers, and through their clear arcs the registers that take the
-reset and the configuration outputs, which keep 222.9 ps beyond their
+reset and the configuration outputs, which keep 333.9 ps beyond their
 444 ps output delay. There is no removal check on ``rst_n``, since the
 synchronizers retime the release.
 

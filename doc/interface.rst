@@ -497,7 +497,7 @@ was low in cycle ``c-1``. With ``rst_n`` high from cycle ``r`` on, the top's
 logic runs from edge ``r+2`` and the partitions' from edge ``r+3``.
 
 The chip drives ``rst_n`` from a register clocked by ``clk``, at most
-222 ps after the mean clock arrival. ``cfg_in_ready`` and ``cfg_out_valid``
+111 ps after the mean clock arrival. ``cfg_in_ready`` and ``cfg_out_valid``
 are gated by a second synchronizer beside the configuration pins, which
 equals the first in every cycle, so neither handshake completes in a cycle
 in which ``rst_n`` is low, and ``cfg_out_data`` is zero with them.

@@ -60,12 +60,12 @@ set_output_delay {*}$outside -min 0 $scan_ports_out
 set_output_delay {*}$outside -max [expr {0.4 * $period}] $scan_ports_out
 
 # RESET
-# The chip asserts rst_n from a register on clk, at most 222 ps after the mean
+# The chip asserts rst_n from a register on clk, at most 111 ps after the mean
 # clock arrival. Its fall clears both synchronizers at once, and the
 # handshake copy gates cfg_in_ready, cfg_out_valid and cfg_out_data. The
 # timer follows a flop's clear arc only when told, so it is told here.
 set ::sta_preset_clear_arcs_enabled 1
-set reset_outside 222
+set reset_outside 111
 # rst_n has no clock of its own in the block, so every path from it gets what
 # the outside budget leaves of the period: the recovery at both synchronizers,
 # which must release in the same cycle, the configuration outputs beyond
