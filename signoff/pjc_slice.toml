@@ -48,5 +48,5 @@ reason = "flops are swapped for scan flops after the floorplan and the chains ar
 # estimator at edges 25 to 27 of a block is a second call of the same bench.
 [[extra_bench]]
 top = "pjc_tb"
-files = ["tb/pjc_tb.sv"]
+files = ["tb/pjc_tb.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv", "rtl/macros/fakeregfile_128x64.v", "rtl/macros/fakeregfile_64x64.v"]
 plusargs = ["+test=history_reset"]
