@@ -377,7 +377,9 @@ purpose, and failed:
 - The plain-SDC check of ``make handoff`` on the estimator's own func SDC:
   13 lines fail, among them "source is no SDC command", "[at_mean_arrival]
   is no SDC object command" and "variable in create_clock -name clk
-  -period $period".
+  -period $period". A file with ``set sta_preset_clear_arcs_enabled 1``,
+  the one setting it allows, and another ``set`` fails on the second with
+  "set is no SDC command", and passes without it.
 - ``compare_builds.py compare`` on a copy of a sums file with one sum
   changed: "differs pjc_slice/11_final.v", ``BUILDS DIFFER``. This runs in
   ``make ci``, beside the same comparison of two equal files, which passes.

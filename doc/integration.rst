@@ -267,7 +267,10 @@ path must not be used to place the chip's registers. The insertion delays
 under Clock come from the timed layout and stand.
 
 The SDCs hold plain commands only, with every variable and procedure
-resolved, and each refers its port delays to one register of the level,
+resolved. The top's also hold ``set sta_preset_clear_arcs_enabled 1``,
+which makes OpenSTA follow the reset synchronizers' clear arcs to the
+configuration outputs; another timer needs its own switch for such arcs.
+Each SDC refers its port delays to one register of the level,
 the one nearest the mean arrival at all three corners. The hand-off writes
 them in a session that loads all three corners, while sign-off picks the
 reference at each corner alone, so the figures differ a little.

@@ -4,7 +4,8 @@ set step $::env(HANDOFF_STEP)
 # A hand-off SDC must read in any timer without this project's files: no
 # variable, no sourced file and no command beyond the SDC set. Names in
 # braces may hold a $ (Yosys register names), so braced words are taken out
-# before the search.
+# before the search. The one setting allowed is OpenSTA's switch for set and
+# clear arcs, which the top needs to time rst_n to its configuration outputs.
 set sdc_commands {
   create_clock create_generated_clock current_design group_path set_case_analysis
   set_clock_gating_check set_clock_groups set_clock_latency set_clock_sense
@@ -40,6 +41,12 @@ proc plain_sdc_problems {file_name} {
     set text [string trim $command]
     set command {}
     if {$text eq {} || [string index $text 0] eq "#"} {
+      continue
+    }
+    # The top's SDC has the timer follow the reset synchronizers' clear
+    # arcs, and OpenSTA writes that setting into the SDC as this one line.
+    if {$text eq "set sta_preset_clear_arcs_enabled 1"} {
+      incr commands
       continue
     }
     incr commands
