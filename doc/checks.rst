@@ -346,6 +346,17 @@ Failing inputs
 Each script was run once on a copy of a good input that was broken on
 purpose, and failed:
 
+- ``scan_shift.sh pjc_slice`` on a build folder without the slice's final
+  database: "scan_shift: .../pjc_slice/11_final.odb missing" and ``FAIL``,
+  exit status 1. It takes no earlier database in its place.
+- ``reset_paths.tcl`` on run 33's top with the clear-arc setting taken out
+  of a copy of the SDC: "no path from rst_n to cfg_in_ready". On a build
+  folder without the Liberty files it stops on the missing files.
+- The testbench run ``history_reset`` on the RTL before the history write
+  took the reset: four ``cfg_out_data`` mismatches at the read after the
+  reset in cycle 25 of a block (expected 0x203108dd, read 0x2031fa46) and
+  ``BENCH FAIL``.
+
 - ``check_targets.tcl`` on a slice with its western spare XOR gates removed
   and one spare flop's SI tied off: "5850 cells lie more than 25 um from a
   spare XOR2xp5" and "spare flop spare_0_sdfhx1 has SI tied off".

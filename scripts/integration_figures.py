@@ -16,6 +16,7 @@ PORT_GROUPS = (
     ("east", ("out_",)),
     ("north", ("cfg_",)),
     ("north", ("tr_",)),
+    ("north", ("rst_n",)),
     ("south", None),
 )
 
