@@ -6,11 +6,11 @@ Lofa-PJC integration notes
 and one ``pjc_estimator``, which the chip sees only through the top.
 
 The block's function, packets and registers are in the interface document
-(Lofa-PJC interface). Every figure of these notes comes from the release
-run of release 1.0 (run 23) and is read from that run's build folder by
-``scripts/integration_figures.py`` (see Rebuilding). The hand-off and
-B-step procedures below are those of the current flow, whose release run
-(run 30) signed off revision a but not its B-step.
+(Lofa-PJC interface). Every figure of these notes comes from run 33,
+the layout of both revisions with the current RTL and constraints, and is
+read from that run's build folder by ``scripts/integration_figures.py``
+(see Rebuilding). In that run revision a is signed off but for the top's
+IR ``tool:`` row, and the B-step estimator is open on its rtl row.
 
 .. include:: integration_figures.rst
    :start-after: .. figures release start
@@ -150,7 +150,7 @@ synchronizers retime the release.
 Scan
 ----
 
-Every flop but the two of the reset synchronizer is a scan flop. The
+Every flop but the four of the two reset synchronizers is a scan flop. The
 block has 24 chains, each from ``scan_in[i]`` to ``scan_out[i]``, shifted
 with ``scan_en`` high in mode ``shift``. Clock gates take ``scan_en`` as
 their test enable, so every gated register shifts.
@@ -162,6 +162,8 @@ their test enable, so every gated register shifts.
 A chain's flop count includes the flops of the top that it passes, and a
 chain inverts when an odd number of its links invert. The chains are
 stitched in the layout, so the RTL's scan ports are tied off and unused.
+The shift simulation runs on each level's final database, the netlist
+that is handed off with the ECO's hold cells in it.
 Test patterns must come from the hand-off netlist and the chain order in
 ``LEVEL.chains.txt``. The equivalence of netlist and RTL is proved with
 ``scan_en`` at 0 only.
@@ -450,7 +452,8 @@ A rebuild can be compared with another build file by file:
 Release 1.0 predates this comparison, and its layout does not repeat.
 The sums of run 30, the first complete release run of the current flow,
 are kept in its record (``runs/30_release/``) beside those of two other
-clean builds of the same revision a inputs (runs 28 and 31).
+clean builds of the same revision a inputs (runs 28 and 31), and those of
+run 33 in ``runs/33_release/``.
 
 The sums cover every level's final DEF, Verilog, GDS, database and SPEF of
 the A-step and the B-step, and every hand-off file except the reports that

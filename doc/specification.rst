@@ -680,7 +680,7 @@ fall of ``rst_n`` reaches them over a short path.
 Control state and the estimator's feedback registers are reset, datapath
 registers are not.
 
-Every flop except the synchronizer's is a scan flop. Each partition chain
+Every flop except the reset synchronizers' is a scan flop. Each partition chain
 starts and ends in a flop of the top beside the south pins, whose scan
 input is tied to its data input. The route between the south pins and a
 partition then has a whole cycle in ``func``, where it would otherwise share

@@ -345,6 +345,18 @@ are given from the stage that measures them on.
      - 0
      - 0
      - not read
+   * - 33
+     - ``c807738``
+     - both revisions, ``make signoff`` from an empty build folder, the
+       B-step steps by hand after the hand-off's SDC check was mended
+     - slice, estimator PASS; tops OPEN on IR ``tool:`` rows; B-step
+       estimator OPEN on rtl; both revisions handed off
+     - +3.4, +6.3, +9.0; B-step +6.3
+     - 0
+     - +11.4 FF, +6.8 FF, +0.8 FF
+     - 0
+     - 0
+     - not read
 
 Records:
 
@@ -428,3 +440,8 @@ Records:
   recheck marks for M2's minimum area; on run 30's hand-off it routes clean
   in two attempts, and the B-step estimator fails sign-off on the rtl check
   alone.
+- ``33_release.rst``: a new layout of both revisions with the history write
+  at reset mended, ``rst_n`` timed through the synchronizers' clear arcs to
+  the configuration outputs (+34.6 ps at SS) and every level shifted on its
+  final database; every level passes or is open on pending rows alone, the
+  B-step ECO routes clean in one attempt, and both revisions are handed off.
