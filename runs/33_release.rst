@@ -181,9 +181,10 @@ The B-step
 ----------
 
 The B-step ECO took every A-step view from the revision a hand-off of this
-run. It used 4 spare gates for the freeze and 21 for the sticky bit,
-lengthened 10 landing pads to M2's minimum area in its first attempt, and
-its route ended with no violation. Routing, LVS, DRC, frozen, equiv,
+run. It used 4 spare gates for the freeze and 21 for the sticky bit and
+lengthened 10 landing pads along their tracks, clear of other nets'
+corners. Its first attempt routed the 54 changed nets with no violation,
+and the whole-die recheck marked nothing. Routing, LVS, DRC, frozen, equiv,
 bench, gatesim and mutants pass in the B-step estimator's sign-off.
 
 Its rtl check gives the result of run 30 on a different layout: 460 of
