@@ -44,8 +44,9 @@ module pjc_top
 
   // RESET
   // A second synchronizer beside the configuration pins gates the handshake
-  // outputs, so that the fall of rst_n reaches them over a short path. Both
-  // release in the same cycle, since rst_n comes from a register on clk.
+  // outputs, so that the fall of rst_n reaches them over a short path. The
+  // two may take the release at different edges, so the configuration block
+  // gates the handshakes with both.
   logic srst_n;
   logic handshake_srst_n;
 

@@ -2,7 +2,7 @@
 module pjc_top_config (
   input  logic        clk,
   input  logic        srst_n,
-  input  logic        handshake_srst_n,  // copy of srst_n beside the pins
+  input  logic        handshake_srst_n,  // from the synchronizer beside the pins
   input  logic        cfg_in_valid,
   output logic        cfg_in_ready,
   input  logic [31:0] cfg_in_data,
@@ -34,7 +34,12 @@ module pjc_top_config (
   logic       read_taken;
   logic       response_taken;
 
-  assign cfg_in_ready = handshake_srst_n & (count < 3'(QUEUE_DEPTH));
+  // Each handshake output needs both synchronizers released. Their first
+  // flops may take the release of rst_n at different edges; with srst_n in
+  // the gate, no packet is taken and no response shown before the decoder
+  // leaves reset. handshake_srst_n, beside the pins, carries the fall of
+  // rst_n to the outputs within its budget.
+  assign cfg_in_ready = handshake_srst_n & srst_n & (count < 3'(QUEUE_DEPTH));
   assign read_taken = cfg_in_valid & cfg_in_ready & (cfg_in_data[31:28] == OPCODE_READ);
   assign response_taken = cfg_out_valid & cfg_out_ready;
 
@@ -190,7 +195,7 @@ module pjc_top_config (
   assign head_entry = entry[head[1:0]];
 
   // RESPONSE OUTPUT
-  assign cfg_out_valid = handshake_srst_n & (head != tail);
+  assign cfg_out_valid = handshake_srst_n & srst_n & (head != tail);
   assign cfg_out_data = cfg_out_valid ? {RESPONSE_CODE, 4'h0, head_entry} : 32'd0;
 
 endmodule

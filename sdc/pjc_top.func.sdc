@@ -62,14 +62,36 @@ set_output_delay {*}$outside -max [expr {0.4 * $period}] $scan_ports_out
 # RESET
 # The chip asserts rst_n from a register on clk, at most 111 ps after the mean
 # clock arrival. Its fall clears both synchronizers at once, and the
-# handshake copy gates cfg_in_ready, cfg_out_valid and cfg_out_data. The
-# timer follows a flop's clear arc only when told, so it is told here.
+# handshake synchronizer gates cfg_in_ready, cfg_out_valid and cfg_out_data.
+# The timer follows a flop's clear arc only when told, so it is told here.
 set ::sta_preset_clear_arcs_enabled 1
 set reset_outside 111
 # rst_n has no clock of its own in the block, so every path from it gets what
 # the outside budget leaves of the period: the recovery at both synchronizers,
-# which must release in the same cycle, the configuration outputs beyond
-# their output delay, and the registers that take srst_n.
+# the configuration outputs beyond their output delay, and the registers that
+# take srst_n.
 set_max_delay -ignore_clock_latency [expr {$period - $reset_outside}] -from [get_ports rst_n]
-# The synchronizers retime the release, so the raw pin has no removal check.
+# rst_n has no minimum delay, so the raw pin has no removal or hold check. A
+# removal miss at a synchronizer's first flop moves its release by one edge,
+# which its second flop resolves, and the two synchronizers may then release
+# one edge apart: the handshake outputs are gated by both, so neither opens
+# before the decoder leaves reset (scripts/reset_release.tcl checks that each
+# output is held low by each synchronizer). The fall lasts at least one whole
+# cycle, so a register that takes srst_n, or the chip's register that takes a
+# configuration output, may see it one edge early, and the block is in reset
+# from the next edge on either way.
 set_false_path -hold -from [get_ports rst_n]
+# The core synchronizer's output srst_n gates the handshake outputs for the
+# release, which clk launches and which is timed. srst_n falls only when
+# rst_n falls, which clears the handshake synchronizer at the same time, and
+# that one alone brings the same gates low within the budget above. A fall
+# through srst_n can only bring them low sooner, so its path from rst_n to
+# the configuration outputs is false.
+# The pin must be found: an empty -through would make every path from rst_n
+# to these outputs false.
+set core_release [get_pins {u_reset_sync.srst_n*/QN}]
+if {[llength $core_release] != 1} {
+  error "expected one QN pin of the core synchronizer's last flop, found [llength $core_release]"
+}
+set_false_path -from [get_ports rst_n] -through $core_release \
+  -to [get_ports {cfg_in_ready cfg_out_valid cfg_out_data[*]}]

@@ -43,7 +43,7 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "reset pin, asserted at once and released by two two-flop synchronizers, one for the core and one for the configuration handshakes"
+reason = "reset pin, asserted at once and released by two two-flop synchronizers, one for the core and one for the configuration handshakes, which also wait for a register on the core synchronizer's output"
 
 [[crossing]]
 scheme = "reset"
