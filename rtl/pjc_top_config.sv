@@ -36,10 +36,14 @@ module pjc_top_config (
 
   // Each handshake output needs both synchronizers released. Their first
   // flops may take the release of rst_n at different edges; with srst_n in
-  // the gate, no packet is taken and no response shown before the decoder
-  // leaves reset. handshake_srst_n, beside the pins, carries the fall of
-  // rst_n to the outputs within its budget.
-  assign cfg_in_ready = handshake_srst_n & srst_n & (count < 3'(QUEUE_DEPTH));
+  // the gate, no packet is taken before the decoder leaves reset.
+  // handshake_srst_n, beside the pins, carries the fall of rst_n to the
+  // outputs within its budget, so the srst_n term is a kept net and
+  // handshake_srst_n stays in the last gate before the pin.
+  (* keep *) logic accept_open;
+
+  assign accept_open = srst_n & (count < 3'(QUEUE_DEPTH));
+  assign cfg_in_ready = handshake_srst_n & accept_open;
   assign read_taken = cfg_in_valid & cfg_in_ready & (cfg_in_data[31:28] == OPCODE_READ);
   assign response_taken = cfg_out_valid & cfg_out_ready;
 
@@ -195,7 +199,22 @@ module pjc_top_config (
   assign head_entry = entry[head[1:0]];
 
   // RESPONSE OUTPUT
-  assign cfg_out_valid = handshake_srst_n & srst_n & (head != tail);
+  // response_open follows srst_n one edge later and holds cfg_out_valid low
+  // while the core synchronizer holds reset, whichever edge each
+  // synchronizer took the release at. A response comes from a read taken
+  // after srst_n rose, at least six cycles earlier, so response_open never
+  // holds one back. A register here, and not srst_n itself, keeps the long
+  // route from the core synchronizer off the paths to the 32 output pins.
+  logic response_open;
+  (* keep *) logic response_shown;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    response_open <= srst_n;
+  end
+
+  assign response_shown = response_open & (head != tail);
+  assign cfg_out_valid = handshake_srst_n & response_shown;
   assign cfg_out_data = cfg_out_valid ? {RESPONSE_CODE, 4'h0, head_entry} : 32'd0;
 
 endmodule

@@ -74,24 +74,23 @@ set_max_delay -ignore_clock_latency [expr {$period - $reset_outside}] -from [get
 # rst_n has no minimum delay, so the raw pin has no removal or hold check. A
 # removal miss at a synchronizer's first flop moves its release by one edge,
 # which its second flop resolves, and the two synchronizers may then release
-# one edge apart: the handshake outputs are gated by both, so neither opens
-# before the decoder leaves reset (scripts/reset_release.tcl checks that each
-# output is held low by each synchronizer). The fall lasts at least one whole
-# cycle, so a register that takes srst_n, or the chip's register that takes a
-# configuration output, may see it one edge early, and the block is in reset
-# from the next edge on either way.
+# one edge apart. cfg_in_ready is gated by both, and cfg_out_valid by the
+# handshake synchronizer and a register that follows srst_n, so neither
+# opens before the decoder leaves reset (scripts/reset_release.tcl checks
+# that each output is held low by each synchronizer). The fall lasts at
+# least one whole cycle, so a register that takes srst_n, or the chip's
+# register that takes a configuration output, may see it one edge early,
+# and the block is in reset from the next edge on either way.
 set_false_path -hold -from [get_ports rst_n]
-# The core synchronizer's output srst_n gates the handshake outputs for the
-# release, which clk launches and which is timed. srst_n falls only when
-# rst_n falls, which clears the handshake synchronizer at the same time, and
-# that one alone brings the same gates low within the budget above. A fall
-# through srst_n can only bring them low sooner, so its path from rst_n to
-# the configuration outputs is false.
-# The pin must be found: an empty -through would make every path from rst_n
-# to these outputs false.
+# The core synchronizer's output srst_n gates cfg_in_ready for the release,
+# which clk launches and which is timed. srst_n falls only when rst_n falls,
+# which clears the handshake synchronizer at the same time, and that one
+# alone brings the same gate low within the budget above. A fall through
+# srst_n can only bring cfg_in_ready low sooner, so its path from rst_n to
+# that pin is false. The pin must be found: an empty -through would make
+# every path from rst_n to cfg_in_ready false.
 set core_release [get_pins {u_reset_sync.srst_n*/QN}]
 if {[llength $core_release] != 1} {
   error "expected one QN pin of the core synchronizer's last flop, found [llength $core_release]"
 }
-set_false_path -from [get_ports rst_n] -through $core_release \
-  -to [get_ports {cfg_in_ready cfg_out_valid cfg_out_data[*]}]
+set_false_path -from [get_ports rst_n] -through $core_release -to [get_ports cfg_in_ready]
