@@ -82,15 +82,16 @@ set_max_delay -ignore_clock_latency [expr {$period - $reset_outside}] -from [get
 # register that takes a configuration output, may see it one edge early,
 # and the block is in reset from the next edge on either way.
 set_false_path -hold -from [get_ports rst_n]
+# The core synchronizer's last flop must be found, since an empty -through
+# below would make every path from rst_n to cfg_in_ready false.
+set core_release [get_pins {u_reset_sync.srst_n*/QN}]
+if {[llength $core_release] != 1} {
+  error "expected one QN pin of the core synchronizer's last flop, found [llength $core_release]"
+}
 # The core synchronizer's output srst_n gates cfg_in_ready for the release,
 # which clk launches and which is timed. srst_n falls only when rst_n falls,
 # which clears the handshake synchronizer at the same time, and that one
 # alone brings the same gate low within the budget above. A fall through
 # srst_n can only bring cfg_in_ready low sooner, so its path from rst_n to
-# that pin is false. The pin must be found: an empty -through would make
-# every path from rst_n to cfg_in_ready false.
-set core_release [get_pins {u_reset_sync.srst_n*/QN}]
-if {[llength $core_release] != 1} {
-  error "expected one QN pin of the core synchronizer's last flop, found [llength $core_release]"
-}
+# that pin is false.
 set_false_path -from [get_ports rst_n] -through $core_release -to [get_ports cfg_in_ready]
