@@ -34,12 +34,11 @@ module pjc_top_config (
   logic       read_taken;
   logic       response_taken;
 
-  // Each handshake output needs both synchronizers released. Their first
-  // flops may take the release of rst_n at different edges; with srst_n in
-  // the gate, no packet is taken before the decoder leaves reset.
-  // handshake_srst_n, beside the pins, carries the fall of rst_n to the
-  // outputs within its budget, so the srst_n term is a kept net and
-  // handshake_srst_n stays in the last gate before the pin.
+  // The two synchronizers may take the release of rst_n one edge apart, so
+  // cfg_in_ready waits for srst_n too and no packet is taken before the
+  // decoder leaves reset. The srst_n term is a kept net to leave
+  // handshake_srst_n in the last gate, because it carries the fall of rst_n
+  // to the pin within its budget.
   (* keep *) logic accept_open;
 
   assign accept_open = srst_n & (count < 3'(QUEUE_DEPTH));
@@ -200,11 +199,10 @@ module pjc_top_config (
 
   // RESPONSE OUTPUT
   // response_open follows srst_n one edge later and holds cfg_out_valid low
-  // while the core synchronizer holds reset, whichever edge each
-  // synchronizer took the release at. A response comes from a read taken
-  // after srst_n rose, at least six cycles earlier, so response_open never
-  // holds one back. A register here, and not srst_n itself, keeps the long
-  // route from the core synchronizer off the paths to the 32 output pins.
+  // until the decoder has left reset, whichever edge each synchronizer took
+  // the release at. A response needs a read taken at least six cycles
+  // earlier, so it is never held back. The register keeps the long route
+  // from the core synchronizer off the paths to the 32 output pins.
   logic response_open;
   (* keep *) logic response_shown;
 
