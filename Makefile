@@ -217,7 +217,7 @@ signoff:
 	$(MAKE) libs $(FAST_CELL_LIBS)
 	$(MAKE) -k -j 8 --output-sync=target signoff-steps
 
-signoff-steps: $(addprefix signoff-,$(LEVELS_BY_ORDER)) signoff-targets signoff-fourstate signoff-history \
+signoff-steps: $(addprefix signoff-,$(LEVELS_BY_ORDER)) signoff-targets signoff-fourstate signoff-history signoff-reset \
   signoff-flat signoff-bstep
 
 build-%:
@@ -251,6 +251,9 @@ signoff-history:
 signoff-flat: build-pjc_top
 	$(MAKE) flat-timing
 
+signoff-reset: signoff-pjc_top
+	$(MAKE) reset-release
+
 level-signoff:
 	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)/$(LEVEL) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
@@ -270,7 +273,7 @@ signoff-bstep: $(addprefix signoff-,$(LEVELS_BY_ORDER)) signoff-flat
 
 # The pattern steps stay off .PHONY, where make would not match them.
 .PHONY: signoff signoff-steps level-signoff signoff-targets signoff-fourstate signoff-history signoff-flat build-pjc_top \
-  signoff-bstep
+  signoff-bstep signoff-reset
 
 # FLAT TIMING
 # The whole top with every partition's netlist and parasitics, one session
@@ -279,6 +282,22 @@ flat-timing: $(LIBS) $(FAST_CELL_LIBS)
 	scripts/flat_timing.sh
 
 .PHONY: flat-timing
+
+# RESET RELEASE
+# Whether cfg_in_ready or cfg_out_valid can open before the core
+# synchronizer releases, at SS and FF, on the top's final database with
+# sign-off's parasitics.
+RESET_REPORTS := build/pjc_top/reports
+
+reset-release: $(LIBS) $(FAST_CELL_LIBS)
+	@status=0; mkdir -p $(RESET_REPORTS); \
+	for corner in SS FF; do \
+	  CORNER=$$corner $(OPENROAD) scripts/reset_release.tcl > $(RESET_REPORTS)/reset_release_$$corner.txt 2>&1 || status=1; \
+	  grep -v '^\[WARNING' $(RESET_REPORTS)/reset_release_$$corner.txt; \
+	done; \
+	exit $$status
+
+.PHONY: reset-release
 
 # TARGET CHECKS
 # The targets that sign-off does not measure, on a level's final database.

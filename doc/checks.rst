@@ -311,6 +311,38 @@ Text labels are counted but not compared. Layers that are not in the kit's
 map are listed and not compared: KLayout numbers the DEF's placement
 blockages itself when the GDS is written (31/0 in the estimator).
 
+Reset release check
+-------------------
+
+``make reset-release`` runs ``scripts/reset_release.tcl`` on the top's
+final database with sign-off's parasitics, once at SS and once at FF
+(``CORNER``), and keeps its output in ``build/pjc_top/reports``. It asks
+whether ``cfg_in_ready`` or ``cfg_out_valid`` can open before the logic
+behind them leaves reset, for every arrival of ``rst_n`` from
+``RESET_EARLIEST`` (0 ps) to ``RESET_LATEST`` (the SDC's 111 ps) after the
+mean clock arrival. It
+
+- lists every flop that ``rst_n`` clears, through buffers and inverters,
+  as a first stage (D tied) or a later stage of a first stage's chain, and
+  fails on any other sink of ``rst_n`` or any other source of such a
+  flop's D;
+- times each first stage with ``rst_n`` given the window as its input
+  delay, in place of the SDC's bound and hold false path on ``rst_n``, and
+  prints the recovery slack at the latest arrival and the removal slack at
+  the earliest. A first stage that meets both takes the release at one
+  edge for every arrival; the first stages agree when there is one of
+  them or all meet both;
+- sets each chain's last stage to its reset state, and where that is not
+  enough, each register without a clear whose D comes through buffers from
+  that stage to what it holds one edge later, and reads by the timer's
+  constant propagation whether each handshake output is then held low.
+
+It passes when each output is held low by every chain, or when the first
+stages agree and each output is held low by one. It prints ``RESET
+RELEASE PASS`` or ``RESET RELEASE FAIL`` with the reason and exits with 1
+on a failure, a missing file, an SDC without the two ``rst_n`` lines it
+replaces, or an output that is constant with no chain held.
+
 Hand-off checks
 ---------------
 
@@ -352,6 +384,12 @@ purpose, and failed:
 - ``reset_paths.tcl`` on run 33's top with the clear-arc setting taken out
   of a copy of the SDC: "no path from rst_n to cfg_in_ready". On a build
   folder without the Liberty files it stops on the missing files.
+- ``reset_release.tcl`` on run 33's top with that run's SDC: at SS the
+  handshake synchronizer's first flop misses removal by 86.3 ps at 0 ps
+  and the core's by 23.5 ps, so they may take the release one edge apart,
+  and ``cfg_in_ready`` and ``cfg_out_valid`` are held low by the handshake
+  synchronizer alone: ``RESET RELEASE FAIL``, exit status 1. At FF the
+  removal misses are 53.3 and 14.6 ps, with the same verdict.
 - The testbench run ``history_reset`` on the RTL before the history write
   took the reset: four ``cfg_out_data`` mismatches at the read after the
   reset in cycle 25 of a block (expected 0x203108dd, read 0x2031fa46) and

@@ -128,24 +128,31 @@ Reset
 -----
 
 ``rst_n`` is active low and must be driven by a register clocked by
-``clk``, within 111 ps of the mean clock arrival, because its fall reaches
-``cfg_in_ready``, ``cfg_out_valid`` and ``cfg_out_data`` through gates in
-the same cycle. Its pin is on the north edge beside the configuration pins,
-and the register must stand close to it.
+``clk``, at most 111 ps after the mean clock arrival, because its fall
+reaches ``cfg_in_ready``, ``cfg_out_valid`` and ``cfg_out_data`` through
+gates in the same cycle. It has no minimum delay. Its pin is on the north
+edge beside the configuration pins, and the register must stand close to
+it.
 It passes a two-flop synchronizer in the top, which asserts at once and
 releases after two edges, and is then distributed as a synchronous reset,
 registered once more in each partition. A second synchronizer beside the
-configuration pins gates the handshake outputs. With ``rst_n`` high from
-cycle ``r`` on, the top runs from edge ``r+2`` and the partitions from edge
-``r+3``, and ``cfg_in_ready`` can be high again from cycle ``r+2``
-(Lofa-PJC interface, Reset).
+configuration pins gates the handshake outputs, so that the fall reaches
+them over a short path. With ``rst_n`` high from cycle ``r`` on, the top
+runs from edge ``r+2`` and the partitions from edge ``r+3``, and
+``cfg_in_ready`` can be high again from cycle ``r+2`` (Lofa-PJC interface,
+Reset).
 
 The constraints bound every path from ``rst_n`` to what its budget leaves
 of the period (777.9 ps), clock latency ignored: the recovery at both
 synchronizers, and through their clear arcs the registers that take the
 reset and the configuration outputs, which keep 333.9 ps beyond their
-444 ps output delay. There is no removal check on ``rst_n``, since the
-synchronizers retime the release.
+444 ps output delay. There is no removal check on ``rst_n``. A rise that
+comes as a synchronizer's first flop is clocked is taken at that edge or
+the next, and the two synchronizers may then release one edge apart.
+``cfg_in_ready`` is therefore gated by both, and ``cfg_out_valid`` by the
+second and by a register that follows the first, so neither opens before
+the logic behind it leaves reset, for any arrival of ``rst_n``.
+``scripts/reset_release.tcl`` checks this on the final layout.
 
 Scan
 ----

@@ -497,12 +497,22 @@ was low in cycle ``c-1``. With ``rst_n`` high from cycle ``r`` on, the top's
 logic runs from edge ``r+2`` and the partitions' from edge ``r+3``.
 
 The chip drives ``rst_n`` from a register clocked by ``clk``, at most
-111 ps after the mean clock arrival. ``cfg_in_ready`` and ``cfg_out_valid``
-are gated by a second synchronizer beside the configuration pins, which
-equals the first in every cycle, so neither handshake completes in a cycle
-in which ``rst_n`` is low, and ``cfg_out_data`` is zero with them.
-``cfg_in_ready`` can be high again from cycle ``r+2``. A packet taken then reaches the estimator at edge
-``r+4``, after the estimator's reset has ended. ``out_valid``, ``out_sob``,
+111 ps after the mean clock arrival, with no minimum. A rise of ``rst_n``
+that comes as the synchronizer's first flop is clocked may be taken at the
+next edge, and ``r`` is then one cycle later.
+
+``cfg_in_ready`` and ``cfg_out_valid`` are also gated by a second
+synchronizer beside the configuration pins, whose clear brings them low in
+the cycle in which ``rst_n`` falls, so neither handshake completes in a
+cycle in which ``rst_n`` is low, and ``cfg_out_data`` is zero with them.
+The two synchronizers may take a rise of ``rst_n`` one edge apart, so
+``cfg_in_ready`` also waits for the first synchronizer's output, and
+``cfg_out_valid`` for a register that follows it. Neither opens before the
+top's logic runs, whichever edge each synchronizer takes.
+``cfg_in_ready`` can be high again from cycle ``r+2``, or ``r+3`` when the
+second synchronizer takes the rise one edge after the first. A packet taken
+in cycle ``r+2`` reaches the estimator at edge ``r+4``, after the
+estimator's reset has ended. ``out_valid``, ``out_sob``,
 ``out_data``, ``tr_estimate`` and ``tr_estimate_valid`` are registers of the
 top and go to zero at the first reset edge.
 

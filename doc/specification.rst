@@ -676,7 +676,11 @@ two-flop synchronizer in the top, which asserts at once and releases after
 two edges, and is then distributed as the synchronous ``srst_n``, registered
 once more inside each partition. A second synchronizer beside the
 configuration pins gates ``cfg_in_ready`` and ``cfg_out_valid``, so the
-fall of ``rst_n`` reaches them over a short path.
+fall of ``rst_n`` reaches them over a short path. The two synchronizers
+may take a rise of ``rst_n`` one edge apart, since the release has no
+removal check, so ``cfg_in_ready`` is also gated by the first
+synchronizer's output and ``cfg_out_valid`` by a register that follows
+it.
 Control state and the estimator's feedback registers are reset, datapath
 registers are not.
 

@@ -161,7 +161,7 @@ flow through global placement with the constraint and floorplan checks, and
 | `make place LEVEL=pjc_slice` | synthesis to detailed placement, `build/pjc_slice/7_place.odb` |
 | `make place LEVEL=pjc_estimator` | the same for the estimator |
 | `make place LEVEL=pjc_top` | partition views, then the top through placement |
-| `make signoff` | every level to GDS with its whole sign-off run and scan shift simulation, the target checks, the four-state simulation, `history_reset` and flat timing, as one graph of steps (the two partitions side by side, each sign-off run as soon as its level's GDS exists), then `make handoff` of revision a, the B-step ECO from that hand-off, every B-step check (`make bstep-checks`) and `make handoff` of revision b; `SIGNOFF_FLAGS=--record` records every run's figures |
+| `make signoff` | every level to GDS with its whole sign-off run and scan shift simulation, the target checks, the four-state simulation, `history_reset`, the reset release check and flat timing, as one graph of steps (the two partitions side by side, each sign-off run as soon as its level's GDS exists), then `make handoff` of revision a, the B-step ECO from that hand-off, every B-step check (`make bstep-checks`) and `make handoff` of revision b; `SIGNOFF_FLAGS=--record` records every run's figures |
 | `python3 scripts/compare_builds.py sums build > mine.sums` | SHA-256 of every level's final DEF, netlist, GDS, database and SPEF of both revisions and of the hand-offs, without the reports that record run times; `compare_builds.py compare A B` compares two such files and fails on any difference |
 | `make bstep-eco ASTEP_RELEASE=PATH` | the B-step ECO from another revision a hand-off, each view checked against its `SHA256SUMS` |
 | `make gds LEVEL=pjc_top` | the partitions' views, then the top from RTL to GDS, with its clock trim and ECO stage |
@@ -173,6 +173,7 @@ flow through global placement with the constraint and floorplan checks, and
 | `scripts/fourstate.sh` | four-state simulation in Icarus |
 | `scripts/scan_shift.sh LEVEL` | scan shift simulation through every chain of a level's final database |
 | `CORNER=SS openroad -exit scripts/reset_paths.tcl` | slack from `rst_n` into each configuration output on the top's final database |
+| `make reset-release` | whether `cfg_in_ready` or `cfg_out_valid` can open before the core reset synchronizer releases, at SS and FF on the top's final database |
 
 Stages rerun when the content of their inputs changes. The thread count
 is pinned per level (slice 4, estimator 11, top 11, as `make signoff`
