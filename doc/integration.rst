@@ -6,7 +6,7 @@ Lofa-PJC integration notes
 and one ``pjc_estimator``, which the chip sees only through the top.
 
 The block's function, packets and registers are in the interface document
-(Lofa-PJC interface). Every figure of these notes comes from run 33,
+(Lofa-PJC interface). Every figure of these notes comes from run 34,
 the layout of both revisions with the current RTL and constraints, and is
 read from that run's build folder by ``scripts/integration_figures.py``
 (see Rebuilding). In that run revision a is signed off but for the top's
@@ -460,7 +460,8 @@ Release 1.0 predates this comparison, and its layout does not repeat.
 The sums of run 30, the first complete release run of the current flow,
 are kept in its record (``runs/30_release/``) beside those of two other
 clean builds of the same revision a inputs (runs 28 and 31), and those of
-run 33 in ``runs/33_release/``.
+runs 33 and 34 in ``runs/33_release/`` and ``runs/34_release/``. Run 34's
+slice, estimator and B-step estimator equal run 33's in all 73 files.
 
 The sums cover every level's final DEF, Verilog, GDS, database and SPEF of
 the A-step and the B-step, and every hand-off file except the reports that

@@ -357,6 +357,18 @@ are given from the stage that measures them on.
      - 0
      - 0
      - not read
+   * - 34
+     - ``bf066a0``
+     - both revisions, one call of ``make signoff`` from an empty build
+       folder, to both hand-offs
+     - slice, estimator PASS; tops OPEN on IR ``tool:`` rows; B-step
+       estimator OPEN on rtl; both revisions handed off
+     - +3.4, +6.3, +11.5; B-step +6.3
+     - 0
+     - +11.4 FF, +6.8 FF, +2.6 FF
+     - 0
+     - 0
+     - not read
 
 Records:
 
@@ -445,3 +457,9 @@ Records:
   the configuration outputs (+34.6 ps at SS) and every level shifted on its
   final database; every level passes or is open on pending rows alone, the
   B-step ECO routes clean in one attempt, and both revisions are handed off.
+- ``34_release.rst``: a new layout of both revisions in one call of
+  ``make signoff`` (2 h 49.5 min); the handshake outputs wait for the core
+  reset synchronizer (the reset release check fails on run 33's layout and
+  passes on this one), the partitions equal run 33's in all 73 files, and
+  the cause of the B-step estimator's rtl result is found in synthesis's
+  register names.

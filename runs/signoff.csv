@@ -43,31 +43,31 @@ pjc_slice,timed_endpoints,11560
 pjc_slice,wire_length_um,95888.4
 pjc_top,bench_block_cycles,16
 pjc_top,bench_latency_cycles,52
-pjc_top,cell_area_um2,2002.61
+pjc_top,cell_area_um2,1988.07
 pjc_top,core_area_um2,53187.8
 pjc_top,die_area_um2,54230.6
-pjc_top,excepted_endpoints,3016
-pjc_top,exceptions,6
-pjc_top,hold_slack_ns,0.000784
+pjc_top,excepted_endpoints,3026
+pjc_top,exceptions,8
+pjc_top,hold_slack_ns,0.002567
 pjc_top,max_delays_ns,6.7779
 pjc_top,period_ns,0.8889
-pjc_top,power_mw,204.58
-pjc_top,setup_slack_ns,0.008992
-pjc_top,synth_cells,9395
-pjc_top,timed_endpoints,14338
-pjc_top,wire_length_um,148827
+pjc_top,power_mw,204.421
+pjc_top,setup_slack_ns,0.011522
+pjc_top,synth_cells,9392
+pjc_top,timed_endpoints,14344
+pjc_top,wire_length_um,148668
 pjc_top_b,bench_block_cycles,16
 pjc_top_b,bench_latency_cycles,52
-pjc_top_b,cell_area_um2,2002.61
+pjc_top_b,cell_area_um2,1988.07
 pjc_top_b,core_area_um2,53187.8
 pjc_top_b,die_area_um2,54230.6
-pjc_top_b,excepted_endpoints,3016
-pjc_top_b,exceptions,6
-pjc_top_b,hold_slack_ns,0.000784
+pjc_top_b,excepted_endpoints,3026
+pjc_top_b,exceptions,8
+pjc_top_b,hold_slack_ns,0.002567
 pjc_top_b,max_delays_ns,6.7779
 pjc_top_b,period_ns,0.8889
-pjc_top_b,power_mw,204.582
-pjc_top_b,setup_slack_ns,0.008992
-pjc_top_b,synth_cells,9395
-pjc_top_b,timed_endpoints,14338
-pjc_top_b,wire_length_um,148827
+pjc_top_b,power_mw,204.422
+pjc_top_b,setup_slack_ns,0.011522
+pjc_top_b,synth_cells,9392
+pjc_top_b,timed_endpoints,14344
+pjc_top_b,wire_length_um,148668
