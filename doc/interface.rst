@@ -501,7 +501,7 @@ The chip drives ``rst_n`` from a register clocked by ``clk``, at most
 that comes as the synchronizer's first flop is clocked may be taken at the
 next edge, and ``r`` is then one cycle later.
 
-``cfg_in_ready`` and ``cfg_out_valid`` are also gated by a second
+``cfg_in_ready`` and ``cfg_out_valid`` are gated by a second
 synchronizer beside the configuration pins, whose clear brings them low in
 the cycle in which ``rst_n`` falls, so neither handshake completes in a
 cycle in which ``rst_n`` is low, and ``cfg_out_data`` is zero with them.
